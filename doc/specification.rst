@@ -1,0 +1,164 @@
+Cataract-SCC specification
+==========================
+
+Cataract-SCC codes a stream of 8x8 blocks of 30-bit RGB pixels into a bitstream. Each block is coded either with a palette of up to eight colors or as a sequence of literal pixels and string matches against the last 4,096 reconstructed pixels of the frame. The block is one of the two screen-content coders of the wireless-display SoC, one per display head. It is implemented flat in ASAP7 at 891 MHz and accepts one block every 96 cycles at the planned four clustering lanes, which carries the 594 Mpixel/s of a 3840x2160 60 Hz stream.
+
+The reference model (``model/cataract_model.py``) implements every rule of this document without timing. The coded result depends only on the pixels and the configuration registers, never on stalls, backpressure or memory port order, so the testbench compares the bitstream with the model bit for bit.
+
+Pixels and blocks
+-----------------
+
+A pixel is 30 bits: red in bits 29:20, green in bits 19:10 and blue in bits 9:0. The distance between two pixels is the sum of absolute differences over the three components (SAD), from 0 to 3,069.
+
+A block holds 64 pixels in raster order: pixel ``p`` lies in row ``p / 8`` and column ``p % 8`` of the block. Blocks arrive in the order of the frame (the frame-fetch neighbor scans blocks left to right, then block rows top to bottom). Block ``n`` of a frame is counted from 0 at the frame's first block. The frame position of pixel ``p`` of block ``n`` is ``g = 64n + p``. History positions are taken modulo 4,096.
+
+Frames
+------
+
+A frame starts with the block whose first beat carries ``s_axis_tuser`` and ends with the block whose last beat carries ``s_axis_tlast``. Only one frame is in the pipeline at a time. After the beat with ``tlast`` the input stops accepting beats until the frame has left the packer and the head table has been cleared again. The input then waits for a block that starts with ``tuser``: the beats of blocks that do not carry it are accepted and dropped. ``tuser`` on a later block of an open frame, and ``tlast`` on any beat other than a block's sixteenth, have no effect.
+
+The configuration registers are copied once per frame, when the frame's first block enters stage 1. All stages code the whole frame with that copy, so a register write during a frame takes effect at the next frame. At the start of a frame the history is treated as empty (see the match window), the head table holds only empty entries and both predictor banks are empty.
+
+Pipeline
+--------
+
+Blocks move through five stages in lock step. Each stage finishes its block before the pipeline advances, and all stages advance together. The pipeline advances when every occupied stage is done and either a complete block waits at the input or the frame's last block is still in the pipeline, in which case empty slots advance behind it.
+
+===== ============================ ============================================================
+stage unit                         work on the block
+===== ============================ ============================================================
+0     input                        16 beats of four pixels into one of eight block buffer slots
+1     palette unit                 seeding, three assign-and-update passes, final assignment
+1     string matcher               hashes of the block's 61 strings
+2     string matcher               head lookups, greedy parse with chain walk and compares
+2     index-map coder              run and copy-above decisions
+3     mode decision                predictor reuse, bit counts, choice, predictor update,
+                                   reconstruction write-back, head and chain inserts
+4     packer                       fields into 64-bit beats
+===== ============================ ============================================================
+
+The string matcher inserts the reconstructed strings of a block while that block is in stage 3. Block ``n`` is looked up and parsed in stage 2 while block ``n - 1`` is in stage 3, and all lookups of block ``n`` are made before any insert of block ``n - 1``. The head and chain entries that block ``n`` sees are therefore those of the blocks up to ``n - 2``.
+
+Palette unit
+------------
+
+Seeding
+  The eight centroids ``c[0]`` to ``c[7]`` start as the pixels on the block's diagonal: ``c[k] = pixel[9k]``.
+
+Assignment
+  Each pixel is assigned to the centroid with the smallest SAD. A tie goes to the lower centroid index.
+
+Update
+  After an assignment pass, each centroid ``k`` that received ``count[k] > 0`` pixels takes, for each component, ``(sum + floor(count / 2)) / count`` rounded down, where ``sum`` is that component summed over its pixels. A centroid with no pixels keeps its value.
+
+Passes
+  Three assign-and-update passes run in sequence. A fourth, final assignment pass uses the centroids after the third update and does not update them.
+
+Escapes
+  In the final pass a pixel whose SAD to its assigned centroid exceeds ``ESC_THRESHOLD`` is an escape.
+
+Palette
+  Centroid ``k`` is used when at least one pixel that is not an escape is assigned to it. The palette is the list of used centroids in ascending ``k``, ``used_count`` entries (0 to 8). Equal centroids never both appear, because a tie always goes to the lower index.
+
+Symbols
+  A pixel that is not an escape takes as its symbol the position of its centroid in the palette (0 to ``used_count - 1``). An escape takes the symbol ``used_count``. ``escape_any`` is set when the block has an escape. The number of symbols is ``symbol_count = used_count + escape_any`` (at least 1), and an index is written with ``index_bits = ceil(log2(symbol_count))`` bits (0 when ``symbol_count`` is 1).
+
+Index-map coder
+---------------
+
+The 64 symbols are coded in raster order as runs. When ``symbol_count`` is 1 the map is not coded at all. Otherwise, starting at ``p = 0``:
+
+- ``copy_length`` is 0 for ``p < 8``. Otherwise it is the number of positions ``q = p, p + 1, ...`` (up to 63) in a row with ``symbol[q] = symbol[q - 8]``.
+- ``index_length`` is the number of positions ``q = p, p + 1, ...`` (up to 63) in a row with ``symbol[q] = symbol[p]``. It is at least 1.
+- If ``copy_length > index_length`` the run is a copy-above run of ``copy_length`` positions. Otherwise it is an index run of ``index_length`` positions with the value ``symbol[p]``.
+- ``p`` advances by the run's length.
+
+A run costs one mode bit when ``p >= 8`` (none for ``p < 8``, where only index runs exist), then for an index run its value in ``index_bits`` bits, then ``length - 1`` as an order-0 Exp-Golomb code. The Exp-Golomb code of ``v`` is ``floor(log2(v + 1))`` zeros followed by ``v + 1`` in binary, so it has ``2 floor(log2(v + 1)) + 1`` bits.
+
+String matcher
+--------------
+
+Strings and hashes
+  The string at position ``p`` (0 to 60) is pixels ``p`` to ``p + 3``. Its 120 bits ``S`` have ``pixel[p]`` in bits 29:0 and ``pixel[p + 3]`` in bits 119:90. The hash ``h`` is the exclusive OR of the eight 15-bit fields ``S[15i + 14 : 15i]``, ``i`` = 0 to 7. Its bits 10:0 are the bucket and its bits 14:11 are the check.
+
+Head table
+  2,048 buckets of 16 bits, each ``{check[3:0], position[11:0]}``. The value ``0xFFFF`` is the empty code. Bucket ``b`` lies in head bank ``b[0]``, word ``b[10:3]``, bits ``16 b[2:1] + 15`` down to ``16 b[2:1]``. At each frame start all 512 words are written with the empty code.
+
+Chain
+  One 16-bit link for each history position, in the same format as a head entry. The link of position ``q`` lies in chain bank ``q[3:2]``, word ``q[11:4]``, bits ``16 q[1:0] + 15`` down to ``16 q[1:0]``. The four links of a word are written together when the word's four positions are inserted, so a link is never read and modified.
+
+History
+  Pixel ``q`` (modulo 4,096) lies in history bank ``q[3:2]``, word ``q[11:4]``, bits ``30 q[1:0] + 29`` down to ``30 q[1:0]``. Bits 127:120 of a word are written as zero. Any eight consecutive positions lie in at most three banks.
+
+Inserts
+  When block ``m`` is written back, its strings at ``q`` = 0 to 60 are hashed from the reconstructed pixels, in ascending ``q``. A string whose hash equals, in all 15 bits, the hash of the string at ``q - 1`` of the same block is not inserted. The others are insert requests. Consecutive requests to the same word of the same head bank form one merged access (one read and one write), and each bank accepts at most ``INSERT_BUDGET`` = 24 merged accesses per block. The requests of a merged access beyond that budget are dropped. For each request that is carried out, in ascending ``q``, the link of position ``64m + q`` becomes the bucket's current entry and the bucket becomes ``{check, (64m + q) mod 4096}``. Every other link of the block (positions not inserted, dropped requests, and ``q`` = 61 to 63) is written with the empty code.
+
+Lookups
+  For block ``n``, the strings at ``p`` = 0 to 60 are hashed from the source pixels and looked up in ascending ``p``. Each head bank serves at most ``LOOKUP_BUDGET`` = 32 lookups per block. A lookup beyond its bank's budget finds the empty code. A lookup returns the bucket's entry as the position's first candidate.
+
+Window
+  For pixel ``p`` of block ``n`` a candidate at distance ``d`` is usable only when ``65 + p <= d <= min(4095, 64n + p)``. The distance of a candidate entry is ``d = (g - position) mod 4096`` with ``g = 64n + p``. A match of length ``L`` reads history positions ``g - d`` to ``g - d + L - 1``, which must all be written, so ``L <= d - 64 - p``, and the match stays inside the block, so ``L <= 64 - p``. The bound ``Lmax(d) = min(64 - p, d - 64 - p)``.
+
+Greedy parse
+  The parse starts at ``p = 0`` with the block budgets ``links = LINK_BUDGET`` (16) and ``beats = BEAT_BUDGET`` (16). At each position ``p <= 60``:
+
+  1. ``best_length = 0``, ``best_distance = 0``, ``last_distance = 0``, ``followed = 0``, and the candidate is the position's lookup entry.
+  2. If the candidate is the empty code, the walk ends. Otherwise compute ``d``. If ``d <= last_distance``, or ``d < 65 + p``, or ``d > min(4095, 64n + p)``, the walk ends. Set ``last_distance = d``.
+  3. If the candidate's check equals the string's check and ``Lmax(d) > best_length``, the candidate is compared (below).
+  4. If ``followed < MAX_LINKS`` and ``links > 0``, the link of the candidate's position is read: ``links`` and ``followed`` each change by one, the link becomes the candidate, and the walk goes on at step 2. Otherwise the walk ends.
+
+  If the walk ends with ``best_length >= 4`` the parse emits a match (``best_distance``, ``best_length``) and advances ``p`` by ``best_length``. Otherwise it emits a literal and advances ``p`` by 1. Positions 61 to 63 are always literals.
+
+Compare
+  A compare runs in beats of eight pixels. Beat ``k`` compares source pixels ``p + 8k`` to ``p + 8k + 7`` with history pixels ``g - d + 8k`` onwards. Each beat costs one from ``beats``, and a compare starts only when ``beats > 0``. The length is the number of leading equal pixels, at most ``Lmax(d)``. A further beat follows only when every pixel of the beat was equal, ``8(k + 1) < Lmax(d)`` and ``beats > 0``. When the beats run out the length found so far stands. A length greater than ``best_length`` replaces the best, so the nearest of equal lengths is kept.
+
+Budgets
+  ``MAX_LINKS`` is the frame's configuration (0 to 7). ``LINK_BUDGET``, ``BEAT_BUDGET``, ``LOOKUP_BUDGET`` and ``INSERT_BUDGET`` are fixed. Every bound is a count, so the parse does not depend on timing.
+
+String bits
+  A string-coded block costs 1 mode bit, then 31 bits for each literal (a 0 flag and the pixel) and 19 bits for each match (a 1 flag, ``d`` in 12 bits and ``L - 4`` in 6 bits). A block has at most 16 matches.
+
+Mode decision
+-------------
+
+Predictor
+  Two banks of 32 entries, current and row-start, each with its own length (0 to 32). An entry holds a 30-bit color in bits 29:0, and bits 45:30 are written as zero. Block ``n`` is at the start of a block row when its column is 0, where the column starts at 0 with the frame's first block and then becomes ``column + 1``, or 0 when ``column + 1 >= ROW_BLOCKS``. At the start of each block row the row-start flag is set. While it is set, the active predictor is the row-start bank. Otherwise it is the current bank.
+
+Reuse
+  Palette entry ``j`` is reused when its color equals an entry of the active predictor, and its reference is the lowest such entry index.
+
+Palette bits
+  1 mode bit, 4 bits of ``used_count``, 1 bit of ``escape_any``; for each palette entry a reuse flag and then either its 5-bit reference or its 30-bit color; the index map's bits; 30 bits for each escape.
+
+Choice
+  The block is palette-coded when its palette bits are at most its string bits, and string-coded otherwise.
+
+Predictor update
+  Only a palette-coded block updates the predictor. The new list is the palette's colors in order, followed by the active predictor's entries that are not in the palette, in order, cut at 32. If the row-start flag is set, the new list is written to both banks and the flag is cleared. Otherwise it is written to the current bank.
+
+Reconstruction
+  A string-coded block reconstructs to its source pixels. A palette-coded block reconstructs each pixel to its palette color, and each escape to its source pixel. The reconstruction is written to history positions ``64n`` to ``64n + 63`` (modulo 4,096), and its strings are inserted as described above.
+
+Bitstream
+---------
+
+A frame's bitstream is the concatenation of its blocks' fields, each field written most significant bit first. Bit ``i`` of the frame's bitstream is bit ``7 - i % 8`` of byte ``i / 8``, and byte ``j`` goes out in beat ``j / 8`` on ``m_axis_tdata[8 (j % 8) + 7 : 8 (j % 8)]``. The last beat of a frame carries ``m_axis_tlast``, its unused bits are zero, and ``m_axis_tkeep`` marks the bytes that hold bits of the frame. Every other beat has all eight bytes.
+
+Palette-coded block, in order:
+
+=============================== ================= ===========================================
+field                           bits              value
+=============================== ================= ===========================================
+mode                            1                 0
+used_count                      4                 0 to 8
+escape_any                      1
+for each palette entry j        1                 reuse flag
+                                5 or 30           reference if reused, else the color
+for each run                    0 or 1            1 for copy-above, 0 for index (p >= 8 only)
+                                index_bits        value, for an index run
+                                Exp-Golomb        length - 1
+for each escape, in raster      30                source pixel
+order
+=============================== ================= ===========================================
+
+String-coded block: a 1 for the mode, then for each token in order either ``0`` and the 30-bit source pixel, or ``1``, ``d`` in 12 bits and ``L - 4`` in 6 bits.
