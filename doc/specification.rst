@@ -79,7 +79,7 @@ String matcher
 --------------
 
 Strings and hashes
-  The string at position ``p`` (0 to 60) is pixels ``p`` to ``p + 3``. Its 120 bits ``S`` have ``pixel[p]`` in bits 29:0 and ``pixel[p + 3]`` in bits 119:90. The hash ``h`` is the exclusive OR of the eight 15-bit fields ``S[15i + 14 : 15i]``, ``i`` = 0 to 7. Its bits 10:0 are the bucket and its bits 14:11 are the check.
+  The string at position ``p`` (0 to 60) is pixels ``p`` to ``p + 3``. Each pixel ``x`` first folds to 15 bits, ``f(x) = x[14:0] XOR rotl(x[29:15], 7)``, where ``rotl(v, s)`` rotates a 15-bit value left by ``s`` bits. The hash is ``h = f(pixel[p]) XOR rotl(f(pixel[p + 1]), 4) XOR rotl(f(pixel[p + 2]), 8) XOR rotl(f(pixel[p + 3]), 12)``. The rotations make the hash depend on the order of the pixels, so a string and its permutations, and strings whose pixels pair up, usually fall into different buckets. Bits 10:0 of ``h`` are the bucket and bits 14:11 are the check.
 
 Head table
   2,048 buckets of 16 bits, each ``{check[3:0], position[11:0]}``. The value ``0xFFFF`` is the empty code. Bucket ``b`` lies in head bank ``b[0]``, word ``b[10:3]``, bits ``16 b[2:1] + 15`` down to ``16 b[2:1]``. At each frame start all 512 words are written with the empty code.
@@ -91,7 +91,7 @@ History
   Pixel ``q`` (modulo 4,096) lies in history bank ``q[3:2]``, word ``q[11:4]``, bits ``30 q[1:0] + 29`` down to ``30 q[1:0]``. Bits 127:120 of a word are written as zero. Any eight consecutive positions lie in at most three banks.
 
 Inserts
-  When block ``m`` is written back, its strings at ``q`` = 0 to 60 are hashed from the reconstructed pixels, in ascending ``q``. A string whose hash equals, in all 15 bits, the hash of the string at ``q - 1`` of the same block is not inserted. The others are insert requests. Consecutive requests to the same word of the same head bank form one merged access (one read and one write), and each bank accepts at most ``INSERT_BUDGET`` = 24 merged accesses per block. The requests of a merged access beyond that budget are dropped. For each request that is carried out, in ascending ``q``, the link of position ``64m + q`` becomes the bucket's current entry and the bucket becomes ``{check, (64m + q) mod 4096}``. Every other link of the block (positions not inserted, dropped requests, and ``q`` = 61 to 63) is written with the empty code.
+  When block ``m`` is written back, its strings at ``q`` = 0 to 60 are hashed from the reconstructed pixels, in ascending ``q``. A string whose hash equals, in all 15 bits, the hash of the string at ``q - 1`` of the same block is not inserted. The others are insert requests. Consecutive requests (in ascending ``q``, with no request in between) to the same word of the same head bank form one merged access (one read and one write), and each bank accepts at most ``INSERT_BUDGET`` = 24 merged accesses per block. The requests of a merged access beyond that budget are dropped. For each request that is carried out, in ascending ``q``, the link of position ``64m + q`` becomes the bucket's current entry and the bucket becomes ``{check, (64m + q) mod 4096}``. Every other link of the block (positions not inserted, dropped requests, and ``q`` = 61 to 63) is written with the empty code.
 
 Lookups
   For block ``n``, the strings at ``p`` = 0 to 60 are hashed from the source pixels and looked up in ascending ``p``. Each head bank serves at most ``LOOKUP_BUDGET`` = 32 lookups per block. A lookup beyond its bank's budget finds the empty code. A lookup returns the bucket's entry as the position's first candidate.
@@ -162,3 +162,64 @@ order
 =============================== ================= ===========================================
 
 String-coded block: a 1 for the mode, then for each token in order either ``0`` and the 30-bit source pixel, or ``1``, ``d`` in 12 bits and ``L - 4`` in 6 bits.
+
+Memories
+--------
+
+All 13 memories are single-port fakeram macros of the ASAP7 platform, without a write mask, with their pins on the left edge on M4. Their Liberty views are typical-only, so they carry a 10% derate at sign-off and every timing figure that rests on them is an estimate. The platform ships no model for the 64x256 macro, so the project has its own (``macros/fakeram7_64x256.sv``). A macro drives unknown read data after a cycle without a read, so each wrapper registers the read word at once. A read requested in cycle ``t`` is on the wrapper's output in cycle ``t + 2``.
+
+================= ================ ===== ===================================================
+memory            macro            count organization
+================= ================ ===== ===================================================
+block buffer      fakeram7_64x256  1     8 slots of 8 words, one block row of 8 pixels a word
+history           fakeram_256x128  4     4 pixels a word, bank ``q[3:2]``, word ``q[11:4]``
+head table        fakeram_256x64   2     4 buckets of 16 bits a word
+chain             fakeram_256x64   4     4 links a word, same map as history
+palette predictor fakeram_32x46    2     current and row-start, one entry a word
+================= ================ ===== ===================================================
+
+Accesses in one interval, worst case at LANES = 4 (96 cycles):
+
+================= ================================================================ ==========
+memory            accesses                                                         worst case
+================= ================================================================ ==========
+block buffer      8 writes, 8 seeding reads, 32 pass reads, 16 matcher reads,      80
+                  8 reconstruction reads, 8 packer reads
+head, each bank   32 lookups and 24 merged inserts of one read and one write       80
+chain, each bank  4 word writes and at most 16 link reads                          20
+history, each     4 word writes and at most 16 compare beats                       20
+bank
+predictor         32 reads and 32 writes                                           64
+================= ================================================================ ==========
+
+The head table's budgets are the binding ones. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the insert budget, while a hash sequence that sends every string to one bank loses its lookups after the 32nd and its inserts after the 24th merged access. Both limits are part of the coding rules, so the model applies them too.
+
+Interval and throughput
+-----------------------
+
+The block interval is ``384 / LANES`` cycles: 96 at the planned LANES = 4. The palette unit sets it. A block has four dependent pixel passes of ``ceil(64 / LANES)`` cycles (16 at four lanes) and three pass boundaries of at most 10 cycles for drain, division and reload, which is 94 of 96 cycles. Seeding reads the next block's diagonal while the current block is still being clustered. LANES = 3 gives 22-cycle passes and 118 of 128 cycles. LANES = 5 or 6 would need two blocks interleaved in the palette unit and a new review, because four dependent passes no longer fit the interval and the block buffer has no read slots left.
+
+At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking. The string matcher's budgets bound its stage 2 work to 16 links of two cycles, 16 compare beats and the lookups, and the frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
+
+Clocks, resets and modes
+------------------------
+
+========= ========== ========= =============================================
+clock     port       period    domain
+========= ========== ========= =============================================
+core_clk  core_clk   1.1223 ns all units, memories, both AXI4-Stream ports
+cfg_clk   cfg_clk    2.2446 ns AXI4-Lite and the configuration registers
+========= ========== ========= =============================================
+
+cfg_clk is divided outside the block from the source of core_clk, and its rising edges coincide with every other rising edge of core_clk. The two clocks are timed together without a synchronizer. The configuration registers are read by the core only when a frame's first block enters stage 1, and the status counters change at most once an interval, so every crossing value is held for at least two core cycles. The two clock pins must arrive within 20 ps of each other, and the constraints add that as uncertainty between the clocks.
+
+core_rst_n and cfg_rst_n are asynchronous and active low. Each passes a two-stage synchronizer and is then used as a synchronous reset, since no ASAP7 scan flop has an asynchronous reset. The clock-gate wrapper ORs the synchronized reset into its enable, so gated registers see the reset too. Each reset must be held for at least 4 cycles of its own clock. The interface document gives what each reset does at the ports.
+
+======== ================== ==================================================
+mode     clocks             purpose
+======== ================== ==================================================
+func     as above           normal operation
+shift    both at 10 ns      scan chain load and unload (scan_en and scan_mode)
+======== ================== ==================================================
+
+Full scan uses the ASAP7 scan flop (SDFH, QN output only, so chains invert). There are 16 chains, stitched by location after placement and split by clock domain: chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In shift mode the reset synchronizers are bypassed and every clock gate is open.

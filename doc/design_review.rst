@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below gives a failing case that was worked through the plan, its severity, the fix that the specification now carries (or the reason for none) and the test or run that covers it. A second set of cases, read from the plan after the first review, follows with the prefix R2. Later findings from the design work carry the prefix D.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - DR-1
+     - The predictor was updated in stage 1, before the mode decision, so a string-coded block added colors that a decoder never sees, and a row that started with a string-coded block left the row-start bank stale.
+     - high
+     - Reuse and update happen in stage 3 in block order, for palette-coded blocks only. A row reads the row-start bank until its first palette-coded block writes both banks.
+     - testbench run ``predictor`` against the model
+   * - DR-2
+     - Six pass slots of 16 cycles left no room for the pass-to-pass latency, so a block needed about 100 cycles, and a mean interval measured from block 0 hid it.
+     - high
+     - Seeding of the next block overlaps the current block. Four dependent passes remain, with at most 10 cycles at each boundary. The throughput figure is the largest interval over blocks 16 to 48.
+     - testbench run ``workload`` (FIGURE block_interval_cycles)
+   * - DR-3
+     - Inserts of block N+1 rewrote chain words that the parse of block N could still follow, so the result depended on backpressure and port order.
+     - high
+     - Inserts lag lookups by two blocks, and all lookups of block N are made before any insert of block N-1.
+     - testbench runs ``backpressure`` (two seeds) against the same expected stream as the unstalled run
+   * - DR-4
+     - Inserting a block's own strings before its parse made every chain start inside the rejected window. A flat block walked 62 links before a usable candidate and sent 122 accesses to one head bank.
+     - medium
+     - The two-block lag, lookups held for the parse, merged inserts to one head word, fixed per-bank budgets, and no insert for a string whose hash equals its predecessor's, so a flat block's bucket points at the first position of the previous flat block.
+     - testbench run ``matcher`` (flat frame, repeated glyph at 128 and more, one-bank hash sequence)
+   * - DR-5
+     - One configuration copy and one table clear at the tuser beat served blocks of two frames, so the bitstream depended on how far the neighbor ran ahead.
+     - medium
+     - Only one frame is in the pipeline. The configuration is copied once, when the frame's first block enters stage 1, and the input waits after tlast until the frame has drained and the head table is clear.
+     - testbench run ``frames`` (configuration change between back-to-back frames, once with backpressure across the boundary)
+   * - DR-6
+     - A synchronous reset did not reach registers behind a closed clock gate, so a core reset under held backpressure left a stale beat valid.
+     - high
+     - The clock-gate wrapper ORs its domain's synchronized reset into the enable. The minimum reset length covers the synchronizer and one gated edge.
+     - testbench run ``core_reset``
+   * - DR-7
+     - The window ignored the frame start, and an empty bucket's link took stale or random memory bits, so gate-level results changed with the memory contents.
+     - high
+     - The window is 65 + p to min(4095, 64n + p). The head table is swept with an empty code at each frame start, and an insert into an empty bucket writes the empty code as the link.
+     - testbench run ``frames`` (second frame repeats the first), gate-level simulation from random memory contents at sign-off
+   * - DR-8
+     - The predictor needed 96 accesses in a 96-cycle interval.
+     - medium
+     - One read of each active entry into registers serves both reuse and update, so at most 64 accesses per interval.
+     - testbench run ``colors`` (eight new colors in every block, interval checked)
+   * - DR-9
+     - A ready input that only feeds a register repeats or drops a beat when ready changes.
+     - medium
+     - Ready inputs drive only the load enables of their own interface's output registers, through their own buffer tree.
+     - testbench runs ``backpressure`` and ``registers`` with random ready inputs, port budgets at sign-off
+   * - DR-10
+     - The macros did not fit the outline as placed, and the head and chain columns faced each other's backs.
+     - high
+     - The floorplan fixes regions, a 2 x 2 history group facing one 16 um channel and head and chain columns facing one 14 um channel.
+     - floorplan and placement runs, floorplan check in CI
+   * - DR-11
+     - With flops frozen, B0 would have to buffer every net between 110 and 150 ps and every hold endpoint under 10 ps, more than 3% of instances.
+     - high
+     - A0 is repaired with B0's margins in view, and the projected B0 change is reported before A0 is frozen.
+     - projected-change report on the routed A0 database (not yet run)
+   * - DR-12
+     - The size table held too few buffers for SRAM input hold and scan hold, so routed utilization would pass 53%.
+     - high
+     - The size table includes hold and repair buffers, SRAM clock pins hang on the register tree, and utilization is measured on the routed layout.
+     - first synthesis count in runs/, routed utilization (not yet run)
+   * - DR-13
+     - Separate clock trees gave 150 to 330 ps of hold delay on every path between the clocks.
+     - medium
+     - Both trees are built to one insertion delay with at most 30 ps between the clocks at the crossing registers. Port registers are not gated.
+     - skew report between the clocks at SS and FF (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R2-1
+     - Stages that each copy the configuration when a frame's first block reaches them code one frame with two sets of settings when software writes between those times.
+     - high
+     - One copy per frame, taken when the first block enters stage 1 and used by every stage, because only one frame is ever in the pipeline. A cfg_rst_n pulse during a frame changes the registers, not the copy.
+     - testbench runs ``backpressure`` (register write in mid-frame) and ``cfg_reset``
+   * - R2-2
+     - Pairing the inserts of block N-2 with the lookups of block N either hangs at frame end or lets an input pause change the result.
+     - high
+     - tlast ends the frame, and empty slots advance behind the last block, so the last two blocks drain without waiting. The pairing follows the lock-step pipeline, not the input's timing.
+     - testbench runs ``backpressure`` (input gaps) and ``frames``
+   * - R2-3
+     - No allowance for the arrival difference of the two clock pins, so a crossing path at zero hold slack in the block fails in the chip.
+     - medium
+     - The integration notes require the two pins to arrive within 20 ps of each other, and the constraints add 20 ps of setup and hold uncertainty between the clocks in both directions.
+     - constraints of mode func, hold at sign-off
+   * - R2-4
+     - The previous frame's last blocks were inserted after the head table had been cleared for the next frame.
+     - high
+     - The clear runs only after the previous frame has left the pipeline, so every insert of a frame lands before the sweep.
+     - testbench run ``frames`` (frames of about 70 blocks back to back)
