@@ -1,0 +1,537 @@
+module cat_palette
+  import cataract_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   advance,
+  input  frame_cfg_t             frame_cfg,
+  input  block_t                 in_blk,
+  input  block_t                 blk,
+  output logic                   rd_req,
+  output logic [5:0]             rd_addr,
+  input  logic                   rd_gnt,
+  input  logic                   rd_valid,
+  input  logic [BBUF_DATA_W-1:0] rd_data,
+  output palette_t               pal_result,
+  output logic                   done
+);
+
+  localparam int LAST_BASE = BLOCK_PIXELS - LANES;
+
+  typedef enum logic [1:0] {
+    BLOCK_IDLE,
+    BLOCK_WAIT,
+    BLOCK_RUN
+  } block_state_t;
+
+  typedef enum logic [1:0] {
+    SEED_EMPTY,
+    SEED_FETCH,
+    SEED_READY
+  } seed_state_t;
+
+  block_state_t block_state;
+  seed_state_t  seed_state;
+  logic [2:0]   seed_slot;
+  logic [3:0]   seed_requested;
+  logic [2:0]   seed_arrived;
+  logic         seed_start;
+  logic         start_block;
+  logic         final_pass;
+
+  logic         stream_on;
+  logic         stream_claimed;
+  logic [2:0]   stream_slot;
+  logic [1:0]   stream_pass;
+  logic [2:0]   stream_word;
+  logic         stream_ready;
+
+  logic         issue_on;
+  logic [1:0]   issue_pass;
+  logic [6:0]   issue_pixel;
+  logic [3:0]   words_latched;
+  logic         issue_now;
+  logic         issue_last;
+
+  logic         request_seed;
+  logic [2:0]   request_word;
+  logic         flight_seed;
+  logic [2:0]   flight_word;
+  logic         arrived_seed;
+  logic [2:0]   arrived_word;
+  logic         pass_arrival;
+  logic         seed_arrival;
+
+  logic         fetched_valid;
+  logic [6:0]   fetched_pixel;
+  logic         fetched_final;
+  logic         fetched_last;
+  logic         measured_valid;
+  logic [6:0]   measured_pixel;
+  logic         measured_final;
+  logic         measured_last;
+  logic         assigned_valid;
+  logic [6:0]   assigned_pixel;
+  logic         assigned_final;
+  logic         assigned_last;
+
+  logic         seeded;
+  logic         accumulating;
+  logic         divide_first;
+  logic         divide_second;
+  logic         divide_last;
+  logic         reload;
+  logic         convert;
+
+  logic [1:0][7:0][PIXEL_W-1:0] word_buffer;
+  pixel_t [LANES-1:0]           lane_pixel;
+  logic [LANES-1:0][7:0]        lane_nearest;
+  logic [LANES-1:0]             lane_escape;
+  pixel_t [LANES-1:0]           lane_assigned;
+  logic [LANES-1:0]             lane_active;
+  logic [7:0][PIXEL_W-1:0]      centroid_final;
+
+  logic [7:0]                   centroid_load;
+  logic [7:0][PIXEL_W-1:0]      centroid_mean;
+  logic [7:0]                   centroid_occupied;
+  logic [7:0]                   seed_load;
+  logic                         store;
+
+  logic [7:0]                   used;
+  logic [7:0]                   used_next;
+  logic [7:0][2:0]              rank;
+  logic [3:0]                   used_count;
+  logic [7:0][PIXEL_W-1:0]      palette_color;
+
+  // issue of one pixel per lane
+  logic [6:0] issue_end;
+  logic [2:0] issue_word;
+
+  assign issue_end = issue_pixel + 7'(LANES - 1);
+  assign issue_word = issue_end[6] ? 3'd7 : issue_end[5:3];
+  assign issue_now = issue_on & (words_latched > {1'b0, issue_word});
+  assign issue_last = issue_pixel >= 7'(LAST_BASE);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] position;
+      position = issue_pixel[3:0] + 4'(l);
+      lane_pixel[l] = word_buffer[position[3]][position[2:0]];
+    end
+  end
+
+  // word requests, two words ahead of the issue at most
+  logic [6:0] next_pixel;
+  logic [6:0] next_end;
+  logic [2:0] next_word;
+  logic [3:0] latched_after;
+  logic [6:0] free_pixel;
+  logic       next_certain;
+  logic       high_ready;
+  logic       low_ready;
+
+  assign next_pixel = issue_now ? issue_pixel + 7'(LANES) : issue_pixel;
+  assign next_end = next_pixel + 7'(LANES - 1);
+  assign next_word = next_end[6] ? 3'd7 : next_end[5:3];
+  assign latched_after = words_latched + 4'(pass_arrival);
+  assign next_certain = latched_after > {1'b0, next_word};
+  assign free_pixel = {1'b0, stream_word - 3'd1, 3'b000};
+
+  // a word may land in its half while the issue is still on the word before it
+  // there, because the issue is sure to pass that word before the data arrive
+  assign high_ready = issue_on & (issue_pass == stream_pass) & ((free_pixel <= next_pixel) | ((free_pixel <= next_pixel + 7'(LANES)) & next_certain));
+  assign low_ready = ~issue_on | (issue_now & issue_last) | (issue_pass == stream_pass);
+  assign stream_ready = stream_on & ((stream_word < 3'd2) ? low_ready : high_ready);
+
+  logic hold;
+  logic take_stream;
+  logic take_seed;
+
+  assign hold = rd_req & ~rd_gnt;
+  assign take_stream = ~hold & stream_ready;
+  assign take_seed = ~hold & ~stream_ready & (seed_state == SEED_FETCH) & ~seed_requested[3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_req <= 1'b0;
+    end
+    else if (!hold) begin
+      rd_req <= take_stream | take_seed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_stream) begin
+      rd_addr <= {stream_slot, stream_word};
+      request_seed <= 1'b0;
+      request_word <= stream_word;
+    end
+    else if (take_seed) begin
+      rd_addr <= {seed_slot, seed_requested[2:0]};
+      request_seed <= 1'b1;
+      request_word <= seed_requested[2:0];
+    end
+  end
+
+  // the word arrives two cycles after its grant
+  always_ff @(posedge clk) begin
+    if (rd_req && rd_gnt) begin
+      flight_seed <= request_seed;
+      flight_word <= request_word;
+    end
+    arrived_seed <= flight_seed;
+    arrived_word <= flight_word;
+  end
+
+  assign pass_arrival = rd_valid & ~arrived_seed;
+  assign seed_arrival = rd_valid & arrived_seed;
+
+  always_ff @(posedge clk) begin
+    if (pass_arrival) begin
+      word_buffer[arrived_word[0]] <= rd_data;
+    end
+  end
+
+  // pass word stream, taken up for a block once its seeds are being read
+  logic stream_start;
+
+  assign stream_start = ~stream_on & ~stream_claimed & (seed_state != SEED_EMPTY);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_on <= 1'b0;
+      stream_pass <= '0;
+      stream_word <= '0;
+    end
+    else if (stream_start) begin
+      stream_on <= 1'b1;
+      stream_pass <= '0;
+      stream_word <= '0;
+    end
+    else if (take_stream) begin
+      stream_word <= stream_word + 3'd1;
+      if (stream_word == 3'd7) begin
+        stream_pass <= stream_pass + 2'd1;
+        stream_on <= stream_pass != 2'd3;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_claimed <= 1'b0;
+    end
+    else if (seed_start) begin
+      stream_claimed <= 1'b0;
+    end
+    else if (stream_start) begin
+      stream_claimed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      stream_slot <= seed_slot;
+    end
+  end
+
+  // seeds of the next block, read while the accumulators are free
+  assign final_pass = (block_state == BLOCK_RUN) & (issue_pass == 2'd3);
+  assign seed_start = (seed_state == SEED_EMPTY) & ((block_state == BLOCK_WAIT) | (in_blk.valid & ((block_state == BLOCK_IDLE) | final_pass)));
+  assign start_block = (seed_state == SEED_READY) & ((advance & in_blk.valid) | (block_state == BLOCK_WAIT));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seed_state <= SEED_EMPTY;
+      seed_requested <= '0;
+      seed_arrived <= '0;
+    end
+    else if (seed_start) begin
+      seed_state <= SEED_FETCH;
+      seed_requested <= '0;
+      seed_arrived <= '0;
+    end
+    else if (start_block) begin
+      seed_state <= SEED_EMPTY;
+    end
+    else begin
+      if (take_seed) begin
+        seed_requested <= seed_requested + 4'd1;
+      end
+      if (seed_arrival) begin
+        seed_arrived <= seed_arrived + 3'd1;
+        if (seed_arrived == 3'd7) begin
+          seed_state <= SEED_READY;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seed_start) begin
+      seed_slot <= (block_state == BLOCK_WAIT) ? blk.slot : in_blk.slot;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      seed_load[k] = seed_arrival & (arrived_word == 3'(k));
+    end
+  end
+
+  // block and pass sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_state <= BLOCK_IDLE;
+    end
+    else if (advance) begin
+      if (!in_blk.valid) begin
+        block_state <= BLOCK_IDLE;
+      end
+      else if (start_block) begin
+        block_state <= BLOCK_RUN;
+      end
+      else begin
+        block_state <= BLOCK_WAIT;
+      end
+    end
+    else if (start_block) begin
+      block_state <= BLOCK_RUN;
+    end
+    else if (convert) begin
+      block_state <= BLOCK_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_on <= 1'b0;
+      issue_pass <= '0;
+      issue_pixel <= '0;
+    end
+    else if (start_block) begin
+      issue_on <= 1'b1;
+      issue_pass <= '0;
+      issue_pixel <= '0;
+    end
+    else if (divide_last) begin
+      issue_on <= 1'b1;
+      issue_pass <= issue_pass + 2'd1;
+      issue_pixel <= '0;
+    end
+    else if (issue_now) begin
+      issue_pixel <= issue_pixel + 7'(LANES);
+      if (issue_last) begin
+        issue_on <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      words_latched <= '0;
+    end
+    else if (issue_now && issue_last) begin
+      words_latched <= '0;
+    end
+    else if (pass_arrival) begin
+      words_latched <= words_latched + 4'd1;
+    end
+  end
+
+  // pipeline tags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched_valid <= 1'b0;
+      measured_valid <= 1'b0;
+      assigned_valid <= 1'b0;
+      accumulating <= 1'b0;
+    end
+    else begin
+      fetched_valid <= issue_now;
+      measured_valid <= fetched_valid;
+      assigned_valid <= measured_valid;
+      accumulating <= measured_valid & ~measured_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetched_pixel <= issue_pixel;
+    fetched_final <= issue_pass == 2'd3;
+    fetched_last <= issue_last;
+    measured_pixel <= fetched_pixel;
+    measured_final <= fetched_final;
+    measured_last <= fetched_last;
+    assigned_pixel <= measured_pixel;
+    assigned_final <= measured_final;
+    assigned_last <= measured_last;
+  end
+
+  // pass boundary of three division cycles and a reload
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seeded <= 1'b0;
+      divide_first <= 1'b0;
+      divide_second <= 1'b0;
+      divide_last <= 1'b0;
+      reload <= 1'b0;
+      convert <= 1'b0;
+    end
+    else begin
+      seeded <= start_block;
+      divide_first <= assigned_valid & assigned_last & ~assigned_final;
+      divide_second <= divide_first;
+      divide_last <= divide_second;
+      reload <= divide_last;
+      convert <= assigned_valid & assigned_last & assigned_final;
+    end
+  end
+
+  // distance lanes
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      centroid_load[k] = seeded | (reload & centroid_occupied[k]);
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [7:0][PIXEL_W-1:0] centroids;
+
+    cat_palette_lane u_lane (
+      .clk           (clk),
+      .issue         (issue_now),
+      .active        (lane_active[l]),
+      .pixel_in      (lane_pixel[l]),
+      .centroid_load (centroid_load),
+      .centroid_next (centroid_mean),
+      .threshold     (frame_cfg.esc_threshold),
+      .centroids     (centroids),
+      .nearest       (lane_nearest[l]),
+      .escape        (lane_escape[l]),
+      .pixel         (lane_assigned[l])
+    );
+
+    if (l == 0) begin : g_final
+      assign centroid_final = centroids;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_active[l] = measured_valid & ((measured_pixel + 7'(l)) < 7'(BLOCK_PIXELS));
+    end
+  end
+
+  // centroid accumulators
+  assign store = assigned_valid & assigned_final;
+
+  for (genvar k = 0; k < 8; k++) begin : g_centroid
+    logic [LANES-1:0] member;
+
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        member[l] = lane_nearest[l][k];
+      end
+    end
+
+    cat_centroid_acc u_acc (
+      .clk           (clk),
+      .clear         (seeded | reload),
+      .accumulate    (accumulating),
+      .member        (member),
+      .pixels        (lane_assigned),
+      .seed_load     (seed_load[k]),
+      .seed          (rd_data[PIXEL_W*k +: PIXEL_W]),
+      .divide_double (divide_first | divide_second),
+      .divide_single (divide_last),
+      .mean          (centroid_mean[k]),
+      .occupied      (centroid_occupied[k])
+    );
+  end
+
+  // used centroids of the final pass
+  always_comb begin
+    used_next = used;
+    for (int l = 0; l < LANES; l++) begin
+      if (!lane_escape[l]) begin
+        used_next |= lane_nearest[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload) begin
+      used <= '0;
+    end
+    else if (store) begin
+      used <= used_next;
+    end
+  end
+
+  always_comb begin
+    used_count = '0;
+    for (int k = 0; k < 8; k++) begin
+      rank[k] = used_count[2:0];
+      used_count += 4'(used[k]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      palette_color[j] = '0;
+      for (int k = j; k < 8; k++) begin
+        if (used[k] && rank[k] == 3'(j)) begin
+          palette_color[j] |= centroid_final[k];
+        end
+      end
+    end
+  end
+
+  function automatic logic [2:0] encode(input logic [7:0] onehot);
+    encode = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (onehot[k]) begin
+        encode |= 3'(k);
+      end
+    end
+  endfunction
+
+  // the final pass writes centroid indices into the symbols, which the
+  // conversion then turns into palette positions in place
+  always_ff @(posedge clk) begin
+    if (convert) begin
+      pal_result.used_count <= used_count;
+      pal_result.escape_any <= |pal_result.escape_mask;
+      pal_result.colors <= palette_color;
+      for (int p = 0; p < BLOCK_PIXELS; p++) begin
+        if (pal_result.escape_mask[p]) begin
+          pal_result.symbols[p] <= used_count;
+        end
+        else begin
+          pal_result.symbols[p] <= {1'b0, rank[pal_result.symbols[p][2:0]]};
+        end
+      end
+    end
+    else if (store) begin
+      for (int p = 0; p < BLOCK_PIXELS; p++) begin
+        if (assigned_pixel == 7'(p - p % LANES)) begin
+          pal_result.symbols[p] <= {1'b0, encode(lane_nearest[p % LANES])};
+          pal_result.escape_mask[p] <= lane_escape[p % LANES];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b1;
+    end
+    else if (advance) begin
+      done <= 1'b0;
+    end
+    else if (convert || block_state == BLOCK_IDLE) begin
+      done <= 1'b1;
+    end
+  end
+
+endmodule
