@@ -91,7 +91,7 @@ History
   Pixel ``q`` (modulo 4,096) lies in history bank ``q[3:2]``, word ``q[11:4]``, bits ``30 q[1:0] + 29`` down to ``30 q[1:0]``. Bits 127:120 of a word are written as zero. Any eight consecutive positions lie in at most three banks.
 
 Inserts
-  When block ``m`` is written back, its strings at ``q`` = 0 to 60 are hashed from the reconstructed pixels, in ascending ``q``. A string whose hash equals, in all 15 bits, the hash of the string at ``q - 1`` of the same block is not inserted. The others are insert requests. Consecutive requests (in ascending ``q``, with no request in between) to the same word of the same head bank form one merged access (one read and one write), and each bank accepts at most ``INSERT_BUDGET`` = 24 merged accesses per block. The requests of a merged access beyond that budget are dropped. For each request that is carried out, in ascending ``q``, the link of position ``64m + q`` becomes the bucket's current entry and the bucket becomes ``{check, (64m + q) mod 4096}``. Every other link of the block (positions not inserted, dropped requests, and ``q`` = 61 to 63) is written with the empty code.
+  When block ``m`` is written back, its strings at ``q`` = 0 to 60 are hashed from the reconstructed pixels, in ascending ``q``. A string whose hash equals, in all 15 bits, the hash of the string at ``q - 1`` of the same block is not inserted. The others are insert requests. Consecutive requests (in ascending ``q``, with no request in between) to the same word of the same head bank form one merged access (one read and one write), and each bank accepts at most ``INSERT_BUDGET`` = 16 merged accesses per block. The requests of a merged access beyond that budget are dropped. For each request that is carried out, in ascending ``q``, the link of position ``64m + q`` becomes the bucket's current entry and the bucket becomes ``{check, (64m + q) mod 4096}``. Every other link of the block (positions not inserted, dropped requests, and ``q`` = 61 to 63) is written with the empty code.
 
 Lookups
   For block ``n``, the strings at ``p`` = 0 to 60 are hashed from the source pixels and looked up in ascending ``p``. Each head bank serves at most ``LOOKUP_BUDGET`` = 32 lookups per block. A lookup beyond its bank's budget finds the empty code. A lookup returns the bucket's entry as the position's first candidate.
@@ -100,7 +100,7 @@ Window
   For pixel ``p`` of block ``n`` a candidate at distance ``d`` is usable only when ``65 + p <= d <= min(4095, 64n + p)``. The distance of a candidate entry is ``d = (g - position) mod 4096`` with ``g = 64n + p``. A match of length ``L`` reads history positions ``g - d`` to ``g - d + L - 1``, which must all be written, so ``L <= d - 64 - p``, and the match stays inside the block, so ``L <= 64 - p``. The bound ``Lmax(d) = min(64 - p, d - 64 - p)``.
 
 Greedy parse
-  The parse starts at ``p = 0`` with the block budgets ``links = LINK_BUDGET`` (16) and ``beats = BEAT_BUDGET`` (16). At each position ``p <= 60``:
+  The parse starts at ``p = 0`` with the block budgets ``links = LINK_BUDGET`` (6) and ``beats = BEAT_BUDGET`` (8). At each position ``p <= 60``:
 
   1. ``best_length = 0``, ``best_distance = 0``, ``last_distance = 0``, ``followed = 0``, and the candidate is the position's lookup entry.
   2. If the candidate is the empty code, the walk ends. Otherwise compute ``d``. If ``d <= last_distance``, or ``d < 65 + p``, or ``d > min(4095, 64n + p)``, the walk ends. Set ``last_distance = d``.
@@ -185,21 +185,21 @@ memory            accesses                                                      
 ================= ================================================================ ==========
 block buffer      8 writes, 8 seeding reads, 32 pass reads, 16 matcher reads,      80
                   8 reconstruction reads, 8 packer reads
-head, each bank   32 lookups and 24 merged inserts of one read and one write       80
-chain, each bank  4 word writes and at most 16 link reads                          20
-history, each     4 word writes and at most 16 compare beats                       20
+head, each bank   32 lookups and 16 merged inserts of one read and one write       64
+chain, each bank  4 word writes and at most 6 link reads                           10
+history, each     4 word writes and at most 8 compare beats                        12
 bank
 predictor         32 reads and 32 writes                                           64
 ================= ================================================================ ==========
 
-The head table's budgets are the binding ones. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the insert budget, while a hash sequence that sends every string to one bank loses its lookups after the 32nd and its inserts after the 24th merged access. Both limits are part of the coding rules, so the model applies them too.
+The head table's budgets are the binding ones. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the insert budget, while a hash sequence that sends every string to one bank loses its lookups after the 32nd and its inserts after the 16th merged access. Both limits are part of the coding rules, so the model applies them too.
 
 Interval and throughput
 -----------------------
 
 The block interval is ``384 / LANES`` cycles: 96 at the planned LANES = 4. The palette unit sets it. A block has four dependent pixel passes of ``ceil(64 / LANES)`` cycles (16 at four lanes) and three pass boundaries of at most 10 cycles for drain, division and reload, which is 94 of 96 cycles. Seeding reads the next block's diagonal while the current block is still being clustered. LANES = 3 gives 22-cycle passes and 118 of 128 cycles. LANES = 5 or 6 would need two blocks interleaved in the palette unit and a new review, because four dependent passes no longer fit the interval and the block buffer has no read slots left.
 
-At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking. The string matcher's budgets bound its stage 2 work to 16 links of two cycles, 16 compare beats and the lookups, and the frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
+At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking. The string matcher's budgets bound its stage 2 work to 6 links of two cycles, 8 compare beats and the lookups, and the frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
 
 Clocks, resets and modes
 ------------------------

@@ -269,8 +269,10 @@ def matcher_frames():
     colors = [one_bank_color(rng) for _ in range(8)]
     first = palette_block(rng, colors)
     second = palette_block(rng, colors)
+    # the strings after the break were dropped at insert, and the break ends a compare beat
+    cut = model.INSERT_BUDGET + 7
     broken = list(first)
-    broken[30] = next(color for color in colors if color != first[30])
+    broken[cut] = next(color for color in colors if color != first[cut])
     one_bank = [first, second, broken, second[:32] + first[:32]]
 
     # decoys in the same bucket with another check use up the links
@@ -281,11 +283,9 @@ def matcher_frames():
     for index, source in enumerate(sources):
         start = 16 * index
         decoy = [source[start] ^ (rng.randint(1, 15) << 11)] + source[start + 1:start + 4]
-        block = [paper] * 64
-        for q in (1, 11, 21, 31, 41):
-            block[q:q + 4] = decoy
-        for k, color in enumerate(decoy):
-            block[9 * (k + 1)] = color
+        # five copies at the start fit the insert budget, and pixel 27 seeds the last color
+        block = decoy * 5 + [paper] * 44
+        block[27] = decoy[3]
         decoys.append(block)
     target = [value for index, source in enumerate(sources) for value in source[16 * index:16 * index + 16]]
     links = sources + decoys + [[paper] * 64, target]
@@ -380,8 +380,14 @@ def frames_frames():
     papers = [random_color(rng) for _ in range(6)]
     inks = [random_color(rng) for _ in range(3)]
     noise_base = (500, 420, 300)
-    variants = [glyphs[0][:8] + palette_block(rng, [random_color(rng) for _ in range(8)])[8:]
-                for _ in range(4)]
+
+    # variants of glyph 0 with another check on the first string cost a link each but no
+    # compare beat. Every color sits on the diagonal to keep the reconstruction exact.
+    variants = []
+    for k in range(4):
+        top = glyphs[0][:8]
+        top[0] ^= (k + 1) << 11
+        variants.append(top + palette_block(rng, list(dict.fromkeys(top)))[8:])
     long = list(first)
     for n in range(len(first), 64):
         kind = n % 8

@@ -22,9 +22,9 @@ package cataract_pkg;
   parameter int HIST_POS_W = 12;
   parameter int MIN_MATCH = 4;
   parameter int LOOKUP_BUDGET = 32;
-  parameter int INSERT_BUDGET = 24;
-  parameter int LINK_BUDGET = 16;
-  parameter int BEAT_BUDGET = 16;
+  parameter int INSERT_BUDGET = 16;
+  parameter int LINK_BUDGET = 6;
+  parameter int BEAT_BUDGET = 8;
   parameter int MAX_MATCHES = 16;
   parameter logic [15:0] HEAD_EMPTY = 16'hFFFF;
 
