@@ -1,0 +1,64 @@
+include tools/flow.mk
+
+NUM_CORES := 4
+BUILD := build
+OUT := $(BUILD)/cataract
+STAMPS := $(BUILD)/stamps
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/cataract/base
+
+# design.json's RTL in its order, with its patterns expanded
+RTL_FILES ?= $(shell python3 -c 'import glob, json; \
+  files = [name for entry in json.load(open("design.json"))["files"] for name in sorted(glob.glob(entry))]; \
+  print(" ".join(dict.fromkeys(name for name in files if name.startswith("rtl/"))))')
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base BUILD_DIR=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
+WRITE_DEF = $(OPENROAD_EXE) -exit flow/write_def.tcl
+
+synth_inputs = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk
+floorplan_inputs = $(OUT)/synth.v constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/flow.mk
+place_inputs = $(OUT)/floorplan.def constraints/func.sdc flow/config.mk flow/scan.tcl flow/place_repair.tcl \
+  tools/flow.mk
+
+.PHONY: synth floorplan place timing check-floorplan FORCE
+
+synth: $(OUT)/synth.def
+floorplan: $(OUT)/floorplan.def
+place: $(OUT)/placed.def
+
+# a stage's stamp changes only when the content of its inputs does, and the stages run in order
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $($*_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sha: $(OUT)/synth.def
+$(STAMPS)/place.sha: $(OUT)/floorplan.def
+
+$(OUT)/synth.def: $(STAMPS)/synth.sha
+	mkdir -p $(OUT)
+	$(SYNTHESIZE) $(OUT) $(RTL_FILES) > $(OUT)/synth.log 2>&1
+	$(ORFS) do-yosys do-1_synth
+	cp $(RESULTS)/1_synth.odb $(OUT)/synth.odb
+	DB_FILE=$(OUT)/synth.odb DEF_FILE=$@ $(WRITE_DEF)
+
+$(OUT)/synth.v: $(OUT)/synth.def
+
+$(OUT)/floorplan.def: $(STAMPS)/floorplan.sha
+	RESULTS_DIR=$(RESULTS) OUTLINE_FILE=$(OUT)/outline.mk $(OPENROAD_EXE) -exit flow/floorplan.tcl
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
+	DB_FILE=$(OUT)/floorplan.odb DEF_FILE=$@ $(WRITE_DEF)
+
+$(OUT)/placed.def: $(STAMPS)/place.sha
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(OUT)/placed.odb
+	DB_FILE=$(OUT)/placed.odb DEF_FILE=$@ $(WRITE_DEF)
+
+timing: $(OUT)/placed.def
+	DB_FILE=$(OUT)/placed.odb $(OPENROAD_EXE) -exit flow/report_timing.tcl > $(OUT)/placed_timing.txt
+
+check-floorplan: $(OUT)/placed.def
+	python3 flow/check_floorplan.py --def $(OUT)/placed.def --config flow/config.mk --outline $(OUT)/outline.mk
