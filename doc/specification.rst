@@ -223,3 +223,36 @@ shift    both at 10 ns      scan chain load and unload (scan_en and scan_mode)
 ======== ================== ==================================================
 
 Full scan uses the ASAP7 scan flop (SDFH, QN output only, so chains invert). There are 16 chains, stitched by location after placement and split by clock domain: chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In shift mode the reset synchronizers are bypassed and every clock gate is open.
+
+Floorplan
+---------
+
+The outline is a rectangle whose height is 1.6 times its width, so the south edge is the short one, at 53% utilization (cells, taps and macros over the core) on the routed layout. The outline is computed from the synthesized netlist by ``flow/floorplan.tcl``: the synthesized cell area plus the growth of the scan swap, times 1.20 for the clock tree, hold and repair buffers, plus taps and the 11,524 um2 of macros, divided by 0.53. The first synthesis at LANES = 4 gave 15,395 um2 of cells (108,000 cells, twice the plan's estimate of 50,000), which set a core of 195.4 x 312.7 um in a die of 199.7 x 317.0 um, against the plan's 156 x 250 um. The region table of the plan is scaled to that core.
+
+============= ============================ ====================================================
+region        place                        contents
+============= ============================ ====================================================
+south band    full width, lowest 12%       port registers, input stage, packer output stage,
+                                           the crossing of the input and output buses
+south-west    west edge above the band     block buffer, mirrored so its pins face east
+west strip    west edge, from 33% up       palette unit among its centroid registers, both
+                                           predictor banks (mirrored, pins east),
+                                           configuration registers near the west pins
+centre-north  north edge, centre           history banks as a 2 x 2 group, west column
+                                           mirrored, pins facing a 16 um channel that holds
+                                           the rotator and the comparators
+north-east    north-east corner            head banks above chain banks in two columns of
+                                           three, west column mirrored, pins facing a 14 um
+                                           channel that holds the chain walk and hash logic
+centre-south  the rest                     mode decision, index-map coder, packer, matcher
+                                           lookup and insert control
+============= ============================ ====================================================
+
+Both AXI4-Stream interfaces are on the south edge in the frame-fetch neighbor's frozen order, west to east: s_axis_tvalid, s_axis_tready, s_axis_tuser, s_axis_tlast, then for each lane k = 0 to 3 the input lane s_axis_tdata[30k+29:30k], the output byte m_axis_tdata[16k+7:16k] and the output byte m_axis_tdata[16k+15:16k+8], and last m_axis_tkeep[7:0], m_axis_tlast, m_axis_tvalid and m_axis_tready. Within a bus the low bit is the westmost. The AXI4-Lite port, the clocks, the resets and the scan port are on the west edge. North and east carry no pins. Because the output bytes interleave the input lanes, the two buses cross in the south band, which is why the band holds only port registers and the short paths next to them.
+
+Each macro has a 1 um halo. Macros on the north edge are flush with it, and the block buffer and the predictor banks are flush with the west edge, so no short row between a macro and the core edge loses its taps.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) that cross the macros' M4 supply bars, M6 straps (0.288 um, 5.4 um pitch), and an M8 and M9 mesh (1.6 um straps at 21.6 um pitch) whose M9 straps are the block's supply pins. M7 carries only the vias of the stacks from M6 to M9, so all of M7 is left to signals. Signals route on M2 to M7. Static IR drop must stay within 2% on each rail at the workload's power with the macro powers of the memory table added (4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 27 mW in all).
