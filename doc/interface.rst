@@ -196,4 +196,4 @@ Counting the first rising edge that reads the pin high again as edge 1, the logi
 Scan
 ----
 
-The scan ports are for the tester. With scan_mode high, both reset synchronizers are bypassed and each reset pin drives its domain's reset directly. With scan_en high, every clock gate is on, so all registers shift. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In shift mode both clocks run at 100 MHz. The chains are stitched after placement, so in the RTL scan_out is tied low and scan_in is unused. In functional operation scan_en and scan_mode must be held low.
+The scan ports are for the tester. With scan_mode high, the output of both reset synchronizers is bypassed and both resets are held inactive, because the synchronizer flops are in the chains and shift test data. With scan_en high, every clock gate is on, so all registers shift. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In shift mode both clocks run at 100 MHz. The chains are stitched after placement, so in the RTL scan_out is tied low and scan_in is unused. In functional operation scan_en and scan_mode must be held low.

@@ -222,7 +222,7 @@ func     as above           normal operation
 shift    both at 10 ns      scan chain load and unload (scan_en and scan_mode)
 ======== ================== ==================================================
 
-Full scan uses the ASAP7 scan flop (SDFH, QN output only, so chains invert). There are 16 chains, stitched by location after placement and split by clock domain: chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In shift mode the reset synchronizers are bypassed and every clock gate is open.
+Full scan uses the ASAP7 scan flop (SDFH, QN output only, so chains invert). There are 16 chains, stitched by location after placement and split by clock domain: chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In scan mode the output of the reset synchronizers is bypassed and the resets are held inactive, because the synchronizer flops shift test data like every other flop. With scan_en high every clock gate is open.
 
 Floorplan
 ---------

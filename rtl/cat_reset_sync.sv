@@ -12,7 +12,7 @@ module cat_reset_sync (
     sync_n <= {sync_n[0], rst_n_in};
   end
 
-  // the tester drives the reset pin directly in scan mode
-  assign rst = scan_mode ? ~rst_n_in : ~sync_n[1];
+  // in scan mode the synchronizer flops shift test data, so their output is bypassed and the reset held off
+  assign rst = ~sync_n[1] & ~scan_mode;
 
 endmodule
