@@ -1,0 +1,50 @@
+CI on a fresh build
+===================
+
+The CI path (``.ci/run``, which installs the missing packages and runs ``make ci``) was run on a
+copy of the working tree with an empty build folder, an empty ``HOME`` and ``CI=true``, on four
+threads. All eight steps passed in 555 s, against the 20 minutes that CI aims at:
+
+================  ============================  ======  ======
+Step              Target                        Time    Result
+================  ============================  ======  ======
+cases             ``check-cases``               3 s     PASS
+signoff           ``signoff-ci``                34 s    PASS
+flow              ``synth floorplan place``     98 s    PASS
+check-placed      ``check-placed``              3 s     PASS
+equiv             ``equiv``                     26 s    PASS
+early             ``early``                     384 s   PASS
+check-floorplan   ``check-floorplan``           4 s     PASS
+xcheck            ``xcheck``                    1 s     PASS
+================  ============================  ======  ======
+
+Installing the packages took about 2 s more. The signoff step ran lock, design and bench and ended in
+SIGNOFF PARTIAL. The early run on the placed DEF passed lock, placement (taps), exceptions, sdc and
+constrained in both modes and ended in SIGNOFF PARTIAL. It takes two thirds of the time.
+
+Equivalence
+-----------
+
+The placed netlist (130,344 cells and the 13 SRAMs, with the 16 scan chains stitched) was proved
+equal to the RTL in 26 s, with ``scan_en`` and ``scan_mode`` held at 0, both clocks listed, glitches
+on clocks and resets unchecked, and the SRAMs compared at their pins. ``scan_out`` is left out of
+both sides, because the RTL ties it low.
+
+A copy of the netlist with one inverter turned into a buffer was not proved. The run ended after 14
+minutes with no answer (exit 2), not with a counterexample, and named ten differing points at the
+block buffer's pins. Only exit 0 passes, and the time budget of a run is 900 s, so that a netlist
+that cannot be proved fails in about a quarter of an hour. The checker's lines for both runs are
+kept in ``tools/logs/equiv.txt``.
+
+Packages
+--------
+
+On this machine image, ``apt-get install python3`` reinstalled python3 and removed
+python3-distutils, although python3 was already installed. ``.ci/run`` therefore installs with
+``--no-upgrade`` and leaves every installed package as it is.
+
+Not run
+-------
+
+The mutants check is not part of CI yet, because it cannot run on this RTL. Coverage joins at RTL
+freeze.
