@@ -16,15 +16,19 @@ module cat_bbuf
   output logic [BBUF_DATA_W-1:0] rd_data
 );
 
-  // fixed priority, reads before the write
+  // fixed priority: the palette unit, then the input's write, then the other readers, so the next
+  // block is complete in time for the palette unit's overlapped seeding
+  logic palette_req;
+
+  assign palette_req = rd_req[0];
+  assign wr_gnt = wr_req & ~palette_req;
+
   always_comb begin
     rd_gnt[0] = rd_req[0];
-    rd_gnt[1] = rd_req[1] & ~rd_req[0];
-    rd_gnt[2] = rd_req[2] & ~|rd_req[1:0];
-    rd_gnt[3] = rd_req[3] & ~|rd_req[2:0];
+    rd_gnt[1] = rd_req[1] & ~rd_req[0] & ~wr_req;
+    rd_gnt[2] = rd_req[2] & ~|rd_req[1:0] & ~wr_req;
+    rd_gnt[3] = rd_req[3] & ~|rd_req[2:0] & ~wr_req;
   end
-
-  assign wr_gnt = wr_req & ~|rd_req;
 
   // memory pins
   logic       ram_ce;
@@ -36,10 +40,16 @@ module cat_bbuf
 
   always_comb begin
     ram_addr = wr_addr;
-    for (int client = 3; client >= 0; client--) begin
+    for (int client = 3; client >= 1; client--) begin
       if (rd_req[client]) begin
         ram_addr = rd_addr[client];
       end
+    end
+    if (wr_req) begin
+      ram_addr = wr_addr;
+    end
+    if (rd_req[0]) begin
+      ram_addr = rd_addr[0];
     end
   end
 

@@ -1,0 +1,160 @@
+module cat_match_fetch
+  import cataract_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   advance,
+  input  block_t                 blk_s1,
+  input  block_t                 blk_s2,
+  output logic                   rd_req,
+  output logic [5:0]             rd_addr,
+  input  logic                   rd_gnt,
+  input  logic                   rd_valid,
+  input  logic [BBUF_DATA_W-1:0] rd_data,
+  output logic                   source_load,
+  output logic [2:0]             source_row,
+  output logic [3:0]             source_rows,
+  output logic [60:0][14:0]      hashes,
+  output logic [1:0]             first_valid,
+  output logic [1:0][5:0]        first_position,
+  output logic [1:0][14:0]       first_hash,
+  output logic                   done
+);
+
+  // parse rows before hash rows
+  logic [4:0] request;
+  logic       request_valid;
+  logic [3:0] received;
+  logic [3:0] hashed;
+
+  assign request_valid = request[3] ? blk_s1.valid : blk_s2.valid;
+  assign rd_req = ~request[4] & request_valid;
+  assign rd_addr = request[3] ? {blk_s1.slot, request[2:0]} : {blk_s2.slot, request[2:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 5'd16;
+    end else if (advance) begin
+      request <= '0;
+    end else if (~request[4] & ~request_valid) begin
+      request <= {request[4:3] + 2'd1, 3'd0};
+    end else if (rd_req & rd_gnt) begin
+      request <= request + 5'd1;
+    end
+  end
+
+  // stage and row of each read
+  logic [3:0] flight_tag;
+  logic [3:0] arrive_tag;
+
+  always_ff @(posedge clk) begin
+    flight_tag <= request[3:0];
+    arrive_tag <= flight_tag;
+  end
+
+  assign source_load = rd_valid & ~arrive_tag[3];
+  assign source_row = arrive_tag[2:0];
+  assign source_rows = received;
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      received <= '0;
+      hashed <= '0;
+    end else if (rd_valid) begin
+      if (arrive_tag[3]) begin
+        hashed <= hashed + 4'd1;
+      end else begin
+        received <= received + 4'd1;
+      end
+    end
+  end
+
+  assign done = (~blk_s1.valid | hashed[3]) & (~blk_s2.valid | received[3]);
+
+  // strings ending in this row
+  logic [2:0][PIXEL_W-1:0]  carry;
+  logic [10:0][PIXEL_W-1:0] window;
+  logic [7:0][14:0]         row_hash;
+  logic                     hash_load;
+
+  assign hash_load = rd_valid & arrive_tag[3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      window[i] = carry[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      window[3+i] = rd_data[PIXEL_W*i +: PIXEL_W];
+    end
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_hash
+    cat_match_string_hash u_hash (
+      .string_pixels ({window[unit+3], window[unit+2], window[unit+1], window[unit]}),
+      .hash          (row_hash[unit])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (hash_load) begin
+      for (int i = 0; i < 3; i++) begin
+        carry[i] <= rd_data[PIXEL_W*(5+i) +: PIXEL_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 61; p++) begin
+      if (hash_load & (arrive_tag[2:0] == 3'((p + 3) / 8))) begin
+        hashes[p] <= row_hash[(p + 3) % 8];
+      end
+    end
+  end
+
+  // first string of each bank, looked up in the advance cycle
+  logic [1:0][7:0] unit_bank;
+  logic [1:0][7:0] unit_first;
+  logic [1:0]      unit_any;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_first
+    always_comb begin
+      for (int unit = 0; unit < 8; unit++) begin
+        unit_bank[bank][unit] = (row_hash[unit][0] == 1'(bank))
+                              & ((arrive_tag[2:0] != 3'd0) | (unit >= 3))
+                              & ((arrive_tag[2:0] != 3'd7) | (unit < 5));
+      end
+    end
+
+    cat_match_first #(.WIDTH(8)) u_first (
+      .request (unit_bank[bank]),
+      .grant   (unit_first[bank]),
+      .any     (unit_any[bank])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      first_valid <= '0;
+    end else if (hash_load) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (unit_any[bank]) begin
+          first_valid[bank] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (hash_load & ~first_valid[bank]) begin
+        for (int unit = 0; unit < 8; unit++) begin
+          if (unit_first[bank][unit]) begin
+            first_position[bank] <= 6'({arrive_tag[2:0], 3'd0} + 6'(unit) - 6'd3);
+            first_hash[bank] <= row_hash[unit];
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,336 @@
+module cat_match_insert
+  import cataract_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              advance,
+  input  block_t            blk,
+  input  logic [1:0]        lookup_done,
+  input  logic              wb_valid,
+  output logic              wb_ready,
+  input  logic [3:0]        wb_index,
+  input  logic [119:0]      wb_pixels,
+  input  logic [3:0]        history_busy,
+  output logic              history_claim,
+  output logic [1:0]        history_claim_bank,
+  output logic              history_write,
+  output logic [1:0]        history_write_bank,
+  output logic [7:0]        history_write_addr,
+  output logic [127:0]      history_write_data,
+  output logic [1:0]        head_ce,
+  output logic [1:0]        head_we,
+  output logic [1:0][7:0]   head_addr,
+  output logic [1:0][63:0]  head_wdata,
+  input  logic [1:0][63:0]  head_rdata,
+  input  logic              chain_busy,
+  output logic [3:0]        chain_ce,
+  output logic [3:0][7:0]   chain_addr,
+  output logic [3:0][63:0]  chain_wdata,
+  output logic              done
+);
+
+  localparam int GROUP_W = $clog2(INSERT_BUDGET + 2);
+
+  // write-back, refused while a compare reads the bank
+  logic [4:0] received;
+  logic       accept;
+
+  assign wb_ready = blk.valid & ~received[4] & ~history_busy[wb_index[1:0]];
+  assign accept = wb_valid & wb_ready;
+
+  assign history_write = accept;
+  assign history_write_bank = wb_index[1:0];
+  assign history_write_addr = {blk.base, wb_index[3:2]};
+  assign history_write_data = {8'd0, wb_pixels};
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      received <= '0;
+    end else if (accept) begin
+      received <= received + 5'd1;
+    end
+  end
+
+  // a refused word claims its bank from the cycle after next
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      history_claim <= 1'b0;
+    end else begin
+      history_claim <= blk.valid & ~received[4] & wb_valid & ~wb_ready;
+    end
+  end
+
+  assign history_claim_bank = wb_index[1:0];
+
+  // strings 4i - 3 to 4i of word i
+  logic [2:0][PIXEL_W-1:0] carry;
+  logic [6:0][PIXEL_W-1:0] window;
+  logic [3:0][14:0]        word_hash;
+  logic [14:0]             last_hash;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      window[i] = carry[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      window[3+i] = wb_pixels[PIXEL_W*i +: PIXEL_W];
+    end
+  end
+
+  for (genvar unit = 0; unit < 4; unit++) begin : g_hash
+    cat_match_string_hash u_hash (
+      .string_pixels ({window[unit+3], window[unit+2], window[unit+1], window[unit]}),
+      .hash          (word_hash[unit])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      last_hash <= word_hash[3];
+      for (int i = 0; i < 3; i++) begin
+        carry[i] <= wb_pixels[PIXEL_W*(i+1) +: PIXEL_W];
+      end
+    end
+  end
+
+  // request, budget and run per string
+  logic [1:0][GROUP_W-1:0] groups;
+  logic [1:0][4:0]         room;
+  logic [3:0]              unit_request;
+  logic [3:0]              unit_start;
+  logic [3:0]              unit_carried;
+  logic [1:0][GROUP_W-1:0] groups_next;
+
+  // budget room k accesses ahead
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 5; k++) begin
+        room[bank][k] = {1'b0, groups[bank]} + (GROUP_W + 1)'(k) <= (GROUP_W + 1)'(INSERT_BUDGET);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int unit = 0; unit < 4; unit++) begin
+      logic [14:0] previous;
+      logic [2:0]  starts;
+      previous = (unit == 0) ? last_hash : word_hash[unit-1];
+      if (wb_index == 4'd0) begin
+        unit_request[unit] = unit == 3;
+        unit_start[unit] = unit == 3;
+      end else begin
+        unit_request[unit] = word_hash[unit] != previous;
+        unit_start[unit] = unit_request[unit]
+                         & ({word_hash[unit][10:3], word_hash[unit][0]} != {previous[10:3], previous[0]});
+      end
+      // accesses past the budget are dropped whole
+      starts = {2'd0, unit_start[unit]};
+      for (int earlier = 0; earlier < unit; earlier++) begin
+        starts = starts + {2'd0, unit_start[earlier] & (word_hash[earlier][0] == word_hash[unit][0])};
+      end
+      unit_carried[unit] = unit_request[unit] & room[word_hash[unit][0]][starts];
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      groups_next[bank] = groups[bank];
+      for (int unit = 0; unit < 4; unit++) begin
+        if (unit_start[unit] & (word_hash[unit][0] == 1'(bank)) & (groups_next[bank] <= GROUP_W'(INSERT_BUDGET))) begin
+          groups_next[bank] = groups_next[bank] + GROUP_W'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      groups <= '0;
+    end else if (accept) begin
+      groups <= groups_next;
+    end
+  end
+
+  // request table, field holds hash then link
+  logic [60:0][15:0] field;
+  logic [60:0]       requested;
+  logic [60:0]       string_bank;
+  logic [60:0]       group_start;
+  logic [60:0]       hashed;
+  logic [60:0]       link_set;
+
+  // words arrive in order
+  always_comb begin
+    for (int q = 0; q < 61; q++) begin
+      hashed[q] = received > 5'((q + 3) / 4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      requested <= '0;
+    end else if (accept) begin
+      for (int q = 0; q < 61; q++) begin
+        if (wb_index == 4'((q + 3) / 4)) begin
+          requested[q] <= unit_carried[(q + 3) % 4];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      for (int q = 0; q < 61; q++) begin
+        if (wb_index == 4'((q + 3) / 4)) begin
+          string_bank[q] <= word_hash[(q + 3) % 4][0];
+          group_start[q] <= unit_start[(q + 3) % 4];
+        end
+      end
+    end
+  end
+
+  // one head update engine per bank
+  logic [1:0][60:0]      bank_requests;
+  logic [60:0][14:0]     hashes;
+  logic [1:0][1:0]       link_valid;
+  logic [1:0][5:0]       link_position;
+  logic [1:0][1:0][15:0] link_value;
+  logic [1:0]            finished;
+
+  always_comb begin
+    for (int q = 0; q < 61; q++) begin
+      hashes[q] = field[q][14:0];
+      bank_requests[0][q] = requested[q] & ~string_bank[q];
+      bank_requests[1][q] = requested[q] & string_bank[q];
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    cat_match_head_update u_update (
+      .clk           (clk),
+      .rst           (rst),
+      .advance       (advance),
+      .enable        (lookup_done[bank] & blk.valid),
+      .base          (blk.base),
+      .requests      (bank_requests[bank]),
+      .complete      (hashed[60]),
+      .group_start   (group_start),
+      .hashes        (hashes),
+      .head_ce       (head_ce[bank]),
+      .head_we       (head_we[bank]),
+      .head_addr     (head_addr[bank]),
+      .head_wdata    (head_wdata[bank]),
+      .head_rdata    (head_rdata[bank]),
+      .link_valid    (link_valid[bank]),
+      .link_position (link_position[bank]),
+      .link_value    (link_value[bank]),
+      .finished      (finished[bank])
+    );
+  end
+
+  // hashes, then links from the string's bank
+  logic [60:0] first_lane;
+  logic [60:0] pair_lane;
+
+  always_comb begin
+    for (int q = 0; q < 61; q++) begin
+      first_lane[q] = link_valid[string_bank[q]][0] & (link_position[string_bank[q]] == 6'(q));
+      if (q == 0) begin
+        pair_lane[q] = 1'b0;
+      end else begin
+        pair_lane[q] = link_valid[string_bank[q]][1] & (link_position[string_bank[q]] == 6'(q - 1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      link_set <= '0;
+    end else begin
+      link_set <= link_set | first_lane | pair_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 61; q++) begin
+      if (accept & (wb_index == 4'((q + 3) / 4))) begin
+        field[q] <= {1'b0, word_hash[(q + 3) % 4]};
+      end else if (first_lane[q]) begin
+        field[q] <= link_value[string_bank[q]][0];
+      end else if (pair_lane[q]) begin
+        field[q] <= link_value[string_bank[q]][1];
+      end
+    end
+  end
+
+  // final links
+  logic [63:0] final_link;
+
+  always_comb begin
+    final_link = '1;
+    for (int q = 0; q < 61; q++) begin
+      final_link[q] = hashed[q] & (~requested[q] | link_set[q]);
+    end
+  end
+
+  // chain words, one writer per bank
+  logic [3:0][2:0]   chain_index;
+  logic [3:0]        chain_pending;
+  logic [3:0]        chain_ready;
+  logic [3:0]        chain_ready_next;
+  logic [3:0][3:0]   chain_word_next;
+  logic [3:0]        chain_written;
+  logic [3:0][3:0]   chain_word;
+  logic [63:0][15:0] link_view;
+
+  // positions 61 to 63 stay empty
+  always_comb begin
+    link_view = {64{HEAD_EMPTY}};
+    for (int q = 0; q < 61; q++) begin
+      if (link_set[q]) begin
+        link_view[q] = field[q];
+      end
+    end
+    for (int chain = 0; chain < 4; chain++) begin
+      chain_word[chain] = {chain_index[chain][1:0], 2'(chain)};
+      chain_word_next[chain] = {chain_index[chain][1:0] + 2'd1, 2'(chain)};
+      chain_ready[chain] = blk.valid & ~chain_index[chain][2] & (&final_link[{chain_word[chain], 2'd0} +: 4]);
+      chain_ready_next[chain] = blk.valid & (chain_index[chain] < 3'd3)
+                              & (&final_link[{chain_word_next[chain], 2'd0} +: 4]);
+      for (int i = 0; i < 4; i++) begin
+        chain_wdata[chain][16*i +: 16] = link_view[{chain_word[chain], 2'(i)}];
+      end
+      chain_addr[chain] = {blk.base, chain_index[chain][1:0]};
+    end
+  end
+
+  assign chain_written = chain_pending & {4{~chain_busy}};
+  assign chain_ce = chain_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      chain_index <= '0;
+      chain_pending <= '0;
+    end else begin
+      for (int chain = 0; chain < 4; chain++) begin
+        // next word right after a write
+        if (chain_written[chain]) begin
+          chain_index[chain] <= chain_index[chain] + 3'd1;
+          chain_pending[chain] <= chain_ready_next[chain];
+        end else if (chain_ready[chain]) begin
+          chain_pending[chain] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // the last writes may take place in the cycle that raises done
+  logic [3:0] chain_finishing;
+
+  always_comb begin
+    for (int chain = 0; chain < 4; chain++) begin
+      chain_finishing[chain] = chain_index[chain][2] | (chain_written[chain] & (chain_index[chain] == 3'd3));
+    end
+  end
+
+  assign done = ~blk.valid
+              | (received[4] & (finished == 2'b11) & (&chain_finishing));
+
+endmodule

@@ -1,0 +1,353 @@
+module cat_matcher
+  import cataract_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   advance,
+  input  frame_cfg_t             frame_cfg,
+  input  block_t                 blk_s1,
+  input  block_t                 blk_s2,
+  input  block_t                 blk_s3,
+  input  logic                   clear_start,
+  output logic                   clear_busy,
+  output logic                   rd_req,
+  output logic [5:0]             rd_addr,
+  input  logic                   rd_gnt,
+  input  logic                   rd_valid,
+  input  logic [BBUF_DATA_W-1:0] rd_data,
+  input  logic                   wb_valid,
+  output logic                   wb_ready,
+  input  logic [3:0]             wb_index,
+  input  logic [119:0]           wb_pixels,
+  output tokens_t                tok_result,
+  output logic                   done
+);
+
+  // block buffer reads
+  logic              source_load;
+  logic [2:0]        source_row;
+  logic [3:0]        source_rows;
+  logic [60:0][14:0] block_hashes;
+  logic [1:0]        first_valid;
+  logic [1:0][5:0]   first_position;
+  logic [1:0][14:0]  first_hash;
+  logic              fetch_done;
+
+  cat_match_fetch u_fetch (
+    .clk            (clk),
+    .rst            (rst),
+    .advance        (advance),
+    .blk_s1         (blk_s1),
+    .blk_s2         (blk_s2),
+    .rd_req         (rd_req),
+    .rd_addr        (rd_addr),
+    .rd_gnt         (rd_gnt),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .source_load    (source_load),
+    .source_row     (source_row),
+    .source_rows    (source_rows),
+    .hashes         (block_hashes),
+    .first_valid    (first_valid),
+    .first_position (first_position),
+    .first_hash     (first_hash),
+    .done           (fetch_done)
+  );
+
+  // stage 2 lookups
+  logic [1:0]        lookup_ce;
+  logic [1:0][7:0]   lookup_addr;
+  logic [1:0][63:0]  head_rdata;
+  logic [60:0][11:0] entry_position;
+  logic [60:0][3:0]  string_check;
+  logic [60:0]       entry_usable;
+  logic [60:0]       entry_equal;
+  logic [60:0]       resolved;
+  logic [1:0]        lookup_done;
+
+  cat_match_lookup u_lookup (
+    .clk            (clk),
+    .rst            (rst),
+    .advance        (advance),
+    .blk            (blk_s2),
+    .next_valid     (blk_s1.valid),
+    .hashes         (block_hashes),
+    .first_valid    (first_valid),
+    .first_position (first_position),
+    .first_hash     (first_hash),
+    .head_ce        (lookup_ce),
+    .head_addr      (lookup_addr),
+    .head_rdata     (head_rdata),
+    .entry_position (entry_position),
+    .string_check   (string_check),
+    .entry_usable   (entry_usable),
+    .entry_equal    (entry_equal),
+    .resolved       (resolved),
+    .lookup_done    (lookup_done)
+  );
+
+  // stage 2 parse
+  logic [3:0][63:0]  chain_rdata;
+  logic [3:0]        walk_ce;
+  logic [7:0]        walk_addr;
+  logic              chain_busy;
+  logic [3:0]        compare_ce;
+  logic [3:0][7:0]   compare_addr;
+  logic [3:0][127:0] history_rdata;
+  logic [5:0]        beat_source;
+  logic [3:0]        beat_rotate;
+  logic [7:0]        beat_equal;
+  logic              history_claim;
+  logic [1:0]        history_claim_bank;
+  logic              parse_done;
+
+  cat_match_parse u_parse (
+    .clk                (clk),
+    .rst                (rst),
+    .advance            (advance),
+    .blk                (blk_s2),
+    .max_links          (frame_cfg.max_links),
+    .entry_position     (entry_position),
+    .string_check       (string_check),
+    .entry_usable       (entry_usable),
+    .entry_equal        (entry_equal),
+    .resolved           (resolved),
+    .source_rows        (source_rows),
+    .chain_rdata        (chain_rdata),
+    .chain_ce           (walk_ce),
+    .chain_addr         (walk_addr),
+    .chain_busy         (chain_busy),
+    .history_ce         (compare_ce),
+    .history_addr       (compare_addr),
+    .beat_source        (beat_source),
+    .beat_rotate        (beat_rotate),
+    .beat_equal         (beat_equal),
+    .history_claim      (history_claim),
+    .history_claim_bank (history_claim_bank),
+    .tokens             (tok_result),
+    .done               (parse_done)
+  );
+
+  cat_match_compare u_compare (
+    .clk           (clk),
+    .source_load   (source_load),
+    .source_row    (source_row),
+    .source_data   (rd_data),
+    .beat_source   (beat_source),
+    .beat_rotate   (beat_rotate),
+    .history_rdata (history_rdata),
+    .beat_equal    (beat_equal)
+  );
+
+  // stage 3 write-back and inserts
+  logic             history_write;
+  logic [1:0]       history_write_bank;
+  logic [7:0]       history_write_addr;
+  logic [127:0]     history_write_data;
+  logic [1:0]       insert_ce;
+  logic [1:0]       insert_we;
+  logic [1:0][7:0]  insert_addr;
+  logic [1:0][63:0] insert_wdata;
+  logic [3:0]       link_ce;
+  logic [3:0][7:0]  link_addr;
+  logic [3:0][63:0] link_wdata;
+  logic             insert_done;
+
+  cat_match_insert u_insert (
+    .clk                (clk),
+    .rst                (rst),
+    .advance            (advance),
+    .blk                (blk_s3),
+    .lookup_done        (lookup_done),
+    .wb_valid           (wb_valid),
+    .wb_ready           (wb_ready),
+    .wb_index           (wb_index),
+    .wb_pixels          (wb_pixels),
+    .history_busy       (compare_ce),
+    .history_claim      (history_claim),
+    .history_claim_bank (history_claim_bank),
+    .history_write      (history_write),
+    .history_write_bank (history_write_bank),
+    .history_write_addr (history_write_addr),
+    .history_write_data (history_write_data),
+    .head_ce            (insert_ce),
+    .head_we            (insert_we),
+    .head_addr          (insert_addr),
+    .head_wdata         (insert_wdata),
+    .head_rdata         (head_rdata),
+    .chain_busy         (chain_busy),
+    .chain_ce           (link_ce),
+    .chain_addr         (link_addr),
+    .chain_wdata        (link_wdata),
+    .done               (insert_done)
+  );
+
+  // head table sweep at frame start
+  logic       clear_active;
+  logic [7:0] clear_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_active <= 1'b0;
+      clear_address <= '0;
+    end else if (clear_start) begin
+      clear_active <= 1'b1;
+      clear_address <= '0;
+    end else if (clear_active) begin
+      clear_address <= clear_address + 8'd1;
+      if (clear_address == 8'd255) begin
+        clear_active <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_busy = clear_start | clear_active;
+
+  // history banks
+  logic [3:0]      history_ce;
+  logic [3:0]      history_we;
+  logic [3:0][7:0] history_addr;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      history_we[bank] = history_write & (history_write_bank == 2'(bank));
+      history_ce[bank] = compare_ce[bank] | history_we[bank];
+      history_addr[bank] = compare_ce[bank] ? compare_addr[bank] : history_write_addr;
+    end
+  end
+
+  cat_sram_history u_history0 (
+    .clk   (clk),
+    .ce    (history_ce[0]),
+    .we    (history_we[0]),
+    .addr  (history_addr[0]),
+    .wdata (history_write_data),
+    .rdata (history_rdata[0])
+  );
+
+  cat_sram_history u_history1 (
+    .clk   (clk),
+    .ce    (history_ce[1]),
+    .we    (history_we[1]),
+    .addr  (history_addr[1]),
+    .wdata (history_write_data),
+    .rdata (history_rdata[1])
+  );
+
+  cat_sram_history u_history2 (
+    .clk   (clk),
+    .ce    (history_ce[2]),
+    .we    (history_we[2]),
+    .addr  (history_addr[2]),
+    .wdata (history_write_data),
+    .rdata (history_rdata[2])
+  );
+
+  cat_sram_history u_history3 (
+    .clk   (clk),
+    .ce    (history_ce[3]),
+    .we    (history_we[3]),
+    .addr  (history_addr[3]),
+    .wdata (history_write_data),
+    .rdata (history_rdata[3])
+  );
+
+  // head banks, sweep or lookups or inserts
+  logic [1:0]       head_ce;
+  logic [1:0]       head_we;
+  logic [1:0][7:0]  head_addr;
+  logic [1:0][63:0] head_wdata;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      head_ce[bank] = clear_active | lookup_ce[bank] | insert_ce[bank];
+      head_we[bank] = clear_active | insert_we[bank];
+      if (clear_active) begin
+        head_addr[bank] = clear_address;
+        head_wdata[bank] = {4{HEAD_EMPTY}};
+      end else begin
+        head_addr[bank] = lookup_ce[bank] ? lookup_addr[bank] : insert_addr[bank];
+        head_wdata[bank] = insert_wdata[bank];
+      end
+    end
+  end
+
+  cat_sram_table u_head0 (
+    .clk   (clk),
+    .ce    (head_ce[0]),
+    .we    (head_we[0]),
+    .addr  (head_addr[0]),
+    .wdata (head_wdata[0]),
+    .rdata (head_rdata[0])
+  );
+
+  cat_sram_table u_head1 (
+    .clk   (clk),
+    .ce    (head_ce[1]),
+    .we    (head_we[1]),
+    .addr  (head_addr[1]),
+    .wdata (head_wdata[1]),
+    .rdata (head_rdata[1])
+  );
+
+  // chain banks, walk reads ahead of chain words
+  logic [3:0]      chain_ce;
+  logic [3:0]      chain_we;
+  logic [3:0][7:0] chain_addr;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      chain_ce[bank] = chain_busy ? walk_ce[bank] : link_ce[bank];
+      chain_we[bank] = ~chain_busy & link_ce[bank];
+      chain_addr[bank] = chain_busy ? walk_addr : link_addr[bank];
+    end
+  end
+
+  cat_sram_table u_chain0 (
+    .clk   (clk),
+    .ce    (chain_ce[0]),
+    .we    (chain_we[0]),
+    .addr  (chain_addr[0]),
+    .wdata (link_wdata[0]),
+    .rdata (chain_rdata[0])
+  );
+
+  cat_sram_table u_chain1 (
+    .clk   (clk),
+    .ce    (chain_ce[1]),
+    .we    (chain_we[1]),
+    .addr  (chain_addr[1]),
+    .wdata (link_wdata[1]),
+    .rdata (chain_rdata[1])
+  );
+
+  cat_sram_table u_chain2 (
+    .clk   (clk),
+    .ce    (chain_ce[2]),
+    .we    (chain_we[2]),
+    .addr  (chain_addr[2]),
+    .wdata (link_wdata[2]),
+    .rdata (chain_rdata[2])
+  );
+
+  cat_sram_table u_chain3 (
+    .clk   (clk),
+    .ce    (chain_ce[3]),
+    .we    (chain_we[3]),
+    .addr  (chain_addr[3]),
+    .wdata (link_wdata[3]),
+    .rdata (chain_rdata[3])
+  );
+
+  // interval done
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b1;
+    end else if (advance) begin
+      done <= 1'b0;
+    end else begin
+      done <= fetch_done & parse_done & insert_done;
+    end
+  end
+
+endmodule
