@@ -113,3 +113,41 @@ Second review
      - high
      - The clear runs only after the previous frame has left the pipeline, so every insert of a frame lands before the sweep.
      - testbench run ``frames`` (frames of about 70 blocks back to back)
+
+Design work
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - D-1
+     - The first string hash folded the 120-bit string into eight 15-bit fields and ignored pixel order. Every flat string hashed to 0, so every flat block sent all 61 lookups to one bucket of one bank, and two-color text had only two hash values.
+     - medium
+     - Each pixel is folded and rotated by its place before the exclusive OR.
+     - testbench run ``matcher`` (one-bank frame built for the new hash)
+   * - D-2
+     - With 16 links and 16 beats a block's parse needed up to 182 cycles, and 24 merged inserts a bank up to 104, against a 96-cycle interval.
+     - high
+     - LINK_BUDGET 6, BEAT_BUDGET 8 and INSERT_BUDGET 16. Measured intervals are 88 cycles on every case.
+     - testbench runs ``workload`` and ``colors`` (interval figure and bound)
+   * - D-3
+     - Content built as the worst case (first 32 strings in one head bank, then six linked matches) still takes about 102 cycles in the parse, and 16 merged inserts in a block's last strings end at cycle 90.
+     - medium
+     - Open. Lower budgets that fit (4 links, 5 beats, 13 inserts) cannot carry a 64-pixel match. The result does not depend on the interval, so only the throughput of such blocks suffers.
+     - matcher unit harness with the constructed content (outside the project's testbench), listed in signoff/pending
+   * - D-4
+     - The block buffer served the input's writes after every reader, so once the matcher re-read its block in stage 2 the next block was complete too late for the palette unit's overlapped seeding, and the interval grew to 133 cycles.
+     - high
+     - The input's writes come second, after the palette unit's reads.
+     - testbench run ``workload`` (88 cycles)
+   * - D-5
+     - The scan bypass mux of the reset synchronizer was built with a consensus term, so the raw reset pin reached every register in functional mode and the reset crossing was unsynchronized.
+     - high
+     - In scan mode the synchronized reset is held inactive, so the pin reaches only the first synchronizer stage.
+     - sign-off check crossings

@@ -199,7 +199,9 @@ Interval and throughput
 
 The block interval is ``384 / LANES`` cycles: 96 at the planned LANES = 4. The palette unit sets it. A block has four dependent pixel passes of ``ceil(64 / LANES)`` cycles (16 at four lanes) and three pass boundaries of at most 10 cycles for drain, division and reload, which is 94 of 96 cycles. Seeding reads the next block's diagonal while the current block is still being clustered. LANES = 3 gives 22-cycle passes and 118 of 128 cycles. LANES = 5 or 6 would need two blocks interleaved in the palette unit and a new review, because four dependent passes no longer fit the interval and the block buffer has no read slots left.
 
-At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking. The string matcher's budgets bound its stage 2 work to 6 links of two cycles, 8 compare beats and the lookups, and the frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
+At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking. The string matcher's budgets bound its stage 2 work to 6 links of two cycles, 8 compare beats and the lookups. The parse is a chain of dependent steps, because the next position depends on the length of the last match: a match on a lookup entry costs about 6 cycles and one reached through a link about 9. On every test case the matcher finishes within the palette unit's 86 cycles, and the workload's interval is 88 cycles. Content built to be the worst case, with the first 32 strings in one head bank (so position 31's lookup returns only at cycle 35) followed by six linked and two direct matches, stretches the parse to about 102 cycles, and 16 merged inserts that all fall in a block's last strings end at cycle 90. Such a block lengthens its interval, and the coded result is unchanged because every bound is a count. Lower budgets (4 links, 5 beats, 13 inserts) would bound the worst case under 90 cycles, but 5 beats cannot carry a 64-pixel match, so the budgets stay and the worst case is listed as an open finding in the design review.
+
+The frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
 
 Clocks, resets and modes
 ------------------------
