@@ -163,9 +163,9 @@ module cat_match_head_update
   end
 
   // apply one or two requests to the open run
-  logic [63:0] base_word;
-  logic [63:0] middle;
-  logic [63:0] updated;
+  logic [3:0][15:0] base_word;
+  logic [3:0][15:0] middle;
+  logic [3:0][15:0] updated;
   logic [5:0]  pair_position;
 
   assign pair_position = stage_position[2] + 6'd1;
@@ -181,10 +181,10 @@ module cat_match_head_update
       base_word = head_rdata;
     end
     middle = base_word;
-    middle[16*stage_slot[2] +: 16] = {stage_check[2], base, stage_position[2]};
+    middle[stage_slot[2]] = {stage_check[2], base, stage_position[2]};
     updated = middle;
     if (stage_pair[2]) begin
-      updated[16*stage_pair_slot[2] +: 16] = {stage_pair_check[2], base, pair_position};
+      updated[stage_pair_slot[2]] = {stage_pair_check[2], base, pair_position};
     end
   end
 
@@ -192,8 +192,8 @@ module cat_match_head_update
   assign link_valid[0] = stage_valid[2];
   assign link_valid[1] = stage_valid[2] & stage_pair[2];
   assign link_position = stage_position[2];
-  assign link_value[0] = base_word[16*stage_slot[2] +: 16];
-  assign link_value[1] = middle[16*stage_pair_slot[2] +: 16];
+  assign link_value[0] = base_word[stage_slot[2]];
+  assign link_value[1] = middle[stage_pair_slot[2]];
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
