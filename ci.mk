@@ -14,10 +14,10 @@ check-cases:
 	  diff -r $(addprefix -x ,$(CASE_FOLDERS)) $$cases tests/cases; \
 	  status=$$?; rm -rf $$cases; exit $$status
 
-# sign-off checks that need only the sources
+# sign-off checks that need only the sources, mutants and coverage included
 signoff-ci:
 	@mkdir -p $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff-ci \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-ci \
 	  > $(BUILD)/signoff-ci.log 2>&1; status=$$?; cat $(BUILD)/signoff-ci.log; \
 	  test $$status -eq 0 && tail -n 1 $(BUILD)/signoff-ci.log | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
 
@@ -65,6 +65,5 @@ ci:
 	$(call ci_step,early,$(built_flow) early)
 	$(call ci_step,check-floorplan,$(built_flow) check-floorplan)
 	$(call ci_step,xcheck,xcheck)
-# mutants: signoff's mutants check joins here once it can run on this RTL
 	@passed=$$(grep -c '^PASS' $(CI_LOGS)/summary.txt); failed=$$(grep -c '^FAIL' $(CI_LOGS)/summary.txt); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
