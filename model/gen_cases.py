@@ -56,6 +56,16 @@ def one_bank_color(rng):
     return value
 
 
+# a change of bit 3 of the last pixel flips bit 0 of the string's hash
+def steer_bank(block, q, bank):
+    if model.head_bank(model.string_hash(block, q)) != bank:
+        block[q + 3] ^= 1 << 3
+
+
+def noise_block(rng):
+    return [random_color(rng) for _ in range(64)]
+
+
 def palette_block(rng, colors, seeded=True):
     block = [rng.choice(colors) for _ in range(64)]
     if seeded:
@@ -196,7 +206,17 @@ def predictor_frames():
         bands([shared] * 3 + [base[3]] * 3 + [second[2]] * 2),
     ]
     blocks += [blocks[7], blocks[8], bands([second[2]] * 5 + [base[0]] * 3)]
-    return [((48, 3, 7), blocks)]
+
+    # a reused color around one new pixel costs 64 palette bits against 70 string bits
+    paper, ink = random_color(rng), random_color(rng)
+    close = [paper] * 64
+    close[7] = random_color(rng)
+    return [((48, 3, 7), blocks), ((48, 480, 3), [[ink] * 64, [ink] * 64, [paper] * 64, [ink] * 64, close])]
+
+
+def map_bits(block):
+    width = model.index_bits(block.palette.used_count + block.palette.escape_any)
+    return sum(size for _, size in model.map_fields(block.runs, width))
 
 
 def reuse_against(block, bank):
@@ -237,6 +257,11 @@ def predictor_check(results, frames):
         require(other != target.reuse, "block %d codes the same from either bank" % target.number)
         opened += 1
     require(opened >= 2, "predictor needs two rows that open with string-coded blocks")
+
+    # eight more map bits would turn the choice
+    close = results[1].blocks[-1]
+    require(close.mode == "palette" and close.string_bits - close.palette_bits < 8 and not map_bits(close) & 8,
+            "predictor has no palette block within eight bits of its string bits with map bit 3 clear")
 
 
 # matcher
@@ -300,7 +325,48 @@ def matcher_frames():
     beats = [source, [paper] * 64] + prefixes + [[paper] * 64, source]
 
     return [((48, 480, 3), [flat] * 4), ((48, 480, 3), repeats), ((48, 480, 7), one_bank),
-            ((48, 480, 7), links), ((48, 480, 7), beats)]
+            ((48, 480, 7), links), ((48, 480, 7), beats), ((48, 480, 3), walk_blocks(rng)),
+            ((48, 480, 3), backlog_blocks(rng))]
+
+
+# blocks of 64 escapes code exactly, and only the copied pieces match
+def walk_blocks(rng):
+    first, second = noise_block(rng), noise_block(rng)
+
+    # strings 8 and 9 share a head word, and string 9 starts a run of first. The first pixel of
+    # a string enters its hash unrotated, so changing its low bits moves the bucket by the same bits.
+    pair = noise_block(rng)
+    pair[9:13] = first[0:4]
+    wanted = model.string_hash(pair, 9) ^ 2
+    pair[8] ^= model.string_hash(pair, 8) ^ wanted
+    reached = noise_block(rng)
+    reached[8:48] = first[0:40]
+
+    # matches at positions 3 and 58, the first over a pixel with bit 10 set
+    second[9] |= 1 << 10
+    split = noise_block(rng)
+    split[3:11] = second[8:16]
+    split[58:64] = second[0:6]
+
+    # the head entry matches four pixels and the older link fills its limit of 52
+    run = [random_color(rng) for _ in range(52)]
+    run[4:8] = run[0:4]
+    older = [random_color(rng) for _ in range(12)] + run
+    repeated = run + [random_color(rng) for _ in range(12)]
+
+    return [first, second, pair, split, reached, older, noise_block(rng), repeated]
+
+
+# strings 35 to 51 all go to head bank 1, whose inserts then queue behind each other
+def backlog_blocks(rng):
+    burst = [random_color(rng) for _ in range(3)]
+    for q in range(model.STRINGS):
+        burst.append(random_color(rng))
+        if q < 52:
+            steer_bank(burst, q, int(q >= 35))
+    reveal = noise_block(rng)
+    reveal[10:25] = burst[49:64]
+    return [noise_block(rng), noise_block(rng), burst, noise_block(rng), noise_block(rng), reveal]
 
 
 def encode_bits(encoder, frames):
@@ -308,7 +374,7 @@ def encode_bits(encoder, frames):
 
 
 def matcher_check(results, frames):
-    flat, repeats, one_bank, links, beats = (frame.blocks for frame in results)
+    flat, repeats, one_bank, links, beats, walks, backlog = (frame.blocks for frame in results)
 
     for block in flat[2:]:
         tokens = [(t.position, t.distance, t.length) for t in block.tokens]
@@ -337,6 +403,55 @@ def matcher_check(results, frames):
                 "matcher frame %d does not depend on %s" % (index, variant.__name__))
     shallow = [((48, 480, 4), frames[3][1])]
     require(encode_bits(model.Encoder(), shallow)[0] != reference[3], "links frame does not depend on MAX_LINKS")
+
+    walks_check(walks)
+    backlog_check(backlog)
+
+
+def match_at(block, position):
+    return next((t for t in block.tokens if t.position == position and t.pixel is None), None)
+
+
+def head_access(value):
+    return model.head_bank(value), model.head_word(value)
+
+
+def walks_check(blocks):
+    first, second, pair, split, reached, older, _, repeated = blocks
+    for block in (split, reached, repeated):
+        require(block.mode == "string", "walks block %d is not string-coded" % block.number)
+
+    hashes, carried, _, _ = model.Encoder().insert_plan(pair.recon)
+    merged = head_access(hashes[8]) == head_access(hashes[9]) and head_access(hashes[7]) != head_access(hashes[8])
+    require(merged and hashes[8] != hashes[9] and {8, 9} <= set(carried),
+            "walks frame has no merged insert pair at strings 8 and 9")
+    token = match_at(reached, 8)
+    require(model.string_hash(reached.source, 8) == hashes[9] and token is not None
+            and token.distance == 64 * (reached.number - first.number) + 8 and token.length == 40,
+            "the link of string 9 of the pair does not lead to the longest match")
+
+    token = match_at(split, 58)
+    require(token is not None and token.length == 6, "walks frame has no match at position 58")
+    token = match_at(split, 3)
+    require(token is not None and split.source[4] >> 10 & 1,
+            "walks frame has no match at 3 over a pixel with bit 10 set")
+
+    token = match_at(repeated, 0)
+    nearer = older.source[16:20] == repeated.source[0:4] and older.source[20] != repeated.source[4]
+    require(nearer and token is not None and token.length == token.distance - 64 and token.length & 4,
+            "walks frame has no link candidate behind the head that fills a limit with bit 2 set")
+
+
+def backlog_check(blocks):
+    burst, reveal = blocks[2], blocks[-1]
+    hashes, carried, _, _ = model.Encoder().insert_plan(burst.recon)
+    bank_one = [q for q in carried if model.head_bank(hashes[q]) == 1]
+    require(bank_one[0] == 35 and {48, 49} <= set(bank_one) and head_access(hashes[48]) != head_access(hashes[49]),
+            "backlog block does not insert strings 35 to 49 in head bank 1")
+    token = match_at(reveal, 10)
+    require(reveal.mode == "string" and token is not None and token.length == 15
+            and token.distance == 64 * (reveal.number - burst.number) + 10 - 49,
+            "backlog frame does not match the string inserted at 49")
 
 
 # frame boundaries
