@@ -15,18 +15,26 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base BUILD_DIR=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 WRITE_DEF = $(OPENROAD_EXE) -exit flow/write_def.tcl
+REPORT_STAGE = $(OPENROAD_EXE) -exit flow/report_stage.tcl
 
 synth_inputs = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk
 floorplan_inputs = $(OUT)/synth.v constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/flow.mk
 place_inputs = $(OUT)/floorplan.def constraints/func.sdc flow/config.mk flow/scan.tcl flow/place_repair.tcl \
   tools/flow.mk
+cts_inputs = $(OUT)/placed.def constraints/func.sdc flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl \
+  tools/flow.mk
+route_inputs = $(OUT)/cts.def flow/config.mk flow/grt_repair.tcl tools/flow.mk
+final_inputs = $(OUT)/routed.def flow/config.mk flow/final_prepare.tcl tools/flow.mk
 
-.PHONY: synth floorplan place timing check-floorplan FORCE
+.PHONY: synth floorplan place cts route final image timing check-floorplan FORCE
 
 synth: $(OUT)/synth.def
 floorplan: $(OUT)/floorplan.def
 place: $(OUT)/placed.def
+cts: $(OUT)/cts.def
+route: $(OUT)/routed.def
+final: $(OUT)/final.def
 
 # a stage's stamp changes only when the content of its inputs does, and the stages run in order
 $(STAMPS)/%.sha: FORCE
@@ -36,6 +44,9 @@ $(STAMPS)/%.sha: FORCE
 
 $(STAMPS)/floorplan.sha: $(OUT)/synth.def
 $(STAMPS)/place.sha: $(OUT)/floorplan.def
+$(STAMPS)/cts.sha: $(OUT)/placed.def
+$(STAMPS)/route.sha: $(OUT)/cts.def
+$(STAMPS)/final.sha: $(OUT)/routed.def
 
 $(OUT)/synth.def: $(STAMPS)/synth.sha
 	mkdir -p $(OUT)
@@ -57,8 +68,34 @@ $(OUT)/placed.def: $(STAMPS)/place.sha
 	cp $(RESULTS)/3_place.odb $(OUT)/placed.odb
 	DB_FILE=$(OUT)/placed.odb DEF_FILE=$@ $(WRITE_DEF)
 
+$(OUT)/cts.def: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(OUT)/cts.odb
+	DB_FILE=$(OUT)/cts.odb DEF_FILE=$@ $(WRITE_DEF)
+	DB_FILE=$(OUT)/cts.odb $(REPORT_STAGE) > $(OUT)/cts_timing.txt
+
+$(OUT)/routed.def: $(STAMPS)/route.sha
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(OUT)/routed.odb
+	DB_FILE=$(OUT)/routed.odb DEF_FILE=$@ $(WRITE_DEF)
+
+# the flow's final stage extracts the routed layout, and the GDS is merged from its DEF
+$(OUT)/final.def: $(STAMPS)/final.sha
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+	cp $(RESULTS)/6_final.def $@
+	DB_FILE=$(OUT)/final.odb SPEF_FILE=$(RESULTS)/6_final.spef $(REPORT_STAGE) > $(OUT)/final_timing.txt
+
+image: doc/layout.png
+
+doc/layout.png: $(OUT)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/final.def IMAGE_FILE=$@ openroad -exit flow/layout_image.tcl
+
 timing: $(OUT)/placed.def
 	DB_FILE=$(OUT)/placed.odb $(OPENROAD_EXE) -exit flow/report_timing.tcl > $(OUT)/placed_timing.txt
 
 check-floorplan: $(OUT)/placed.def
 	python3 flow/check_floorplan.py --def $(OUT)/placed.def --config flow/config.mk --outline $(OUT)/outline.mk
+
+include ci.mk

@@ -44,8 +44,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # cts
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# the constraints' signal slew limit, and B0's, which the repairs after the tree keep to
+export SIGNAL_SLEW_LIMIT = 150
+export REPAIR_SLEW_LIMIT = 110
 
 # route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
+# decap cells carry M1 obstructions that can crowd wires already routed, so only fillers go in after routing
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_prepare.tcl

@@ -54,6 +54,10 @@ set centre_east [expr {$core_lx + $core_width * 104.0 / 156.0}]
 set bbuf [lindex [macros_of fakeram7_64x256] 0]
 place $bbuf $core_lx [expr {$core_ly + $south_band}] MY
 
+# Stacked macros keep two halos (2 um) apart. Abutted, the M4 pins nearest their common edge broke the
+# router's spacing rules against the other macro's obstruction.
+set stack_gap 2.0
+
 # head banks above chain banks, two columns of three flush with the north-east corner, pins facing a 14 um channel
 set tables [macros_of fakeram_256x64]
 set heads {}
@@ -71,7 +75,7 @@ set table_channel 14.0
 set table_east [expr {$core_ux - $table_width}]
 set table_west [expr {$table_east - $table_channel - $table_width}]
 foreach table $tables row {0 0 1 1 2 2} column {west east west east west east} {
-  set y [below [expr {$core_uy - ($row + 1) * $table_height}]]
+  set y [below [expr {$core_uy - ($row + 1) * $table_height - $row * $stack_gap}]]
   if {$column eq "west"} {
     place $table $table_west $y MY
   } else {
@@ -88,7 +92,7 @@ set group_width [expr {2 * $bank_width + $history_channel}]
 set history_west [expr {min(($centre_west + $centre_east - $group_width) / 2.0, $table_west - 2.0 - $group_width)}]
 set history_east [expr {$history_west + $bank_width + $history_channel}]
 foreach bank $history row {0 0 1 1} column {west east west east} {
-  set y [below [expr {$core_uy - ($row + 1) * $bank_height}]]
+  set y [below [expr {$core_uy - ($row + 1) * $bank_height - $row * $stack_gap}]]
   if {$column eq "west"} {
     place $bank $history_west $y MY
   } else {
@@ -100,7 +104,7 @@ foreach bank $history row {0 0 1 1} column {west east west east} {
 set y [expr {$core_ly + $west_strip_start}]
 foreach predictor [macros_of fakeram_32x46] {
   place $predictor $core_lx $y MY
-  set y [expr {double([[$predictor getBBox] yMax]) / $dbu}]
+  set y [expr {double([[$predictor getBBox] yMax]) / $dbu + $stack_gap}]
 }
 
 set macros {}

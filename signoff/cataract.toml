@@ -62,36 +62,36 @@ to_ns = "traffic_end_ns"
 # One bump of each rail every 43.2 um across and 50 um along the M9 straps, the two rails staggered by 25 um,
 # with three feed points on the strap under each 16 um pad
 sources.VDD = [
-  ["M9", 7.56, 23.0], ["M9", 7.56, 30.0], ["M9", 7.56, 37.0], ["M9", 7.56, 73.0], ["M9", 7.56, 80.0], ["M9", 7.56, 87.0],
-  ["M9", 7.56, 123.0], ["M9", 7.56, 130.0], ["M9", 7.56, 137.0], ["M9", 7.56, 173.0], ["M9", 7.56, 180.0], ["M9", 7.56, 187.0],
-  ["M9", 7.56, 223.0], ["M9", 7.56, 230.0], ["M9", 7.56, 237.0], ["M9", 7.56, 273.0], ["M9", 7.56, 280.0], ["M9", 7.56, 287.0],
-  ["M9", 50.76, 23.0], ["M9", 50.76, 30.0], ["M9", 50.76, 37.0], ["M9", 50.76, 73.0], ["M9", 50.76, 80.0], ["M9", 50.76, 87.0],
-  ["M9", 50.76, 123.0], ["M9", 50.76, 130.0], ["M9", 50.76, 137.0], ["M9", 50.76, 173.0], ["M9", 50.76, 180.0], ["M9", 50.76, 187.0],
-  ["M9", 50.76, 223.0], ["M9", 50.76, 230.0], ["M9", 50.76, 237.0], ["M9", 50.76, 273.0], ["M9", 50.76, 280.0], ["M9", 50.76, 287.0],
-  ["M9", 93.96, 23.0], ["M9", 93.96, 30.0], ["M9", 93.96, 37.0], ["M9", 93.96, 73.0], ["M9", 93.96, 80.0], ["M9", 93.96, 87.0],
-  ["M9", 93.96, 123.0], ["M9", 93.96, 130.0], ["M9", 93.96, 137.0], ["M9", 93.96, 173.0], ["M9", 93.96, 180.0], ["M9", 93.96, 187.0],
-  ["M9", 93.96, 223.0], ["M9", 93.96, 230.0], ["M9", 93.96, 237.0], ["M9", 93.96, 273.0], ["M9", 93.96, 280.0], ["M9", 93.96, 287.0],
-  ["M9", 137.16, 23.0], ["M9", 137.16, 30.0], ["M9", 137.16, 37.0], ["M9", 137.16, 73.0], ["M9", 137.16, 80.0], ["M9", 137.16, 87.0],
-  ["M9", 137.16, 123.0], ["M9", 137.16, 130.0], ["M9", 137.16, 137.0], ["M9", 137.16, 173.0], ["M9", 137.16, 180.0], ["M9", 137.16, 187.0],
-  ["M9", 137.16, 223.0], ["M9", 137.16, 230.0], ["M9", 137.16, 237.0], ["M9", 137.16, 273.0], ["M9", 137.16, 280.0], ["M9", 137.16, 287.0],
-  ["M9", 180.36, 23.0], ["M9", 180.36, 30.0], ["M9", 180.36, 37.0], ["M9", 180.36, 73.0], ["M9", 180.36, 80.0], ["M9", 180.36, 87.0],
-  ["M9", 180.36, 123.0], ["M9", 180.36, 130.0], ["M9", 180.36, 137.0], ["M9", 180.36, 173.0], ["M9", 180.36, 180.0], ["M9", 180.36, 187.0],
-  ["M9", 180.36, 223.0], ["M9", 180.36, 230.0], ["M9", 180.36, 237.0], ["M9", 180.36, 273.0], ["M9", 180.36, 280.0], ["M9", 180.36, 287.0],
+  ["M9", 11.16, 23.0], ["M9", 11.16, 30.0], ["M9", 11.16, 37.0], ["M9", 11.16, 73.0], ["M9", 11.16, 80.0], ["M9", 11.16, 87.0],
+  ["M9", 11.16, 123.0], ["M9", 11.16, 130.0], ["M9", 11.16, 137.0], ["M9", 11.16, 173.0], ["M9", 11.16, 180.0], ["M9", 11.16, 187.0],
+  ["M9", 11.16, 223.0], ["M9", 11.16, 230.0], ["M9", 11.16, 237.0], ["M9", 11.16, 273.0], ["M9", 11.16, 280.0], ["M9", 11.16, 287.0],
+  ["M9", 54.36, 23.0], ["M9", 54.36, 30.0], ["M9", 54.36, 37.0], ["M9", 54.36, 73.0], ["M9", 54.36, 80.0], ["M9", 54.36, 87.0],
+  ["M9", 54.36, 123.0], ["M9", 54.36, 130.0], ["M9", 54.36, 137.0], ["M9", 54.36, 173.0], ["M9", 54.36, 180.0], ["M9", 54.36, 187.0],
+  ["M9", 54.36, 223.0], ["M9", 54.36, 230.0], ["M9", 54.36, 237.0], ["M9", 54.36, 273.0], ["M9", 54.36, 280.0], ["M9", 54.36, 287.0],
+  ["M9", 97.56, 23.0], ["M9", 97.56, 30.0], ["M9", 97.56, 37.0], ["M9", 97.56, 73.0], ["M9", 97.56, 80.0], ["M9", 97.56, 87.0],
+  ["M9", 97.56, 123.0], ["M9", 97.56, 130.0], ["M9", 97.56, 137.0], ["M9", 97.56, 173.0], ["M9", 97.56, 180.0], ["M9", 97.56, 187.0],
+  ["M9", 97.56, 223.0], ["M9", 97.56, 230.0], ["M9", 97.56, 237.0], ["M9", 97.56, 273.0], ["M9", 97.56, 280.0], ["M9", 97.56, 287.0],
+  ["M9", 140.76, 23.0], ["M9", 140.76, 30.0], ["M9", 140.76, 37.0], ["M9", 140.76, 73.0], ["M9", 140.76, 80.0], ["M9", 140.76, 87.0],
+  ["M9", 140.76, 123.0], ["M9", 140.76, 130.0], ["M9", 140.76, 137.0], ["M9", 140.76, 173.0], ["M9", 140.76, 180.0], ["M9", 140.76, 187.0],
+  ["M9", 140.76, 223.0], ["M9", 140.76, 230.0], ["M9", 140.76, 237.0], ["M9", 140.76, 273.0], ["M9", 140.76, 280.0], ["M9", 140.76, 287.0],
+  ["M9", 183.96, 23.0], ["M9", 183.96, 30.0], ["M9", 183.96, 37.0], ["M9", 183.96, 73.0], ["M9", 183.96, 80.0], ["M9", 183.96, 87.0],
+  ["M9", 183.96, 123.0], ["M9", 183.96, 130.0], ["M9", 183.96, 137.0], ["M9", 183.96, 173.0], ["M9", 183.96, 180.0], ["M9", 183.96, 187.0],
+  ["M9", 183.96, 223.0], ["M9", 183.96, 230.0], ["M9", 183.96, 237.0], ["M9", 183.96, 273.0], ["M9", 183.96, 280.0], ["M9", 183.96, 287.0],
 ]
 sources.VSS = [
-  ["M9", 11.16, 48.0], ["M9", 11.16, 55.0], ["M9", 11.16, 62.0], ["M9", 11.16, 98.0], ["M9", 11.16, 105.0], ["M9", 11.16, 112.0],
-  ["M9", 11.16, 148.0], ["M9", 11.16, 155.0], ["M9", 11.16, 162.0], ["M9", 11.16, 198.0], ["M9", 11.16, 205.0], ["M9", 11.16, 212.0],
-  ["M9", 11.16, 248.0], ["M9", 11.16, 255.0], ["M9", 11.16, 262.0], ["M9", 11.16, 298.0], ["M9", 11.16, 305.0], ["M9", 11.16, 312.0],
-  ["M9", 54.36, 48.0], ["M9", 54.36, 55.0], ["M9", 54.36, 62.0], ["M9", 54.36, 98.0], ["M9", 54.36, 105.0], ["M9", 54.36, 112.0],
-  ["M9", 54.36, 148.0], ["M9", 54.36, 155.0], ["M9", 54.36, 162.0], ["M9", 54.36, 198.0], ["M9", 54.36, 205.0], ["M9", 54.36, 212.0],
-  ["M9", 54.36, 248.0], ["M9", 54.36, 255.0], ["M9", 54.36, 262.0], ["M9", 54.36, 298.0], ["M9", 54.36, 305.0], ["M9", 54.36, 312.0],
-  ["M9", 97.56, 48.0], ["M9", 97.56, 55.0], ["M9", 97.56, 62.0], ["M9", 97.56, 98.0], ["M9", 97.56, 105.0], ["M9", 97.56, 112.0],
-  ["M9", 97.56, 148.0], ["M9", 97.56, 155.0], ["M9", 97.56, 162.0], ["M9", 97.56, 198.0], ["M9", 97.56, 205.0], ["M9", 97.56, 212.0],
-  ["M9", 97.56, 248.0], ["M9", 97.56, 255.0], ["M9", 97.56, 262.0], ["M9", 97.56, 298.0], ["M9", 97.56, 305.0], ["M9", 97.56, 312.0],
-  ["M9", 140.76, 48.0], ["M9", 140.76, 55.0], ["M9", 140.76, 62.0], ["M9", 140.76, 98.0], ["M9", 140.76, 105.0], ["M9", 140.76, 112.0],
-  ["M9", 140.76, 148.0], ["M9", 140.76, 155.0], ["M9", 140.76, 162.0], ["M9", 140.76, 198.0], ["M9", 140.76, 205.0], ["M9", 140.76, 212.0],
-  ["M9", 140.76, 248.0], ["M9", 140.76, 255.0], ["M9", 140.76, 262.0], ["M9", 140.76, 298.0], ["M9", 140.76, 305.0], ["M9", 140.76, 312.0],
-  ["M9", 183.96, 48.0], ["M9", 183.96, 55.0], ["M9", 183.96, 62.0], ["M9", 183.96, 98.0], ["M9", 183.96, 105.0], ["M9", 183.96, 112.0],
-  ["M9", 183.96, 148.0], ["M9", 183.96, 155.0], ["M9", 183.96, 162.0], ["M9", 183.96, 198.0], ["M9", 183.96, 205.0], ["M9", 183.96, 212.0],
-  ["M9", 183.96, 248.0], ["M9", 183.96, 255.0], ["M9", 183.96, 262.0], ["M9", 183.96, 298.0], ["M9", 183.96, 305.0], ["M9", 183.96, 312.0],
+  ["M9", 7.56, 48.0], ["M9", 7.56, 55.0], ["M9", 7.56, 62.0], ["M9", 7.56, 98.0], ["M9", 7.56, 105.0], ["M9", 7.56, 112.0],
+  ["M9", 7.56, 148.0], ["M9", 7.56, 155.0], ["M9", 7.56, 162.0], ["M9", 7.56, 198.0], ["M9", 7.56, 205.0], ["M9", 7.56, 212.0],
+  ["M9", 7.56, 248.0], ["M9", 7.56, 255.0], ["M9", 7.56, 262.0], ["M9", 7.56, 298.0], ["M9", 7.56, 305.0], ["M9", 7.56, 312.0],
+  ["M9", 50.76, 48.0], ["M9", 50.76, 55.0], ["M9", 50.76, 62.0], ["M9", 50.76, 98.0], ["M9", 50.76, 105.0], ["M9", 50.76, 112.0],
+  ["M9", 50.76, 148.0], ["M9", 50.76, 155.0], ["M9", 50.76, 162.0], ["M9", 50.76, 198.0], ["M9", 50.76, 205.0], ["M9", 50.76, 212.0],
+  ["M9", 50.76, 248.0], ["M9", 50.76, 255.0], ["M9", 50.76, 262.0], ["M9", 50.76, 298.0], ["M9", 50.76, 305.0], ["M9", 50.76, 312.0],
+  ["M9", 93.96, 48.0], ["M9", 93.96, 55.0], ["M9", 93.96, 62.0], ["M9", 93.96, 98.0], ["M9", 93.96, 105.0], ["M9", 93.96, 112.0],
+  ["M9", 93.96, 148.0], ["M9", 93.96, 155.0], ["M9", 93.96, 162.0], ["M9", 93.96, 198.0], ["M9", 93.96, 205.0], ["M9", 93.96, 212.0],
+  ["M9", 93.96, 248.0], ["M9", 93.96, 255.0], ["M9", 93.96, 262.0], ["M9", 93.96, 298.0], ["M9", 93.96, 305.0], ["M9", 93.96, 312.0],
+  ["M9", 137.16, 48.0], ["M9", 137.16, 55.0], ["M9", 137.16, 62.0], ["M9", 137.16, 98.0], ["M9", 137.16, 105.0], ["M9", 137.16, 112.0],
+  ["M9", 137.16, 148.0], ["M9", 137.16, 155.0], ["M9", 137.16, 162.0], ["M9", 137.16, 198.0], ["M9", 137.16, 205.0], ["M9", 137.16, 212.0],
+  ["M9", 137.16, 248.0], ["M9", 137.16, 255.0], ["M9", 137.16, 262.0], ["M9", 137.16, 298.0], ["M9", 137.16, 305.0], ["M9", 137.16, 312.0],
+  ["M9", 180.36, 48.0], ["M9", 180.36, 55.0], ["M9", 180.36, 62.0], ["M9", 180.36, 98.0], ["M9", 180.36, 105.0], ["M9", 180.36, 112.0],
+  ["M9", 180.36, 148.0], ["M9", 180.36, 155.0], ["M9", 180.36, 162.0], ["M9", 180.36, 198.0], ["M9", 180.36, 205.0], ["M9", 180.36, 212.0],
+  ["M9", 180.36, 248.0], ["M9", 180.36, 255.0], ["M9", 180.36, 262.0], ["M9", 180.36, 298.0], ["M9", 180.36, 305.0], ["M9", 180.36, 312.0],
 ]

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is func mode at SS with 5% OCV
+and 34 ps of setup uncertainty, and hold is the worse of SS and FF. Runs up to the placement use
+ideal clocks, later ones the built tree, with placement estimates up to the clock tree and the
+extracted layout after routing. Overflow counts gcell edges short of routing tracks. Cell area is
+the standard cells and taps, without the 11,524 um2 of SRAMs and without filler cells (synthesis
+has no taps yet).
+
+The runs up to ``signoff-full`` used the netlist of the first synthesis (108,338 cells, 23,175
+registers) on commit 421daa6, with the string matcher as it stood before its rework.
+``route-matcher`` used the reworked matcher of commit aee8ef4 (97,305 cells, 19,131 registers).
+
+==================================  ==============  =========  =========  ========  ========  =====  ==========
+Run                                 Stage reached   WNS        TNS        Hold WNS  Overflow  DRC    Cell area
+==================================  ==============  =========  =========  ========  ========  =====  ==========
+``synth-first``                     synthesis       -90.3 ps   -8,544 ps                             15,395 um2
+``place-first``, no repair          placement       -71.8 ps   -471.9 ps                             not kept
+``place-first``, repaired           placement       +20.6 ps   0                                     18,957 um2
+``cts-first``, separate trees       clock tree      +22.1 ps   0          +8.5 ps                    19,314 um2
+``cts-first``, with chain           clock tree      +21.8 ps   0          +9.7 ps                    19,354 um2
+``route-first``, stock repair       detailed route  +20.5 ps   0          +10.2 ps  0         0      19,553 um2
+``route-first``, own repair         GDS             +24.7 ps   0          +6.9 ps   0         7      19,551 um2
+``route-first``, macros apart       GDS             +33.4 ps   0          +7.6 ps   not kept  0      19,184 um2
+``route-first``, SRAM clock fixed   GDS             +31.3 ps   0          +7.8 ps   0         0      19,180 um2
+``signoff-full``, whole run         sign-off        +30.1 ps   0          -71.9 ps  0         2,624  19,180 um2
+``signoff-full``, after fixes       slack, clocks   +52.2 ps   0          +9.2 ps   0         0      19,269 um2
+``route-matcher``, clusters as set  GDS             -157.1 ps  -2,803 ps  +8.6 ps   0         0      17,969 um2
+``route-matcher``, 15 um clusters   GDS             +22.5 ps   0          +5.8 ps   0         0      17,721 um2
+==================================  ==============  =========  =========  ========  ========  =====  ==========
+
+The stock-repair row reads timing from global-route estimates, since that run stopped after
+detailed routing. The DRC column counts the router's violations, and for the whole sign-off run the
+markers of the kit's deck in rules that stock blocks keep clean. The sign-off rows take their slack
+from the sign-off command, hold over both modes. ``floorplan-check``, ``check-placed``, ``xcheck``
+and ``ci`` record tests of checks and the CI path, and ``lanes`` compares synthesis sizes, so they
+have no row.
