@@ -5,4 +5,4 @@ SYNTHESIZE = NUM_CORES=$(NUM_CORES) gatesyn tools/synth.tcl
 # The tree builder's own limits: 60 ps of slew at the clock pins at SS, which stays under the 60 ps that
 # sign-off allows at the typical corner, and 30 ps of skew, which also bounds what it spends on data paths.
 # Leaf clusters stay within 15 um, since a 25 um cluster in the crowded matcher routed to 45 fF and 240 ps.
-export CTS_ARGS = -max_slew 60 -max_skew 30 -sink_clustering_max_diameter 15 -apply_ndr full
+export CTS_ARGS = -max_slew 60 -max_skew 30 -sink_clustering_max_diameter 15
