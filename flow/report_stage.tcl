@@ -37,6 +37,7 @@ foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner -digits 1
   report_clock_skew -hold -scenes $corner -digits 1
 }
+
 # clock arrival at the registers, late at SS and early at FF: least, mean and largest
 foreach clock {core_clk cfg_clk} {
   set arrivals {max {} min {}}
@@ -76,10 +77,10 @@ foreach clock_net [sta::find_all_clk_nets] {
 puts [format "clock slew at SS %.1f ps at %s" $worst_slew $worst_pin]
 
 # what B0's tighter limits would touch: driver pins over 110 ps of slew, endpoints under 10 ps of hold slack
-set fast_drivers 0
+set slow_drivers 0
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 110.0} {
-    incr fast_drivers
+    incr slow_drivers
   }
 }
 set near_hold 0
@@ -89,7 +90,7 @@ foreach vertex [sta::endpoints] {
     incr near_hold
   }
 }
-puts "over 110 ps of slew: $fast_drivers drivers, under 10 ps of hold slack: $near_hold endpoints"
+puts "over 110 ps of slew: $slow_drivers drivers, under 10 ps of hold slack: $near_hold endpoints"
 
 # cells of the hold repair, and the kit's hold buffers among them
 set block [ord::get_db_block]

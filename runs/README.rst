@@ -28,6 +28,7 @@ Run                                 Stage reached   WNS        TNS        Hold W
 ``signoff-full``, after fixes       slack, clocks   +52.2 ps   0          +9.2 ps   0         0      19,269 um2
 ``route-matcher``, clusters as set  GDS             -157.1 ps  -2,803 ps  +8.6 ps   0         0      17,969 um2
 ``route-matcher``, 15 um clusters   GDS             +22.5 ps   0          +5.8 ps   0         0      17,721 um2
+``route-matcher``, scan_en free     GDS             -115.5 ps  -1,971 ps  +6.1 ps   0         0      18,108 um2
 ==================================  ==============  =========  =========  ========  ========  =====  ==========
 
 The stock-repair row reads timing from global-route estimates, since that run stopped after

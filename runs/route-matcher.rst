@@ -54,5 +54,47 @@ Overflow against the track count is 0 in both. Utilization is 52% of the core. T
 21.8 ps apart at SS and 5.3 ps apart at FF, within 30 ps, and 108 endpoints have less than 10 ps of
 hold slack, against 13 on the old netlist, so B0 would touch more of them here.
 
-Not run on this layout yet: the whole sign-off. Slack, electrical, clocks, routing and placement
-were started on it, and the grid DRC, IR and logic items of ``signoff-full`` are expected to stay.
+The scan enable
+---------------
+
+Slack, electrical, clocks, routing and placement were signed off on the 15 um layout. All passed but
+electrical, on 60 pins over the 150 ps slew limit in both modes::
+
+  fail slew/func/SS: 60 pins over; worst rebuffer26818/A 0.2014 ns (at most 0.15)
+
+These are the scan_en tree: its port buffer (a BUFx2) drives 19 BUFx8 at up to 201 ps. The constraints
+hold scan_en at 0, and once they were read again after the tree, repair took the net for a constant
+and never buffered it. The old netlist's tree met the limit by chance. ``flow/cts_repair.tcl`` now
+frees scan_en again after reading the constraints, as the scan swap does, so both the tree and the
+shift paths are repaired.
+
+With scan_en free the repairs add buffers to its tree, and the crowded north of the core then pushed
+one clock net into a detour. ``clknet_6_48__f_core_clk`` reaches a leaf buffer 30 um from its
+siblings and routed to 29 fF, so that leaf switches in 98.8 ps at SS (limit 80 ps) and its
+registers come 64 ps after the mean:
+
+=============================  ===============  ===============  ================
+Figure (final layout)          scan_en held     scan_en free     free, all levels
+                                                                 with wide rules
+=============================  ===============  ===============  ================
+setup WNS at SS                +22.5 ps         -115.5 ps        -106.6 ps
+setup TNS at SS                0                -1,971.1 ps      -1,337.0 ps
+hold WNS at FF                 +5.8 ps          +6.1 ps          +5.2 ps
+worst clock slew at SS         65.1 ps          98.8 ps          122.9 ps
+core_clk arrival at SS, last   404.3 ps         443.0 ps         455.1 ps
+edges over derated capacity    1,798            3,040            3,076
+=============================  ===============  ===============  ================
+
+Slack and electrical signed off on the layout with scan_en free: electrical passes, and setup fails
+on the late registers of the detoured leaf::
+
+  fail setup/func/SS: -0.11057 ns (at least 0), u_matcher.u_insert.string_bank[11]$_DFFE_PP_/QN to
+    u_matcher.u_insert.g_bank[0].u_update.read_request$_DFF_P_/D; 37 of 39581 endpoints miss,
+    by 1.639 ns in all
+
+Hold is met in both modes (+8.9 ps at worst). Non-default rules on every level of the tree did not
+help and were taken out again. The layout left
+in the build is the one with scan_en free. Its clock routing in the crowded north is the open item
+for this netlist: the outline was sized from cell area alone (53% at 187.9 x 300.8 um), while the
+reworked matcher needs more routing than the old one. A larger outline or a lower placement density
+around the head and history banks should come first, ahead of any change to the tree.
