@@ -98,4 +98,9 @@ timing: $(OUT)/placed.def
 check-floorplan: $(OUT)/placed.def
 	python3 flow/check_floorplan.py --def $(OUT)/placed.def --config flow/config.mk --outline $(OUT)/outline.mk
 
+# full rebuild to the GDS, then the whole sign-off
+.PHONY: signoff
+signoff: $(OUT)/final.def
+	signoff run signoff/cataract.toml -j $(NUM_CORES) --out $(BUILD)/signoff
+
 include ci.mk
