@@ -81,17 +81,16 @@ sources.VDD = [
 sources.VSS = [
   ["M9", 7.56, 48.0], ["M9", 7.56, 55.0], ["M9", 7.56, 62.0], ["M9", 7.56, 98.0], ["M9", 7.56, 105.0], ["M9", 7.56, 112.0],
   ["M9", 7.56, 148.0], ["M9", 7.56, 155.0], ["M9", 7.56, 162.0], ["M9", 7.56, 198.0], ["M9", 7.56, 205.0], ["M9", 7.56, 212.0],
-  ["M9", 7.56, 248.0], ["M9", 7.56, 255.0], ["M9", 7.56, 262.0], ["M9", 7.56, 298.0], ["M9", 7.56, 305.0], ["M9", 7.56, 312.0],
-  ["M9", 50.76, 48.0], ["M9", 50.76, 55.0], ["M9", 50.76, 62.0], ["M9", 50.76, 98.0], ["M9", 50.76, 105.0], ["M9", 50.76, 112.0],
-  ["M9", 50.76, 148.0], ["M9", 50.76, 155.0], ["M9", 50.76, 162.0], ["M9", 50.76, 198.0], ["M9", 50.76, 205.0], ["M9", 50.76, 212.0],
-  ["M9", 50.76, 248.0], ["M9", 50.76, 255.0], ["M9", 50.76, 262.0], ["M9", 50.76, 298.0], ["M9", 50.76, 305.0], ["M9", 50.76, 312.0],
-  ["M9", 93.96, 48.0], ["M9", 93.96, 55.0], ["M9", 93.96, 62.0], ["M9", 93.96, 98.0], ["M9", 93.96, 105.0], ["M9", 93.96, 112.0],
-  ["M9", 93.96, 148.0], ["M9", 93.96, 155.0], ["M9", 93.96, 162.0], ["M9", 93.96, 198.0], ["M9", 93.96, 205.0], ["M9", 93.96, 212.0],
-  ["M9", 93.96, 248.0], ["M9", 93.96, 255.0], ["M9", 93.96, 262.0], ["M9", 93.96, 298.0], ["M9", 93.96, 305.0], ["M9", 93.96, 312.0],
+  ["M9", 7.56, 248.0], ["M9", 7.56, 255.0], ["M9", 7.56, 262.0], ["M9", 7.56, 298.0], ["M9", 50.76, 48.0], ["M9", 50.76, 55.0],
+  ["M9", 50.76, 62.0], ["M9", 50.76, 98.0], ["M9", 50.76, 105.0], ["M9", 50.76, 112.0], ["M9", 50.76, 148.0], ["M9", 50.76, 155.0],
+  ["M9", 50.76, 162.0], ["M9", 50.76, 198.0], ["M9", 50.76, 205.0], ["M9", 50.76, 212.0], ["M9", 50.76, 248.0], ["M9", 50.76, 255.0],
+  ["M9", 50.76, 262.0], ["M9", 50.76, 298.0], ["M9", 93.96, 48.0], ["M9", 93.96, 55.0], ["M9", 93.96, 62.0], ["M9", 93.96, 98.0],
+  ["M9", 93.96, 105.0], ["M9", 93.96, 112.0], ["M9", 93.96, 148.0], ["M9", 93.96, 155.0], ["M9", 93.96, 162.0], ["M9", 93.96, 198.0],
+  ["M9", 93.96, 205.0], ["M9", 93.96, 212.0], ["M9", 93.96, 248.0], ["M9", 93.96, 255.0], ["M9", 93.96, 262.0], ["M9", 93.96, 298.0],
   ["M9", 137.16, 48.0], ["M9", 137.16, 55.0], ["M9", 137.16, 62.0], ["M9", 137.16, 98.0], ["M9", 137.16, 105.0], ["M9", 137.16, 112.0],
   ["M9", 137.16, 148.0], ["M9", 137.16, 155.0], ["M9", 137.16, 162.0], ["M9", 137.16, 198.0], ["M9", 137.16, 205.0], ["M9", 137.16, 212.0],
-  ["M9", 137.16, 248.0], ["M9", 137.16, 255.0], ["M9", 137.16, 262.0], ["M9", 137.16, 298.0], ["M9", 137.16, 305.0], ["M9", 137.16, 312.0],
-  ["M9", 180.36, 48.0], ["M9", 180.36, 55.0], ["M9", 180.36, 62.0], ["M9", 180.36, 98.0], ["M9", 180.36, 105.0], ["M9", 180.36, 112.0],
-  ["M9", 180.36, 148.0], ["M9", 180.36, 155.0], ["M9", 180.36, 162.0], ["M9", 180.36, 198.0], ["M9", 180.36, 205.0], ["M9", 180.36, 212.0],
-  ["M9", 180.36, 248.0], ["M9", 180.36, 255.0], ["M9", 180.36, 262.0], ["M9", 180.36, 298.0], ["M9", 180.36, 305.0], ["M9", 180.36, 312.0],
+  ["M9", 137.16, 248.0], ["M9", 137.16, 255.0], ["M9", 137.16, 262.0], ["M9", 137.16, 298.0], ["M9", 180.36, 48.0], ["M9", 180.36, 55.0],
+  ["M9", 180.36, 62.0], ["M9", 180.36, 98.0], ["M9", 180.36, 105.0], ["M9", 180.36, 112.0], ["M9", 180.36, 148.0], ["M9", 180.36, 155.0],
+  ["M9", 180.36, 162.0], ["M9", 180.36, 198.0], ["M9", 180.36, 205.0], ["M9", 180.36, 212.0], ["M9", 180.36, 248.0], ["M9", 180.36, 255.0],
+  ["M9", 180.36, 262.0], ["M9", 180.36, 298.0],
 ]
