@@ -144,9 +144,8 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en stays free, as after the scan swap, or its buffer tree counts as constant and is never
-# repaired; held at 0 its port buffer drove 19 BUFx8 in 201 ps
-unset_case_analysis [get_ports scan_en]
+# scan_en stays at 0 for the repairs, and its buffer tree is repaired last, after global routing.
+# Freed here, its repairs crowded the north of the core and pushed a clock branch into a detour.
 
 # The functional constraints bound the scan inputs by a maximum delay alone, so the shift mode's hold
 # check from them is added for the repairs. Without it the 16 chain heads missed hold by up to 72 ps.

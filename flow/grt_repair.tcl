@@ -13,6 +13,13 @@ set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $hold_buffers
+
+# The repairs above take scan_en for the constant of the functional constraints, so its tree is
+# repaired here, once the paths and the clock routes are settled. Without this the port buffer drove
+# 19 BUFx8 in 208 ps.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 set_max_transition $::env(SIGNAL_SLEW_LIMIT) [current_design]
 
 detailed_placement

@@ -112,7 +112,7 @@ if {[llength $plain_flops] > 0} {
   }
   puts "scan swap: [llength $plain_flops] flops"
 
-  # scan_en stays free in the flow, so that shift paths get hold repair and the enable gets a buffer tree
+  # scan_en stays free up to placement, so that shift paths get hold repair and the enable gets a buffer tree
   unset_case_analysis [get_ports scan_en]
 } else {
   set domains [dict create core_clk {} cfg_clk {}]
