@@ -31,9 +31,10 @@ Run                                 Stage reached   WNS        TNS        Hold W
 ``route-matcher``, scan_en free     GDS             -115.5 ps  -1,971 ps  +6.1 ps   0         0      18,108 um2
 ``signoff-a0``, whole run           sign-off        -110.6 ps  -1,639 ps  +8.9 ps   0         2,822  17,871 um2
 ``route-matcher``, scan_en last     GDS             +21.8 ps   0          +5.7 ps   0         0      not kept
+``signoff-a0b``, timing, ir, drc   sign-off        +26.7 ps   0          +7.4 ps   0         2,822  not kept
 ==================================  ==============  =========  =========  ========  ========  =====  ==========
 
-The last two rows are on commit 7bbb771 and commit 12f5e0a. The stock-repair row reads timing from global-route estimates, since that run stopped after
+The ``signoff-a0`` row is on commit 7bbb771, the last two on commit 12f5e0a. The stock-repair row reads timing from global-route estimates, since that run stopped after
 detailed routing. The DRC column counts the router's violations, and for the whole sign-off run the
 markers of the kit's deck in rules that stock blocks keep clean. The sign-off rows take their slack
 from the sign-off command, hold over both modes. ``floorplan-check``, ``check-placed``, ``xcheck``

@@ -6,29 +6,29 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Revision A0 is **not signed off**: the routed layout of the current RTL misses setup by 110.6 ps at SS, static IR drop and two grid DRC rules are over their limits, and the project's own sign-off scripts (clock-net slew, SLVT share, routed utilization, clock skew between the domains, projected B0 change, scan-shift simulation) are not written yet. Every open item stands in `signoff/pending` with its figure. Revision B0 (the hold and slew ECO) has not been started, and RTL freeze has not been declared.
+Revision A0 is **not signed off**: timing is met at every corner in both modes, but static IR drop on VDD and two DRC rules of the power grid's via stacks are over their limits, and the project's own sign-off scripts (clock-net slew, SLVT share, routed utilization, clock skew between the domains, projected B0 change, scan-shift simulation) are not written yet. Every open item stands in `signoff/pending` with its figure. Revision B0 (the hold and slew ECO) has not been started, and RTL freeze has not been declared.
 
 Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with mutants caught 30 of 30 and coverage at 99.9% of lines), constraints for both modes, and the flow from synthesis to GDS. CI runs the bench with mutants and coverage, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan and reset checks (8 of 8 steps pass from a fresh clone in about 15 minutes).
 
-Figures below come from commit 7bbb771 (RTL of commit dae0bb7): the testbench, the flow's reports in `runs/`, and the sign-off runs named in the last column.
+Figures below come from commit 12f5e0a (RTL of commit dae0bb7): the testbench, the flow's reports in `runs/`, and the sign-off runs named in the last column.
 
 ## Targets and results
 
 | target | limit | A0 now | source |
 |---|---|---|---|
-| clock | 891 MHz (1.1223 ns) | setup WNS -110.6 ps at SS in func (37 endpoints) | sign-off slack, `route-matcher` layout |
-| hold | >= 0 with 5 ps uncertainty, SS and FF | +8.9 ps | same run |
-| signal transition | 150 ps | met (electrical check passes) | same run |
-| clock transition | 80 ps | 98.8 ps at SS on one leaf (flow report) | `runs/route-matcher.rst` |
+| clock | 891 MHz (1.1223 ns) | setup WNS +26.7 ps at SS (func) | sign-off slack, run `signoff-a0b` |
+| hold | >= 0 with 5 ps uncertainty, SS and FF | +7.4 ps at FF, +12.3 ps at SS | same run |
+| signal transition | 150 ps | met in both modes (electrical) | same run |
+| clock transition | 80 ps | 66.0 ps at SS (flow report), 39.2 ps at TT (sign-off) | `signoff-a0b` |
 | port budgets | 450 / 560 / 1,000 ps, at the mean clock arrival | constrained and checked (sdc, constrained) | `signoff-full` |
 | outline | 1.6:1, 53% | 187.9 x 300.8 um core, 52% routed | `runs/route-matcher.rst` |
 | SLVT share | at most 35% of cells | 5.3% after synthesis; routed share not measured yet | `runs/synth-first.rst` |
 | routing layers | M1 to M7 | signals on M2 to M7 | routing check |
-| static IR drop | 2% per rail | VDD 2.95%, VSS 2.03% (layout before the matcher's rework) | `signoff-full` |
+| static IR drop | 2% per rail | VDD 3.06%, VSS 1.54% | `signoff-a0b` |
 | throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (648 Mpixel/s) | testbench run workload |
 | size | about 50,000 placed cells (planned) | 97,305 after synthesis | `runs/lanes.rst` |
 | memories | 13 SRAM macros | 13 | macros check |
-| DRC | no class beyond a stock block's | M7.W.2 (216), V6.S.1-2-3 (2,408) in the grid's via stacks | `signoff-full` |
+| DRC | no class beyond a stock block's | M7.W.2 (230), V6.S.1-2-3 (2,592) in the grid's via stacks | `signoff-a0b` |
 | B0 | hold 10 ps, slew 110 ps, 3% of instances | not started | |
 
 ## Layout of the repository
