@@ -98,9 +98,19 @@ timing: $(OUT)/placed.def
 check-floorplan: $(OUT)/placed.def
 	python3 flow/check_floorplan.py --def $(OUT)/placed.def --config flow/config.mk --outline $(OUT)/outline.mk
 
-# full rebuild to the GDS, then the whole sign-off
+# Full rebuild to the GDS, then the whole sign-off and the project's own checks. Every step runs,
+# and the target fails unless the sign-off ends in SIGNOFF PASS and every check passes.
 .PHONY: signoff
 signoff: $(OUT)/final.def
-	signoff run signoff/cataract.toml -j $(NUM_CORES) --out $(BUILD)/signoff
+	@mkdir -p $(BUILD)
+	@status=0; \
+	  signoff run signoff/cataract.toml -j $(NUM_CORES) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; \
+	  cat $(BUILD)/signoff.log; tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  $(MAKE) --no-print-directory layout-checks || status=1; \
+	  $(MAKE) --no-print-directory scan-shift || status=1; \
+	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  exit $$status
 
 include ci.mk
+include scan.mk
+include checks/checks.mk
