@@ -128,6 +128,7 @@ module cat_match_fetch
     cat_match_first #(.WIDTH(8)) u_first (
       .request (unit_bank[bank]),
       .grant   (unit_first[bank]),
+      .above   (),
       .any     (unit_any[bank])
     );
   end

@@ -3,6 +3,7 @@ module cat_match_first #(
 ) (
   input  logic [WIDTH-1:0] request,
   output logic [WIDTH-1:0] grant,
+  output logic [WIDTH-1:0] above,
   output logic             any
 );
 
@@ -16,7 +17,8 @@ module cat_match_first #(
     end
   end
 
-  assign grant = request & ~(covered << 1);
+  assign above = covered << 1;
+  assign grant = request & ~above;
   assign any = |request;
 
 endmodule

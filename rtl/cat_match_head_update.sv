@@ -22,28 +22,29 @@ module cat_match_head_update
 );
 
   // requests in ascending q
-  logic [5:0]  next_position;
+  logic [60:0] remaining;
   logic        last_valid;
   logic [7:0]  last_word;
   logic [60:0] pending;
+  logic [60:0] find_above;
   logic [60:0] find_grant;
   logic [60:0] pair_grant;
   logic        find_any;
   logic        find_pair;
+  logic [60:0] starts_run;
   logic        find_run;
   logic [5:0]  find_position;
   logic [14:0] find_hash;
   logic [5:0]  pair_hash;
 
-  always_comb begin
-    for (int q = 0; q < 61; q++) begin
-      pending[q] = requests[q] & (6'(q) >= next_position);
-    end
-  end
+  // Positions not yet passed are kept as a mask, not as a count, so that the loop from one
+  // request to the next holds no comparator and no adder.
+  assign pending = requests & remaining;
 
   cat_match_first #(.WIDTH(61)) u_find (
     .request (pending),
     .grant   (find_grant),
+    .above   (find_above),
     .any     (find_any)
   );
 
@@ -67,7 +68,13 @@ module cat_match_head_update
   end
 
   // a request on the word of the one before continues its run without a read
-  assign find_run = ~last_valid | (find_hash[10:3] != last_word);
+  always_comb begin
+    for (int q = 0; q < 61; q++) begin
+      starts_run[q] = ~last_valid | (hashes[q][10:3] != last_word);
+    end
+  end
+
+  assign find_run = |(find_grant & starts_run);
 
   // read, wait and apply stages
   logic [2:0]      stage_valid;
@@ -112,7 +119,7 @@ module cat_match_head_update
 
   always_ff @(posedge clk) begin
     if (rst | advance) begin
-      next_position <= '0;
+      remaining <= '1;
       last_valid <= 1'b0;
       stage_valid <= '0;
       open <= 1'b0;
@@ -121,7 +128,7 @@ module cat_match_head_update
       recent_valid <= '0;
     end else begin
       if (take) begin
-        next_position <= find_position + (find_pair ? 6'd2 : 6'd1);
+        remaining <= find_above & ~pair_grant;
         last_valid <= 1'b1;
       end
       stage_valid <= {stage_valid[1:0], take};

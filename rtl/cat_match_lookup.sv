@@ -27,7 +27,7 @@ module cat_match_lookup
   logic [60:0]       usable;
   logic [60:0]       equal;
   logic [60:0]       known;
-  logic [1:0][5:0]   next_position;
+  logic [1:0][60:0]  remaining;
   logic [1:0][60:0]  pending;
 
   assign entry_position = field;
@@ -40,7 +40,7 @@ module cat_match_lookup
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int p = 0; p < 61; p++) begin
-        pending[bank][p] = ~known[p] & (6'(p) >= next_position[bank]) & (field[p][0] == 1'(bank));
+        pending[bank][p] = ~known[p] & remaining[bank][p] & (field[p][0] == 1'(bank));
       end
     end
   end
@@ -51,6 +51,8 @@ module cat_match_lookup
 
   // per bank issue and return
   logic [1:0][60:0] issue_grant;
+  logic [1:0][60:0] issue_above;
+  logic [1:0][60:0] first_above;
   logic [1:0]       issue_any;
   logic [1:0]       issue;
   logic [1:0]       exhausted;
@@ -84,8 +86,16 @@ module cat_match_lookup
     cat_match_first #(.WIDTH(61)) u_first (
       .request (pending[bank]),
       .grant   (issue_grant[bank]),
+      .above   (issue_above[bank]),
       .any     (issue_any[bank])
     );
+
+    // positions after the first string, which the advance cycle looks up
+    always_comb begin
+      for (int p = 0; p < 61; p++) begin
+        first_above[bank][p] = first_valid[bank] & (6'(p) > first_position[bank]);
+      end
+    end
 
     // lookups past the budget find the empty code
     assign exhausted[bank] = served[bank] == 6'(LOOKUP_BUDGET);
@@ -110,16 +120,16 @@ module cat_match_lookup
       if (rst) begin
         served[bank] <= '0;
         read_valid[bank] <= 1'b0;
-        next_position[bank] <= 6'd61;
+        remaining[bank] <= '0;
       end else if (advance) begin
         served[bank] <= 6'(next_valid & first_valid[bank]);
         read_valid[bank] <= next_valid & first_valid[bank];
-        next_position[bank] <= first_valid[bank] ? first_position[bank] + 6'd1 : 6'd61;
+        remaining[bank] <= first_above[bank];
       end else begin
         read_valid[bank] <= issue[bank];
         if (issue[bank]) begin
           served[bank] <= served[bank] + 6'd1;
-          next_position[bank] <= grant_position[bank] + 6'd1;
+          remaining[bank] <= issue_above[bank];
         end
       end
     end

@@ -121,6 +121,7 @@ module cat_match_parse
   cat_match_first #(.WIDTH(61)) u_scan (
     .request (candidate_mask),
     .grant   (scan_grant),
+    .above   (),
     .any     (scan_any)
   );
 
