@@ -29,7 +29,7 @@ Inputs are taken as driven by BUFx2_ASAP7_75t_R, and outputs as loaded with 5 fF
 Power
 -----
 
-The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Signals use M2 to M7 only, so the top may route over the block on M8 and M9 between the straps. The static drop figures of the sign-off assume one bump of each rail every 43.2 um across and 50 um along the straps. The memories are taken at 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank.
+The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Signals use M2 to M7 only. The block's grid covers most of M8 (1.6 um straps at a 2.7 um pitch), so the top may route over the block on M9 between the straps. The static drop figures of the sign-off assume one bump of each rail every 43.2 um across and 50 um along the straps. The memories are taken at 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank.
 
 Test
 ----

@@ -257,4 +257,4 @@ Each macro has a 1 um halo. Macros on the north edge are flush with it, and the 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) that cross the macros' M4 supply bars, M6 straps (0.288 um, 5.4 um pitch), and an M8 and M9 mesh (1.6 um straps at 21.6 um pitch) whose M9 straps are the block's supply pins. M7 carries only the vias of the stacks from M6 to M9, so all of M7 is left to signals. Signals route on M2 to M7. Static IR drop must stay within 2% on each rail at the workload's power with the macro powers of the memory table added (4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 27 mW in all).
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) that cross the macros' M4 supply bars, M6 straps (0.288 um, 5.4 um pitch), M7 straps (0.544 um, two pairs every 21.6 um), M8 straps (1.6 um, 5.4 um pitch) and M9 straps (1.6 um, 21.6 um pitch) that are the block's supply pins. The M7 straps are the widest that the layer's 640 nm width limit allows, because a via stack from M6 straight to M9 would leave an M7 pad as wide as an M9 strap. They take about 11% of the M7 tracks. The M6 to M7 vias are single cuts at 80 nm, because the kit's via rule for 288 nm straps sets its bar cuts 34 nm apart against a 45 nm spacing rule. The two predictor banks draw about 3 mW each at the sign-off's workload (their Liberty power plus the 0.5 mW of the memory table) in 6 x 11 um at the west edge. Each has M5 straps of its own at 1.08 um pitch, which give every M4 supply bar six vias, and M7 straps of its own at 2.18 um pitch, which take the current straight up to the M8 straps above it. Signals route on M2 to M7. Static IR drop must stay within 2% on each rail at the workload's power with the macro powers of the memory table added (4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 27 mW in all).
