@@ -151,3 +151,18 @@ Design work
      - high
      - In scan mode the synchronized reset is held inactive, so the pin reaches only the first synchronizer stage.
      - sign-off check crossings
+   * - D-6
+     - The grid's via stacks from M6 to M9 left 1.6 um M7 pads against the layer's 640 nm width limit (230 markers), and the kit's via rule for 288 nm straps set its V6 bars 34 nm apart against 45 nm (2,592 markers). Narrowing the stacks to two columns of cuts cleared both but raised the drop.
+     - high
+     - M7 straps of 0.544 um carry the vias between M6 and M8, with single V6 cuts at 80 nm, and M8 straps at the M6 pitch. This takes about 11% of the M7 tracks, which the plan had left to signals.
+     - sign-off checks drc and ir
+   * - D-7
+     - Each predictor bank draws about 3 mW at the sign-off's workload, its Liberty power added to the memory table's 0.5 mW, in 6 x 11 um at the west edge. Fed through one M5 strap of each rail, it dropped VDD by 3.06% (21.4 mV).
+     - high
+     - The predictor banks have M5 straps of their own at 1.08 um and M7 straps at 2.18 um, tied to the core grid's M6 and M8 straps.
+     - sign-off check ir
+   * - D-8
+     - The head update engine of the matcher's inserts chose its next request through a loop of a 6-bit compare against every position, a 61-way priority pick, an encoder and an adder, and its run test muxed the chosen hash before comparing it. After routing the loop missed setup by 116 ps, and earlier layouts of the same RTL by 115 and 157 ps, wherever the engine's cells spread across the history banks' east column.
+     - high
+     - Positions not yet passed are kept as a mask, the run test compares every position's word in parallel, and the lookup engine's loop got the same mask. The testbench passes unchanged with 88 cycles a block, and the layout meets setup. At the 1% smaller outline of 53% utilization the engine's paths still missed by 120 and 239 ps, so that outline is not taken (see the outline in the specification's floorplan).
+     - testbench, runs ``rtl-freeze`` and ``signoff-freeze``
