@@ -12,29 +12,42 @@ The runs up to ``signoff-full`` used the netlist of the first synthesis (108,338
 registers) on commit 421daa6, with the string matcher as it stood before its rework.
 ``route-matcher`` used the reworked matcher of commit aee8ef4 (97,305 cells, 19,131 registers).
 
-==================================  ==============  =========  =========  ========  ========  =====  ==========
-Run                                 Stage reached   WNS        TNS        Hold WNS  Overflow  DRC    Cell area
-==================================  ==============  =========  =========  ========  ========  =====  ==========
-``synth-first``                     synthesis       -90.3 ps   -8,544 ps                             15,395 um2
-``place-first``, no repair          placement       -71.8 ps   -471.9 ps                             not kept
-``place-first``, repaired           placement       +20.6 ps   0                                     18,957 um2
-``cts-first``, separate trees       clock tree      +22.1 ps   0          +8.5 ps                    19,314 um2
-``cts-first``, with chain           clock tree      +21.8 ps   0          +9.7 ps                    19,354 um2
-``route-first``, stock repair       detailed route  +20.5 ps   0          +10.2 ps  0         0      19,553 um2
-``route-first``, own repair         GDS             +24.7 ps   0          +6.9 ps   0         7      19,551 um2
-``route-first``, macros apart       GDS             +33.4 ps   0          +7.6 ps   not kept  0      19,184 um2
-``route-first``, SRAM clock fixed   GDS             +31.3 ps   0          +7.8 ps   0         0      19,180 um2
-``signoff-full``, whole run         sign-off        +30.1 ps   0          -71.9 ps  0         2,624  19,180 um2
-``signoff-full``, after fixes       slack, clocks   +52.2 ps   0          +9.2 ps   0         0      19,269 um2
-``route-matcher``, clusters as set  GDS             -157.1 ps  -2,803 ps  +8.6 ps   0         0      17,969 um2
-``route-matcher``, 15 um clusters   GDS             +22.5 ps   0          +5.8 ps   0         0      17,721 um2
-``route-matcher``, scan_en free     GDS             -115.5 ps  -1,971 ps  +6.1 ps   0         0      18,108 um2
-``signoff-a0``, whole run           sign-off        -110.6 ps  -1,639 ps  +8.9 ps   0         2,822  17,871 um2
-``route-matcher``, scan_en last     GDS             +21.8 ps   0          +5.7 ps   0         0      not kept
-``signoff-a0b``, timing, ir, drc   sign-off        +26.7 ps   0          +7.4 ps   0         2,822  not kept
-==================================  ==============  =========  =========  ========  ========  =====  ==========
+==================================  ==============  =========  ==========  ========  ========  =====  ==========
+Run                                 Stage reached   WNS        TNS         Hold WNS  Overflow  DRC    Cell area
+==================================  ==============  =========  ==========  ========  ========  =====  ==========
+``synth-first``                     synthesis       -90.3 ps   -8,544 ps                              15,395 um2
+``place-first``, no repair          placement       -71.8 ps   -471.9 ps                              not kept
+``place-first``, repaired           placement       +20.6 ps   0                                      18,957 um2
+``cts-first``, separate trees       clock tree      +22.1 ps   0           +8.5 ps                    19,314 um2
+``cts-first``, with chain           clock tree      +21.8 ps   0           +9.7 ps                    19,354 um2
+``route-first``, stock repair       detailed route  +20.5 ps   0           +10.2 ps  0         0      19,553 um2
+``route-first``, own repair         GDS             +24.7 ps   0           +6.9 ps   0         7      19,551 um2
+``route-first``, macros apart       GDS             +33.4 ps   0           +7.6 ps   not kept  0      19,184 um2
+``route-first``, SRAM clock fixed   GDS             +31.3 ps   0           +7.8 ps   0         0      19,180 um2
+``signoff-full``, whole run         sign-off        +30.1 ps   0           -71.9 ps  0         2,624  19,180 um2
+``signoff-full``, after fixes       slack, clocks   +52.2 ps   0           +9.2 ps   0         0      19,269 um2
+``route-matcher``, clusters as set  GDS             -157.1 ps  -2,803 ps   +8.6 ps   0         0      17,969 um2
+``route-matcher``, 15 um clusters   GDS             +22.5 ps   0           +5.8 ps   0         0      17,721 um2
+``route-matcher``, scan_en free     GDS             -115.5 ps  -1,971 ps   +6.1 ps   0         0      18,108 um2
+``signoff-a0``, whole run           sign-off        -110.6 ps  -1,639 ps   +8.9 ps   0         2,822  17,871 um2
+``route-matcher``, scan_en last     GDS             +21.8 ps   0           +5.7 ps   0         0      not kept
+``signoff-a0b``, timing, ir, drc    sign-off        +26.7 ps   0           +7.4 ps   0         2,822  not kept
+``rtl-freeze``, old RTL, 2 columns  GDS             -116.3 ps  -2,008 ps   not kept  0         n/a    not kept
+``rtl-freeze``, new RTL, 2 columns  sign-off, part  +26.3 ps   0           +8.6 ps   0         n/a    17,879 um2
+``rtl-freeze``, 53% outline         GDS             -238.7 ps  -13,618 ps  not kept  0         n/a    not kept
+``rtl-freeze``, 53%, insert guide   global route    not timed                        6,070     n/a    not kept
+``rtl-freeze``, 53%, grid taken     GDS             -120.3 ps  -4,365 ps   +8.7 ps   0         n/a    not kept
+``rtl-freeze``, grid taken          GDS             +19.8 ps   0           +7.1 ps   0         0      18,026 um2
+``signoff-freeze``, whole run       sign-off        +27.1 ps   0           +10.5 ps  0         0      18,026 um2
+==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
-The ``signoff-a0`` row is on commit 7bbb771, the last two on commit 12f5e0a. The stock-repair row reads timing from global-route estimates, since that run stopped after
+The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
+The ``rtl-freeze`` rows take their timing from the flow's report on the extracted layout. The row
+``new RTL, 2 columns`` was also signed off in part (slack, electrical, grid and routing passed, the
+drop failed at 4.69%), and the ``grid taken`` row is the layout of commit ef0a0b7, whose DRC and drop a second partial
+sign-off passed before the whole run. ``signoff-freeze`` is the whole sign-off of that layout
+(SIGNOFF PASS). The guide row counts the nets that global routing could
+not bring across the guide's edge instead of an overflow. The stock-repair row reads timing from global-route estimates, since that run stopped after
 detailed routing. The DRC column counts the router's violations, and for the whole sign-off run the
 markers of the kit's deck in rules that stock blocks keep clean. The sign-off rows take their slack
 from the sign-off command, hold over both modes. ``floorplan-check``, ``check-placed``, ``xcheck``

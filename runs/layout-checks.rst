@@ -109,30 +109,39 @@ Each check was seen to fail on a defective copy of the layout or of its SPEF fil
 folder. Layout copies were written by a short script in the router that read the final layout,
 changed it and wrote it again.
 
-=====================================  ================  ==============================================
-Input                                  Check             Reported
-=====================================  ================  ==============================================
-cfg_clk leaf buffer                    ``clock_slew``    FAIL, 249.0 ps at u_config.w_data[2] CLK at SS,
-``clkbuf_leaf_2_cfg_clk`` swapped                        20 pins over 80 ps in every corner and mode.
-from BUFx24 to HB1xp67                                   ``clock_skew`` failed on it at 118.4 ps too.
-TT.spef left out of the folder         ``clock_slew``    FAIL, TT func and TT shift have no results
-                                                         (no parasitics for TT)
-every RVT cell swapped to its SLVT     ``vt_share``      FAIL, 90.8% SLVT (119,958 of 132,076)
-master
-die and core widened by 40 um          ``outline``       FAIL, utilization 42.7%, ratio 1.314
-cfg_clk root buffer swapped from       ``clock_skew``    FAIL, 35.4 ps at SS between the same status
-BUFx24 to BUFx6f                                         counter and its read register. ``clock_slew``
-                                                         passed on the same copy (67.1 ps).
-SS.spef cut before the ``*D_NET`` in   ``clock_skew``    FAIL, SS func and SS shift have no results
-the middle of the file, so that it                       (net231 has 3 loads and no parasitics)
-still reads
-every ``hold*`` cell swapped to        ``b0_projection`` FAIL, hold buffers 12.3% of the cell area,
-BUFx24                                                   and 11 nets over 110 ps with 119 endpoints
-                                                         under 10 ps
-SS.spef cut at 120 MB, in mid-line     ``b0_projection`` FAIL, SS sessions have no results (the SPEF
-                                                         reader stops on a syntax error)
-a layout file that does not exist      all five          FAIL, each with the reader's error
-=====================================  ================  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Check
+     - Reported
+   * - cfg_clk leaf buffer ``clkbuf_leaf_2_cfg_clk`` swapped from BUFx24 to HB1xp67
+     - ``clock_slew``
+     - FAIL, 249.0 ps at u_config.w_data[2] CLK at SS, 20 pins over 80 ps in every corner and mode. ``clock_skew`` failed on it at 118.4 ps too.
+   * - TT.spef left out of the folder
+     - ``clock_slew``
+     - FAIL, TT func and TT shift have no results (no parasitics for TT)
+   * - every RVT cell swapped to its SLVT master
+     - ``vt_share``
+     - FAIL, 90.8% SLVT (119,958 of 132,076)
+   * - die and core widened by 40 um
+     - ``outline``
+     - FAIL, utilization 42.7%, ratio 1.314
+   * - cfg_clk root buffer swapped from BUFx24 to BUFx6f
+     - ``clock_skew``
+     - FAIL, 35.4 ps at SS between the same status counter and its read register. ``clock_slew`` passed on the same copy (67.1 ps).
+   * - SS.spef cut before the ``*D_NET`` in the middle of the file, so that it still reads
+     - ``clock_skew``
+     - FAIL, SS func and SS shift have no results (net231 has 3 loads and no parasitics)
+   * - every ``hold*`` cell swapped to BUFx24
+     - ``b0_projection``
+     - FAIL, hold buffers 12.3% of the cell area, and 11 nets over 110 ps with 119 endpoints under 10 ps
+   * - SS.spef cut at 120 MB, in mid-line
+     - ``b0_projection``
+     - FAIL, SS sessions have no results (the SPEF reader stops on a syntax error)
+   * - a layout file that does not exist
+     - all five
+     - FAIL, each with the reader's error
 
 The verdict script was also given results files edited by hand: a line with a missing value, a line
 with one value too many, a second ``worst`` line whose values were not numbers, and a file without
@@ -148,3 +157,19 @@ which keeps the output loads timed), so only hold slacks of port paths could mov
 B0 count is high on purpose: B0 raises the hold uncertainty by 5 ps, so an endpoint with 5 to 10 ps
 of slack now keeps a positive slack after it, and buffers shared between endpoints would also lower
 the count. A SPEF of another layout with the same net names would not be detected.
+
+Results on the frozen layout
+----------------------------
+
+On the layout of commit 22f09bd, with the parasitics of the whole sign-off run ``signoff-freeze``,
+``make layout-checks`` gave::
+
+  CHECK clock_slew PASS worst 65.0 ps at clkbuf_leaf_0_core_clk/A, SS func (limit 80 ps)
+  CHECK vt_share PASS 4.6% SLVT, 6247 of 134394 logic cells (fillers, taps and SRAMs not counted) (limit 35%)
+  CHECK outline PASS utilization 52.1% (limit 53 +/- 1%), height to width 1.587, -0.84% off 1.6 (limit 1%), die 193.320 x 306.720 um, 59295 um2
+  CHECK clock_skew PASS worst 23.8 ps at SS shift, u_config.s_axil_rdata[20]$_DFFE_PP_/CLK to dec_s4[58]$_DFF_P_/CLK (limit 30 ps)
+  CHECK b0_projection PASS 7 instances to touch (4 nets over 110 ps, 3 endpoints under 10 ps of hold slack), 0.01% of 134407 (limit 3%), hold buffers 1.9% of standard-cell area (limit 10%)
+
+Before that sign-off run had written its parasitics, the same target failed every timing check with
+``no parasitics for SS``, as it should.
+

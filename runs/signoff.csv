@@ -5,17 +5,17 @@ cataract,bench_lanes,4
 cataract,bench_traffic_end_ns,10074.3
 cataract,bench_traffic_start_ns,303.6
 cataract,block_interval_lanes,352
-cataract,cell_area_um2,17485.9
-cataract,core_area_um2,56506.3
-cataract,die_area_um2,58635.9
+cataract,cell_area_um2,18026.1
+cataract,core_area_um2,57153.6
+cataract,die_area_um2,59295.1
 cataract,excepted_endpoints,391
 cataract,exceptions,16
-cataract,hold_slack_ns,0.007395
+cataract,hold_slack_ns,0.010451
 cataract,max_delays_ns,11.1223
 cataract,period_ns,1.1223
 cataract,pixel_rate_mpix_s,648
-cataract,power_mw,99.0105
-cataract,setup_slack_ns,0.026695
-cataract,synth_cells,97292
-cataract,timed_endpoints,79418
-cataract,wire_length_um,1.08638e+06
+cataract,power_mw,99.4045
+cataract,setup_slack_ns,0.027106
+cataract,synth_cells,99387
+cataract,timed_endpoints,80298
+cataract,wire_length_um,1.07795e+06

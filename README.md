@@ -6,30 +6,36 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Revision A0 is **not signed off**: timing is met at every corner in both modes, but static IR drop on VDD and two DRC rules of the power grid's via stacks are over their limits, and the project's own sign-off scripts (clock-net slew, SLVT share, routed utilization, clock skew between the domains, projected B0 change, scan-shift simulation) are not written yet. Every open item stands in `signoff/pending` with its figure. Revision B0 (the hold and slew ECO) has not been started, and RTL freeze has not been declared.
+**RTL freeze** is declared at commit e19a76f. Any later RTL change needs a reason from a report, a review finding or a failing test. The frozen outline is a die of 193.320 x 306.720 um (`die_area_um2` 59,295, height to width 1.587) around a core of 189.0 x 302.4 um, which the routed layout fills to 52.1%. An outline at exactly 53% (a die of 190.728 x 305.100 um, 58,191 um2) was routed three times and missed setup in the matcher's insert engines each time (`runs/rtl-freeze.rst`).
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with mutants caught 30 of 30 and coverage at 99.9% of lines), constraints for both modes, and the flow from synthesis to GDS. CI runs the bench with mutants and coverage, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan and reset checks (8 of 8 steps pass from a fresh clone in about 15 minutes).
+Revision A0 is **signed off**: the whole sign-off run `signoff-freeze` ended in SIGNOFF PASS (28 checks, both modes, SS, TT and FF), and every one of the project's own checks passes on the same layout (`runs/signoff-freeze.rst`).
 
-Figures below come from commit 12f5e0a (RTL of commit dae0bb7): the testbench, the flow's reports in `runs/`, and the sign-off runs named in the last column.
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with mutants caught 30 of 30 and 18 of 20 in control logic, and coverage at 99.9% of lines and 99.6% of branches), constraints for both modes, the flow from synthesis to GDS, and the project's own sign-off scripts, which `make signoff` runs after the sign-off command: clock-pin slew at every corner and mode, SLVT share, routed utilization and outline, skew between the clocks at their crossing registers, the projected B0 change, the scan-shift simulation through all 16 chains on the final netlist, and the four-state reset check. CI runs the bench with mutants and coverage, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan and reset checks.
+
+Open (each in `signoff/pending` with its figure): the matcher's parse needs about 102 cycles on content built as its worst case (design review D-3), against 96; every test case runs at 88. Revision B0 (the hold and slew ECO on the routed A0 database) has not landed.
+
+Figures below come from commit 22f09bd: the testbench, the flow's reports in `runs/`, the whole sign-off run `signoff-freeze` and the project's checks on the same layout.
 
 ## Targets and results
 
-| target | limit | A0 now | source |
+| target | limit | A0 | source |
 |---|---|---|---|
-| clock | 891 MHz (1.1223 ns) | setup WNS +26.7 ps at SS (func) | sign-off slack, run `signoff-a0b` |
-| hold | >= 0 with 5 ps uncertainty, SS and FF | +7.4 ps at FF, +12.3 ps at SS | same run |
+| clock | 891 MHz (1.1223 ns) | setup WNS +27.1 ps at SS (func) | sign-off slack, `signoff-freeze` |
+| hold | >= 0 with 5 ps uncertainty, SS and FF | +10.5 ps at FF (func), +10.7 ps at FF (shift), +23.4 ps at SS | same run |
 | signal transition | 150 ps | met in both modes (electrical) | same run |
-| clock transition | 80 ps | 66.0 ps at SS (flow report), 39.2 ps at TT (sign-off) | `signoff-a0b` |
-| port budgets | 450 / 560 / 1,000 ps, at the mean clock arrival | constrained and checked (sdc, constrained) | `signoff-full` |
-| outline | 1.6:1, 53% | 187.9 x 300.8 um core, 52% routed | `runs/route-matcher.rst` |
-| SLVT share | at most 35% of cells | 5.3% after synthesis; routed share not measured yet | `runs/synth-first.rst` |
+| clock transition | 80 ps at every pin of the trees | 65.0 ps at SS (func), worst of SS, TT, FF in both modes | `make layout-checks` |
+| skew between the clocks | 30 ps at the crossing registers | 23.8 ps (SS, shift) | `make layout-checks` |
+| port budgets | 450 / 560 / 1,000 ps, at the mean clock arrival | constrained and checked (sdc, constrained, clocks) | `signoff-freeze` |
+| outline | 1.6:1, 53% | die 193.320 x 306.720 um (1.587), 52.1% routed | `make layout-checks` |
+| SLVT share | at most 35% of cells | 4.6% of the logic cells | `make layout-checks` |
 | routing layers | M1 to M7 | signals on M2 to M7 | routing check |
-| static IR drop | 2% per rail | VDD 3.06%, VSS 1.54% | `signoff-a0b` |
+| static IR drop | 2% per rail | VDD 1.52% (at a predictor bank), VSS 0.98% | `signoff-freeze` |
 | throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (648 Mpixel/s) | testbench run workload |
-| size | about 50,000 placed cells (planned) | 97,305 after synthesis | `runs/lanes.rst` |
+| size | about 50,000 placed cells (planned) | 99,387 after synthesis, 134,394 placed with taps and repair | size check, `runs/lanes.rst` |
 | memories | 13 SRAM macros | 13 | macros check |
-| DRC | no class beyond a stock block's | M7.W.2 (230), V6.S.1-2-3 (2,592) in the grid's via stacks | `signoff-a0b` |
-| B0 | hold 10 ps, slew 110 ps, 3% of instances | not started | |
+| DRC | no class beyond a stock block's | 0 markers outside the stock classes (124 of 620 windows sampled) | `signoff-freeze` |
+| projected B0 change | 3% of instances | 7 instances (4 slow nets, 3 hold endpoints), 0.01% | `make layout-checks` |
+| B0 | hold 10 ps, slew 110 ps, 3% of instances | not landed | |
 
 ## Layout of the repository
 
@@ -39,10 +45,11 @@ Figures below come from commit 12f5e0a (RTL of commit dae0bb7): the testbench, t
 | `rtl/` | SystemVerilog, one module per file; `cataract` is the top |
 | `macros/` | simulation models of the memory macros and of the clock-gate cell |
 | `model/` | reference model, bitstream decoder and test-case generator |
-| `tb/` | top-level testbench and the four-state reset check |
+| `tb/` | top-level testbench, the four-state reset check and the scan-shift testbench |
 | `tests/cases/` | test inputs written by the project (generated by `model/gen_cases.py`) |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | flow settings by stage and the floorplan, macro, pin, power-grid, scan, clock-tree and repair scripts |
+| `checks/` | the project's checks on the final layout, with their limits in `checks/targets.tcl` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
 | `signoff/` | sign-off configuration, the locked limits, and `pending` |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -56,5 +63,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make ci` | the test command: cases, testbench under sign-off, synthesis to placement, placed-design checks, equivalence, early sign-off, floorplan and reset checks |
 | `make synth floorplan place` | netlist and placed database under `build/cataract/` |
 | `make cts route final` | clock tree, routing, GDS and DEF |
-| `make signoff` | full rebuild and `signoff run signoff/cataract.toml` (the project's own sign-off scripts are not written yet) |
+| `make signoff` | full rebuild to the GDS, `signoff run signoff/cataract.toml`, then the layout checks, the scan-shift simulation and the four-state reset check; fails unless the sign-off ends in SIGNOFF PASS and every check passes |
+| `make layout-checks` | clock-pin slew, SLVT share, outline, skew between the clocks and projected B0 change on the final layout (needs the sign-off run's parasitics) |
+| `make scan-shift` | traces the chains in the final layout and shifts a pattern through all of them in the final netlist |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
