@@ -43,8 +43,32 @@ On this machine image, ``apt-get install python3`` reinstalled python3 and remov
 python3-distutils, although python3 was already installed. ``.ci/run`` therefore installs with
 ``--no-upgrade`` and leaves every installed package as it is.
 
+At RTL freeze
+-------------
+
+The CI path ran again on a fresh clone of commit 5678964, with an empty ``HOME`` and ``CI=true``. The
+signoff step now runs lock, design, bench, mutants and coverage. All eight steps passed in 16 minutes
+44 seconds:
+
+================  ============================  ======  ======
+Step              Target                        Time    Result
+================  ============================  ======  ======
+cases             ``check-cases``               3 s     PASS
+signoff           ``signoff-ci``                439 s   PASS
+flow              ``synth floorplan place``     109 s   PASS
+check-placed      ``check-placed``              3 s     PASS
+equiv             ``equiv``                     33 s    PASS
+early             ``early``                     408 s   PASS
+check-floorplan   ``check-floorplan``           6 s     PASS
+xcheck            ``xcheck``                    0 s     PASS
+================  ============================  ======  ======
+
+The mutants take most of the signoff step. The flow, the early sign-off and the mutants each ran on
+four threads, beside a sign-off run of the design rules and the B0 work on the same machine, so the
+times are an upper bound.
+
 Not run
 -------
 
-The mutants check is not part of CI yet, because it cannot run on this RTL. Coverage joins at RTL
-freeze.
+CI runs no layout stage after placement. The clock tree, routing, the whole sign-off, the layout
+checks and the scan-shift simulation run in ``make signoff``, outside CI.

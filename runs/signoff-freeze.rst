@@ -60,7 +60,7 @@ control logic, with the same two survivors as before (design review and ``signof
 What was not checked
 --------------------
 
-The DRC deck ran on 124 of the die's 620 windows, as the command samples them. The SRAMs are black
+The DRC deck ran on 124 of the die's 620 windows, as the command samples them. A second draw (``signoff run signoff/cataract.toml --only drc --seed 2``) checked another 124 windows and passed too, so about 400 windows have not been run through the deck. The SRAMs are black
 boxes with typical-only views, so every path, power and drop figure that rests on them is an
 estimate. Activity for power comes from a run without cell delays, so glitch power is left out. The
 command's LVS traces metal and vias to the cells' pins, because the kit has no LVS deck.
