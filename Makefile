@@ -98,8 +98,9 @@ timing: $(OUT)/placed.def
 check-floorplan: $(OUT)/placed.def
 	python3 flow/check_floorplan.py --def $(OUT)/placed.def --config flow/config.mk --outline $(OUT)/outline.mk
 
-# Full rebuild to the GDS, then the whole sign-off and the project's own checks. Every step runs,
-# and the target fails unless the sign-off ends in SIGNOFF PASS and every check passes.
+# Full rebuild to the GDS, then the whole sign-off and the project's own checks, then the B0 ECO
+# and its sign-off. Every step runs, and the target fails unless both sign-offs end in SIGNOFF PASS
+# and every check passes.
 .PHONY: signoff
 signoff: $(OUT)/final.def
 	@mkdir -p $(BUILD)
@@ -109,8 +110,10 @@ signoff: $(OUT)/final.def
 	  $(MAKE) --no-print-directory layout-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory signoff-b0 || status=1; \
 	  exit $$status
 
 include ci.mk
 include scan.mk
 include checks/checks.mk
+include eco/eco.mk
