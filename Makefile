@@ -117,3 +117,27 @@ include ci.mk
 include scan.mk
 include checks/checks.mk
 include eco/eco.mk
+
+# Hand-off views of each revision: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
+# constraints of both modes
+HANDOFF := $(BUILD)/handoff
+
+define handoff_views
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/cataract.gds
+	cp $(3) $(HANDOFF)/$(1)/cataract.spef
+	DB_FILE=$(2)/final.odb NETLIST_FILE=$(HANDOFF)/$(1)/cataract.v $(OPENROAD_EXE) -exit flow/write_netlist.tcl
+	for corner in SS TT FF; do \
+	  DB_FILE=$(2)/final.odb CORNER=$$corner SDC_FILE=$(4) SPEF_FILE=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
+	    $(OPENROAD_EXE) -exit flow/write_views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  DB_FILE=$(2)/final.odb CORNER=SS SDC_FILE=$(5)/$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/cataract_$$mode.sdc \
+	    $(OPENROAD_EXE) -exit flow/write_views.tcl || exit 1; \
+	done
+endef
+
+.PHONY: handoff
+handoff: $(OUT)/final.def $(B0_OUT)/final.gds
+	$(call handoff_views,a0,$(OUT),$(RESULTS)/6_final.spef,constraints/func.sdc,constraints)
+	$(call handoff_views,b0,$(B0_OUT),$(B0_OUT)/final.spef,constraints/b0/func.sdc,constraints/b0)
