@@ -27,7 +27,12 @@ $(B0_OUT)/final.gds: $(B0_OUT)/final.def
 	$(ORFS) FLOW_VARIANT=b0 do-gds
 	cp $(B0_RESULTS)/6_final.gds $@
 
+# The clock trees are A0's, and B0 is held to the same clock-pin slew and skew between the clocks.
 signoff-b0: $(B0_OUT)/final.gds
 	@mkdir -p $(BUILD)
-	signoff run signoff/cataract_b0.toml -j $(NUM_CORES) --out $(BUILD)/signoff-b0 > $(BUILD)/signoff-b0.log 2>&1; \
-	  cat $(BUILD)/signoff-b0.log; tail -n 1 $(BUILD)/signoff-b0.log | grep -q '^SIGNOFF PASS'
+	@status=0; \
+	  signoff run signoff/cataract_b0.toml -j $(NUM_CORES) --out $(BUILD)/signoff-b0 > $(BUILD)/signoff-b0.log 2>&1; \
+	  cat $(BUILD)/signoff-b0.log; tail -n 1 $(BUILD)/signoff-b0.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  $(MAKE) --no-print-directory check-clock-slew check-clock-skew CHECK_DB=$(B0_OUT)/final.odb \
+	    CHECK_PARASITICS=$(BUILD)/signoff-b0/parasitics CHECK_LOGS=$(BUILD)/checks-b0 || status=1; \
+	  exit $$status

@@ -39,6 +39,7 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``rtl-freeze``, 53%, grid taken     GDS             -120.3 ps  -4,365 ps   +8.7 ps   0         n/a    not kept
 ``rtl-freeze``, grid taken          GDS             +19.8 ps   0           +7.1 ps   0         0      18,026 um2
 ``signoff-freeze``, whole run       sign-off        +27.1 ps   0           +10.5 ps  0         0      18,026 um2
+``b0-eco``, ECO on A0               sign-off        +27.1 ps   0           +5.5 ps   0         0      18,028 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -46,7 +47,8 @@ The ``rtl-freeze`` rows take their timing from the flow's report on the extracte
 ``new RTL, 2 columns`` was also signed off in part (slack, electrical, grid and routing passed, the
 drop failed at 4.69%), and the ``grid taken`` row is the layout of commit ef0a0b7, whose DRC and drop a second partial
 sign-off passed before the whole run. ``signoff-freeze`` is the whole sign-off of that layout
-(SIGNOFF PASS). The guide row counts the nets that global routing could
+(SIGNOFF PASS), and ``b0-eco`` the whole sign-off of B0 (SIGNOFF PASS), whose hold is judged with
+B0's 10 ps of uncertainty. The guide row counts the nets that global routing could
 not bring across the guide's edge instead of an overflow. The stock-repair row reads timing from global-route estimates, since that run stopped after
 detailed routing. The DRC column counts the router's violations, and for the whole sign-off run the
 markers of the kit's deck in rules that stock blocks keep clean. The sign-off rows take their slack

@@ -106,13 +106,57 @@ ports, pins, pin order, outline, clock tree, logic and placement kept. The worst
 TT, skew 25.4 ps and port skew 9.9 ps. The configuration's goal on the touched share gave 0.0149%
 in a second run of frozen, placement and goals.
 
+Whole sign-off
+--------------
+
+Once A0 was signed off, ``make b0`` ran in the project's own build (the same DEF, byte for byte) and
+the whole B0 sign-off ran on it, with ``--record`` so that its figures went into
+``runs/signoff.csv`` under ``cataract_b0``::
+
+  signoff run signoff/cataract_b0.toml --record -j 8 --out build/signoff-b0
+
+It ended in SIGNOFF PASS after 31 minutes, with 29 checks passed and antenna, rebuilt, levels,
+faults and record not applicable::
+
+  PASS  frozen       7 of 7 items passed, 469 s
+  PASS  electrical   13 of 13 items passed, 733 s
+  PASS  slack        36 of 36 items passed, 738 s
+  PASS  drc          3 of 3 items passed, 1825 s
+  PASS  mutants      2 of 2 items passed, 1862 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS cataract_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +27.1 ps at SS and hold +5.5 ps at FF in func (+5.7 ps in shift) against the B0 hold
+uncertainty, the worst signal slew 103.8 ps at SS against 110 ps, the drop 1.52% on VDD and 0.98% on
+VSS, and the DRC deck found no marker outside the stock classes on its 124 windows. The goal on the
+touched share read 0.0149%. The clock trees are A0's, and the project's clock checks on B0 with the
+run's parasitics gave::
+
+  CHECK clock_slew PASS worst 65.0 ps at clkbuf_leaf_0_core_clk/A, SS func (limit 80 ps)
+  CHECK clock_skew PASS worst 23.8 ps at SS shift, u_config.s_axil_rdata[20]$_DFFE_PP_/CLK to dec_s4[58]$_DFF_P_/CLK (limit 30 ps)
+
+=================================  ==============  ==============
+Figure                             Limit           B0
+=================================  ==============  ==============
+instances touched                  3%              20, 0.015%
+hold-buffer area                   10%             1.89%
+setup WNS                          0               +27.1 ps
+hold WNS, 10 ps uncertainty        0               +5.5 ps
+signal slew                        110 ps          103.8 ps
+clock pin slew, all corners        80 ps           65.0 ps
+=================================  ==============  ==============
+
 Not checked
 -----------
 
-DRC, LVS, antennas, the drop, equivalence, gate-level simulation, the bench and the remaining
-timing checks were not run on B0. The script's own antenna check found no violation. The
-hold-buffer share of the area is measured only by the script. The ECO times both corners in one
+The kit has no antenna rules, so the sign-off's antenna check does not apply, and the script's own
+antenna check found no violation on the rerouted nets. The hold-buffer share of the area is measured
+only by the script. The DRC deck ran on 124 of the die's 620 windows. The SRAMs have typical-only
+views, so paths, power and drop that rest on them are estimates. The ECO times both corners in one
 session, and there a port's reference register is chosen over both corners: a session of FF alone
 read the port path into ``u_input.land_data[67]`` at +2.3 ps, against over +5.9 ps in the ECO's
-session, so the ECO did not pad it. It stays positive, and the sign-off run reads the port paths at
-+5.5 ps and more.
+session, so the ECO did not pad it. The sign-off reads every port path at +5.5 ps or more.
+
+The locked limits hold the A0 bars, and a configuration cannot tighten their clock entries, so the
+sign-off's sdc check holds B0's constraints only to 5 ps of hold uncertainty and 150 ps of slew.
+B0's 10 ps and 110 ps stand in its own constraints, which slack and electrical judge.

@@ -19,3 +19,24 @@ cataract,setup_slack_ns,0.027106
 cataract,synth_cells,99387
 cataract,timed_endpoints,80298
 cataract,wire_length_um,1.07795e+06
+cataract_b0,bench_block_interval_cycles,88
+cataract_b0,bench_cycles,9289
+cataract_b0,bench_lanes,4
+cataract_b0,bench_traffic_end_ns,10074.3
+cataract_b0,bench_traffic_start_ns,303.6
+cataract_b0,block_interval_lanes,352
+cataract_b0,cell_area_um2,18027.6
+cataract_b0,core_area_um2,57153.6
+cataract_b0,die_area_um2,59295.1
+cataract_b0,excepted_endpoints,391
+cataract_b0,exceptions,16
+cataract_b0,hold_slack_ns,0.005452
+cataract_b0,max_delays_ns,11.1223
+cataract_b0,period_ns,1.1223
+cataract_b0,pixel_rate_mpix_s,648
+cataract_b0,power_mw,99.4047
+cataract_b0,setup_slack_ns,0.027106
+cataract_b0,synth_cells,99387
+cataract_b0,timed_endpoints,80298
+cataract_b0,touched_pct,0.0148794
+cataract_b0,wire_length_um,1.07774e+06

@@ -12,9 +12,11 @@ Revision A0 is **signed off**: the whole sign-off run `signoff-freeze` ended in 
 
 Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with mutants caught 30 of 30 and 18 of 20 in control logic, and coverage at 99.9% of lines and 99.6% of branches), constraints for both modes, the flow from synthesis to GDS, and the project's own sign-off scripts, which `make signoff` runs after the sign-off command: clock-pin slew at every corner and mode, SLVT share, routed utilization and outline, skew between the clocks at their crossing registers, the projected B0 change, the scan-shift simulation through all 16 chains on the final netlist, and the four-state reset check. CI runs the bench with mutants and coverage, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan and reset checks.
 
-Open (each in `signoff/pending` with its figure): the matcher's parse needs about 102 cycles on content built as its worst case (design review D-3), against 96; every test case runs at 88. Revision B0 (the hold and slew ECO on the routed A0 database) has not landed.
+Revision B0 is **signed off**: the ECO script `eco/b0.tcl` adds 20 cells to the routed A0 database (14 slew buffers and 6 hold buffers, none resized or moved), 0.015% of the instances against 3%, with hold buffers at 1.89% of the standard-cell area against 10%. The whole B0 sign-off ended in SIGNOFF PASS with its frozen table kept, and the clock checks pass on it (`runs/b0-eco.rst`).
 
-Figures below come from commit 22f09bd: the testbench, the flow's reports in `runs/`, the whole sign-off run `signoff-freeze` and the project's checks on the same layout.
+Open (in `signoff/pending` with its figure): the matcher's parse needs about 102 cycles on content built as its worst case (design review D-3), against 96; every test case runs at 88.
+
+Figures below come from commit 22f09bd for A0 and commit 4792c52 for B0: the testbench, the flow's reports in `runs/`, the whole sign-off runs `signoff-freeze` and `signoff-b0`, and the project's checks on the same layouts.
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ Figures below come from commit 22f09bd: the testbench, the flow's reports in `ru
 | memories | 13 SRAM macros | 13 | macros check |
 | DRC | no class beyond a stock block's | 0 markers outside the stock classes (124 of 620 windows sampled) | `signoff-freeze` |
 | projected B0 change | 3% of instances | 7 instances (4 slow nets, 3 hold endpoints), 0.01% | `make layout-checks` |
-| B0 | hold 10 ps, slew 110 ps, 3% of instances | not landed | |
+| B0 | hold 10 ps, slew 110 ps, 3% of instances, setup >= 0 | hold +5.5 ps, slew 103.8 ps, 0.015% touched, setup +27.1 ps, hold buffers 1.89% | `signoff-b0`, `runs/b0-eco.rst` |
 
 ## Layout of the repository
 
