@@ -29,7 +29,7 @@ Inputs are taken as driven by BUFx2_ASAP7_75t_R, and outputs as loaded with 5 fF
 Power
 -----
 
-The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Signals use M2 to M7 only. The block's grid covers most of M8 (1.6 um straps at a 2.7 um pitch), so the top may route over the block on M9 between the straps. The static drop figures of the sign-off assume one bump of each rail every 43.2 um across and 50 um along the straps. The memories are taken at 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank.
+The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Signals use M2 to M7 only. The block's grid covers most of M8 (1.6 um straps at a 2.7 um pitch), so the top may route over the block on M9 between the straps. The static drop figures of the sign-off assume one bump of each rail every 43.2 um across and 50 um along the straps. The memories are taken at 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, to which the sign-off adds each macro's Liberty power (about 2.5 mW).
 
 Test
 ----
@@ -39,4 +39,17 @@ Scan has 16 chains: chain 0 holds the cfg_clk registers and chains 1 to 15 the c
 Views
 -----
 
-The build writes the routed DEF, the GDS and the netlist of the block under ``build/cataract/``. The abstract (LEF), the timing views (Liberty, one per corner) and the hand-off SDC and SPEF are not generated yet.
+Two revisions are delivered. A0 is the base layout and B0 is A0 with the hold and slew ECO of ``eco/b0.tcl``, which adds 20 buffers and changes nothing else, so both have the same outline, pins, clock trees and LEF. ``make handoff`` writes the views of each under ``build/handoff/a0`` and ``build/handoff/b0``:
+
+============================== ===========================================================
+file                           contents
+============================== ===========================================================
+``cataract.gds``               the layout, the SRAMs left as their LEF abstracts
+``cataract.lef``               the abstract, with the M9 supply straps as pins
+``cataract_SS.lib``            timing model at SS, likewise ``_TT`` and ``_FF``
+``cataract.v``                 the netlist without taps and fillers
+``cataract.spef``              the flow's extraction of the layout
+``cataract_func.sdc``          the constraints of the mode, flat, likewise ``_shift``
+============================== ===========================================================
+
+The timing models are written one corner to a session, from constraints without the ports' driving cells, so that the parent's own drivers are not counted twice. B0's constraints carry its 10 ps of hold uncertainty and 110 ps slew limit. The timing and drop summaries of both revisions are in the sign-off records of ``runs/`` (``signoff-freeze`` and ``b0-eco``).
