@@ -6,13 +6,13 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-**RTL freeze** is declared at commit e19a76f. Any later RTL change needs a reason from a report, a review finding or a failing test. The frozen outline is a die of 193.320 x 306.720 um (`die_area_um2` 59,295, height to width 1.587) around a core of 189.0 x 302.4 um, which the routed layout fills to 52.1%. An outline at exactly 53% (a die of 190.728 x 305.100 um, 58,191 um2) was routed three times and missed setup in the matcher's insert engines each time (`runs/rtl-freeze.rst`).
-
 Revision A0 is **signed off**: the whole sign-off run `signoff-freeze` ended in SIGNOFF PASS (28 checks, both modes, SS, TT and FF), and every one of the project's own checks passes on the same layout (`runs/signoff-freeze.rst`).
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with mutants caught 30 of 30 and 18 of 20 in control logic, and coverage at 99.9% of lines and 99.6% of branches), constraints for both modes, the flow from synthesis to GDS, and the project's own sign-off scripts, which `make signoff` runs after the sign-off command: clock-pin slew at every corner and mode, SLVT share, routed utilization and outline, skew between the clocks at their crossing registers, the projected B0 change, the scan-shift simulation through all 16 chains on the final netlist, and the four-state reset check. CI runs the bench with mutants and coverage, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan and reset checks.
-
 Revision B0 is **signed off**: the ECO script `eco/b0.tcl` adds 20 cells to the routed A0 database (14 slew buffers and 6 hold buffers, none resized or moved), 0.015% of the instances against 3%, with hold buffers at 1.89% of the standard-cell area against 10%. The whole B0 sign-off ended in SIGNOFF PASS with its frozen table kept, and the clock checks pass on it (`runs/b0-eco.rst`).
+
+**RTL freeze** is declared at commit e19a76f. Any later RTL change needs a reason from a report, a review finding or a failing test. The frozen outline is a die of 193.320 x 306.720 um (`die_area_um2` 59,295, height to width 1.587) around a core of 189.0 x 302.4 um, which the routed layout fills to 52.1%. An outline at exactly 53% (a die of 190.728 x 305.100 um, 58,191 um2) was routed three times and missed setup in the matcher's insert engines each time (`runs/rtl-freeze.rst`).
+
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with mutants caught 30 of 30 and 18 of 20 in control logic, and coverage at 99.9% of lines and 99.6% of branches), constraints for both modes, the flow from synthesis to GDS, and the project's own sign-off scripts, which `make signoff` runs after the sign-off command: clock-pin slew at every corner and mode, SLVT share, routed utilization and outline, skew between the clocks at their crossing registers, the projected B0 change, the scan-shift simulation through all 16 chains on the final netlist, and the four-state reset check. CI runs the bench with mutants and coverage, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan and reset checks.
 
 Open (in `signoff/pending` with its figure): the matcher's parse needs about 102 cycles on content built as its worst case (design review D-3), against 96; every test case runs at 88.
 
