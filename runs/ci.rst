@@ -63,6 +63,9 @@ check-floorplan   ``check-floorplan``           6 s     PASS
 xcheck            ``xcheck``                    0 s     PASS
 ================  ============================  ======  ======
 
+After the B0 ECO joined the Makefile, CI ran again on a fresh clone of commit f39d754 and passed all
+eight steps in 17 minutes 21 seconds, with the same step times within a minute.
+
 The mutants take most of the signoff step. The flow, the early sign-off and the mutants each ran on
 four threads, beside a sign-off run of the design rules and the B0 work on the same machine, so the
 times are an upper bound.
