@@ -48,7 +48,8 @@ The ``rtl-freeze`` rows take their timing from the flow's report on the extracte
 drop failed at 4.69%), and the ``grid taken`` row is the layout of commit ef0a0b7, whose DRC and drop a second partial
 sign-off passed before the whole run. ``signoff-freeze`` is the whole sign-off of that layout
 (SIGNOFF PASS), and ``b0-eco`` the whole sign-off of B0 (SIGNOFF PASS), whose hold is judged with
-B0's 10 ps of uncertainty. The guide row counts the nets that global routing could
+B0's 10 ps of uncertainty. ``make-signoff`` records the whole ``make signoff`` from a clean
+checkout of commit f39d754, which rebuilt the same layouts and passed both sign-offs and every check. The guide row counts the nets that global routing could
 not bring across the guide's edge instead of an overflow. The stock-repair row reads timing from global-route estimates, since that run stopped after
 detailed routing. The DRC column counts the router's violations, and for the whole sign-off run the
 markers of the kit's deck in rules that stock blocks keep clean. The sign-off rows take their slack

@@ -16,7 +16,7 @@ Closed: the specification and reference model, the full RTL at LANES = 4, the te
 
 Open (in `signoff/pending` with its figure): the matcher's parse needs about 102 cycles on content built as its worst case (design review D-3), against 96; every test case runs at 88.
 
-Figures below come from commit 22f09bd for A0 and commit 4792c52 for B0: the testbench, the flow's reports in `runs/`, the whole sign-off runs `signoff-freeze` and `signoff-b0`, and the project's checks on the same layouts.
+`make signoff` from a clean checkout of commit f39d754 rebuilt both layouts byte for byte and exited with 0 after 70 minutes (`runs/make-signoff.rst`). Figures below come from commit 22f09bd for A0 and commit 4792c52 for B0: the testbench, the flow's reports in `runs/`, the whole sign-off runs `signoff-freeze` and `signoff-b0`, and the project's checks on the same layouts.
 
 ## Targets and results
 
