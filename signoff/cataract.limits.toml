@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is twice that
+# planned size: the first synthesis at four lanes corrected the estimate of 50,000 placed cells to about 97,000 synthesized cells
 cells = 100000
 
 [limits]
@@ -95,6 +95,17 @@ figure = "block_interval_lanes"
 value = "bench_block_interval_cycles * bench_lanes"
 max = 384
 
+# every run's worst block keeps the same interval, whatever the content
+[[goal]]
+figure = "worst_interval_lanes"
+value = "bench_max_block_interval_cycles * bench_lanes"
+max = 384
+
 [[goal]]
 figure = "pixel_rate_mpix_s"
 value = "64 * 891 / bench_block_interval_cycles"
+
+# outline frozen with the RTL: 1.6:1 and 53% routed utilization give a die of 190.728 x 305.100 um
+[[goal]]
+figure = "die_area_um2"
+max = 58200
