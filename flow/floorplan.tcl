@@ -26,39 +26,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock tree, hold and repair buffers were 8 to 24% of the scan netlist's area in earlier ASAP7 blocks
-set growth 1.20
+# clock tree, hold and repair buffers, as measured from the scan netlist to the routed layout at RTL freeze
+set growth 1.164
 set routed_area [expr {($cell_area + $scan_growth) * $growth}]
 
-# one tap every 25 um of each row, plus the two end caps
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
+# The outline was frozen with the RTL: 53% of the routed area of the frozen netlist, with the die at 1.6:1.
+# 3,532 sites across and 1,130 rows up give the largest such die on the grid within 58,200 um2.
 set row_height 0.270
 set site_width 0.054
-set utilization 0.53
-set aspect 1.6
-set core_area [expr {($routed_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set width [expr {sqrt($core_area / $aspect)}]
-  set height [expr {$aspect * $width}]
-  set taps [expr {ceil($height / $row_height) * (ceil($width / 25.0) + 2)}]
-  set tap_area [expr {$taps * [master_area $tap_master]}]
-  set core_area [expr {($routed_area + $tap_area + $macro_area) / $utilization}]
-}
-
-# whole sites across, an even number of rows up
-set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set rows [expr {int(ceil($aspect * $width / $row_height / 2.0)) * 2}]
-set height [expr {$rows * $row_height}]
+set die_width [expr {3532 * $site_width}]
+set die_height [expr {1130 * $row_height}]
 
 # 8 rows and 40 sites between core and die edge
 set margin_y [expr {8 * $row_height}]
 set margin_x [expr {40 * $site_width}]
-set die_width [expr {$width + 2 * $margin_x}]
-set die_height [expr {$height + 2 * $margin_y}]
+set width [expr {$die_width - 2 * $margin_x}]
+set height [expr {$die_height - 2 * $margin_y}]
+
+# one tap every 25 um of each row, plus the two end caps
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
+set taps [expr {ceil($height / $row_height) * (ceil($width / 25.0) + 2)}]
+set tap_area [expr {$taps * [master_area $tap_master]}]
+set utilization [expr {($routed_area + $tap_area + $macro_area) / ($width * $height)}]
 
 set out [open $::env(OUTLINE_FILE) w]
 puts $out [format "# synthesized cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
-puts $out [format "# expected routed cells %.0f um2 and taps %.0f um2 at %.0f%% utilization" $routed_area $tap_area [expr {100 * $utilization}]]
+puts $out [format "# expected routed cells %.0f um2 and taps %.0f um2, %.1f%% utilization" $routed_area $tap_area [expr {100 * $utilization}]]
 puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 close $out
