@@ -137,7 +137,14 @@ define handoff_views
 	done
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-summaries
 handoff: $(OUT)/final.def $(B0_OUT)/final.gds
 	$(call handoff_views,a0,$(OUT),$(RESULTS)/6_final.spef,constraints/func.sdc,constraints)
 	$(call handoff_views,b0,$(B0_OUT),$(B0_OUT)/final.spef,constraints/b0/func.sdc,constraints/b0)
+	$(MAKE) --no-print-directory handoff-summaries
+
+# Timing and drop summaries of each revision, read from its whole sign-off run. The script fails when
+# the run is missing a section or no longer matches the layout and constraints of the checkout.
+handoff-summaries:
+	python3 flow/handoff_summary.py $(BUILD)/signoff $(HANDOFF)/a0
+	python3 flow/handoff_summary.py $(BUILD)/signoff-b0 $(HANDOFF)/b0

@@ -18,7 +18,7 @@ set_max_transition 80 -clock_path [all_clocks]
 
 # scan_en high selects the scan input of every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# scan_mode high lets the reset pins bypass their synchronizers
+# scan_mode high holds both synchronized resets inactive
 set_case_analysis 1 [get_ports scan_mode]
 
 # ports

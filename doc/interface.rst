@@ -84,7 +84,7 @@ Pixel input
 
 A block is 16 beats of four pixels in raster order. A frame starts with the block whose beat 0 carries s_axis_tuser and ends with the block whose beat 15 carries s_axis_tlast. Only one frame is in the block at a time.
 
-The input is closed after reset. It opens when the head table has been cleared, which takes about 260 core cycles. While open and outside a frame, it takes beats at one a cycle and drops every block whose beat 0 does not carry tuser. A block whose beat 0 carries tuser opens the frame, and its beats and those of the following blocks are kept. After the beat 15 that carries tlast the input closes again. When the frame's last block has left stage 4, the head table is cleared once more, and the input opens when both the clear has finished and the frame's last beat has left m_axis.
+The input is closed after reset. It opens when the head table has been cleared, which takes about 260 core cycles. While open and outside a frame, it takes beats at one a cycle and drops every block whose beat 0 does not carry tuser. Blocks are counted in 16 beats from the first beat taken after the input opens, so the sender must start at beat 0 of a block. A block whose beat 0 carries tuser opens the frame, and its beats and those of the following blocks are kept. After the beat 15 that carries tlast the input closes again. When the frame's last block has left stage 4, the head table is cleared once more, and the input opens when both the clear has finished and the frame's last beat has left m_axis.
 
 s_axis_tuser is read only on beat 0 of a block while the input waits for a frame, and s_axis_tlast only on beat 15 of a block in a frame. tuser on a later block of an open frame and tlast on any other beat have no effect.
 
@@ -133,9 +133,11 @@ arready high, for one cycle                 ``T + 2``
 rvalid high, with the data                  ``T + 4``
 =========================================== ===========
 
+A channel is idle from the cycle in which its previous response is taken, so transfers back to back keep the same timing.
+
 A read returns the value that the register holds in the cycle after the read's address was taken. A read and a write of one register that are accepted in the same cycle therefore return the value from before the write. A read accepted in any later cycle returns the new value.
 
-STATUS, FRAMES and BLOCKS are sampled from the core in that same cycle.
+STATUS, FRAMES and BLOCKS are sampled from the core in the last core_clk cycle of that cfg_clk cycle.
 
 Configuration of a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +158,7 @@ Shared resources
 Several requests can meet on one memory or port inside the block. None of them changes the bitstream.
 
 Block buffer
-  The palette unit, the string matcher, the mode decision and the packer read the block buffer's single port, and the input writes it. Reads go first in that order, and the input's write takes a cycle in which nobody reads. The order is free, because a slot is written only while no stage holds a block in it. Of the eight slots, one takes the block being written, one the block that waits and four the blocks in stages 1 to 4. Reads can only delay the input's writes, which shows as s_axis_tready low for longer.
+  The palette unit, the string matcher, the mode decision and the packer read the block buffer's single port, and the input writes it. In each cycle the palette unit's read goes first, then the input's write, and then the reads of the string matcher, the mode decision and the packer, in that order. The order is free, because a slot is written only while no stage holds a block in it. Of the eight slots, one takes the block being written, one the block that waits and four the blocks in stages 1 to 4. The palette unit's reads can delay the input's writes, which shows as s_axis_tready low for longer, and the writes can delay the other reads, which can lengthen an interval.
 
 Head, chain and history banks
   Lookups and chain walks of block ``n`` and the inserts and history write-back of block ``n - 1`` share these banks in one interval. Every lookup of block ``n`` is made before the first insert of block ``n - 1``. The parse of block ``n`` reads links and history only of positions ``64n - 4095`` to ``64n - 65``, while the write-back of block ``n - 1`` writes positions ``64n - 64`` to ``64n - 1`` (all modulo 4,096), so no word is both read and written in one interval. The budgets on lookups, inserts, links and compare beats are counts. The order of accesses inside an interval is therefore free, and stalls do not change the result. The head-table clear runs only while the input is closed and the pipeline is empty, so it meets no lookup or insert.
@@ -174,9 +176,12 @@ part                      core_rst_n alone                                      
 ========================= ===================================================== =====================================================
 pixel input               Closed with tready low. The waiting block and the     Unaffected.
                           partial one are lost. After the reset the input
-                          opens when the head table has been cleared.
+                          opens when the head table has been cleared, and
+                          counts blocks from the first beat that it takes.
 coding pipeline           Emptied. The frame in progress is lost.               Unaffected. A frame in progress keeps its copy of
-                                                                                the configuration.
+                                                                                the configuration. A frame that copies it later
+                                                                                takes the reset values, unless they are written
+                                                                                again first.
 bitstream output          m_axis_tvalid low. A frame that was cut short has no  Unaffected.
                           tlast beat.
 RW registers              Keep their values.                                    Return to their reset values.
@@ -192,6 +197,73 @@ Each reset must be held low for at least four cycles of its own clock, which is 
 Counting the first rising edge that reads the pin low as edge 1, the registers of the domain take their reset values at edge 3. The ports that are then reset are the readies, the valids and the status values of that domain. A transfer that completes before edge 3 belongs to the state that the reset clears. In particular m_axis_tvalid falls at edge 3 even when m_axis_tready is low, which withdraws the beat.
 
 Counting the first rising edge that reads the pin high again as edge 1, the logic leaves reset at edge 2, and the cycle that starts at edge 2 is the first cycle after the reset. All registers still hold their reset values in that cycle. An AXI4-Lite transfer offered in it is accepted in its third cycle, as in the table under Transfers. A beat offered on s_axis waits, because the core starts the head-table clear in the second cycle after the reset and holds s_axis_tready low until the clear has finished.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet at a port, a register or the block buffer, and the run of the top-level testbench (plusarg ``+test=``) that shows it. Where the outcome is free, a test must accept either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - requests
+     - outcome
+     - testbench run
+   * - A read and a write of one register, accepted in the same cycle
+     - The read returns the value from before the write. A read accepted in a later cycle returns the new value.
+     - ``registers``, with the read placed from one cycle before to one cycle after the write, and at least once in the same cycle
+   * - Reads and writes of different registers, and transfers back to back
+     - Independent. Every transfer keeps the timing under Transfers, counted from the cycle in which its channel became idle.
+     - ``registers`` (writes interleaved with reads of ID), and every run checks the timing of each transfer
+   * - A register write answered before a frame's first beat is taken
+     - It applies to that frame.
+     - every run that codes frames, and ``frames`` with a new configuration before each of its back-to-back frames
+   * - A register write that takes effect between a frame's first beat and its configuration copy
+     - The order is free, and the write applies to this frame or to the next.
+     - none
+   * - A register write that takes effect after the copy
+     - The frame in progress is coded with its copy.
+     - ``backpressure``, with all three RW registers written once 48 beats of a frame of four or more blocks have been taken
+   * - cfg_rst_n during a frame, after the copy
+     - The frame keeps its copy.
+     - ``cfg_reset``
+   * - cfg_rst_n before a frame's copy
+     - The frame takes the reset values, unless they are written again first.
+     - none
+   * - cfg_rst_n while a write and a read are open
+     - A transfer already accepted is never answered, and an offer that the master keeps up is accepted after the reset as a new transfer. The readies, bvalid and rvalid are low from edge 3.
+     - ``cfg_reset``, with offers withdrawn at the reset (an offer kept up is not run)
+   * - core_rst_n, cfg_rst_n or both in any cycle of a read or a write
+     - With core_rst_n alone the transfer completes as without the reset. With cfg_rst_n a response not taken before edge 3 is withdrawn or never given, and the RW registers return to their reset values.
+     - ``reset_both``, with the reset placed in every core cycle from the first valid to three cycles after the response
+   * - An AXI4-Lite transfer offered in the first cycle after a reset
+     - Accepted at ``T + 2``. After cfg_rst_n the RW registers read their reset values.
+     - ``cfg_reset``, ``reset_both``
+   * - core_rst_n in mid-frame, with m_axis_tready low
+     - m_axis_tvalid falls at edge 3. The frame and its waiting and partial blocks are lost, the RW registers keep their values, and STATUS, FRAMES and BLOCKS are cleared.
+     - ``core_reset``
+   * - An s_axis beat offered in the first cycle after core_rst_n
+     - It waits with s_axis_tready low until the head table has been cleared, and is then taken as beat 0 of a block.
+     - ``core_reset``
+   * - Gaps in s_axis_tvalid and m_axis_tready low, alone or together
+     - The bitstream is unchanged, and no beat is lost or repeated. A full input holds s_axis_tready low.
+     - ``backpressure``, ``matcher``, ``random``, ``frames``
+   * - m_axis_tready low on a frame's last beat while the next frame is offered
+     - The input stays closed until that beat has left m_axis and the head table has been cleared.
+     - ``backpressure``, ``frames``
+   * - The input's write and the stages' reads at the block buffer in one cycle
+     - The order is free. Either can wait, and the bitstream is unchanged.
+     - every run that codes frames, ``workload`` with a beat offered in every cycle
+   * - s_axis_tuser on a later block of an open frame, or s_axis_tlast on a beat other than 15
+     - No effect.
+     - ``random``
+   * - Blocks without s_axis_tuser while the input waits for a frame
+     - They are dropped.
+     - ``frames``, with such a block before the first frame and before about half of the others
+   * - A read of STATUS, FRAMES or BLOCKS in the cycle in which the core changes it
+     - The read returns the value held in the last core_clk cycle of the cfg_clk cycle after its address was taken.
+     - none (``registers`` reads them with a frame's last beat held, away from any change)
 
 Scan
 ----
