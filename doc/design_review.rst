@@ -33,8 +33,8 @@ First review
    * - DR-4
      - Inserting a block's own strings before its parse made every chain start inside the rejected window. A flat block walked 62 links before a usable candidate and sent 122 accesses to one head bank.
      - medium
-     - The two-block lag, lookups held for the parse, merged inserts to one head word, fixed per-bank budgets, and no insert for a string whose hash equals its predecessor's, so a flat block's bucket points at the first position of the previous flat block.
-     - testbench run ``matcher`` (flat frame, repeated glyph at 128 and more, one-bank hash sequence)
+     - The two-block lag, lookups held for the parse, merged inserts to one head word, a fixed insert budget, and no insert for a string whose hash equals its predecessor's, so a flat block's bucket points at the first position of the previous flat block.
+     - testbench run ``matcher`` (flat frame, repeated glyph at 128 and more, a block past the insert budget)
    * - DR-5
      - One configuration copy and one table clear at the tuser beat served blocks of two frames, so the bitstream depended on how far the neighbor ran ahead.
      - medium
@@ -130,17 +130,17 @@ Design work
      - The first string hash folded the 120-bit string into eight 15-bit fields and ignored pixel order. Every flat string hashed to 0, so every flat block sent all 61 lookups to one bucket of one bank, and two-color text had only two hash values.
      - medium
      - Each pixel is folded and rotated by its place before the exclusive OR.
-     - testbench run ``matcher`` (one-bank frame built for the new hash)
+     - testbench run ``matcher`` (frames built with the new hash)
    * - D-2
      - With 16 links and 16 beats a block's parse needed up to 182 cycles, and 24 merged inserts a bank up to 104, against a 96-cycle interval.
      - high
      - LINK_BUDGET 6, BEAT_BUDGET 8 and INSERT_BUDGET 16. Measured intervals are 88 cycles on every case.
      - testbench runs ``workload`` and ``colors`` (interval figure and bound)
    * - D-3
-     - Content built as the worst case (first 32 strings in one head bank, then six linked matches) still takes about 102 cycles in the parse, and 16 merged inserts in a block's last strings end at cycle 90.
+     - Content built as the worst case (first 32 strings in one head bank, then six linked matches) took about 102 cycles in the parse against 96, because position 31's lookup waited behind 31 others in one head bank. Lower budgets that fit (4 links, 5 beats, 13 inserts) cannot carry a 64-pixel match.
      - medium
-     - Open. Lower budgets that fit (4 links, 5 beats, 13 inserts) cannot carry a 64-pixel match. The result does not depend on the interval, so only the throughput of such blocks suffers.
-     - matcher unit harness with the constructed content (outside the project's testbench), listed in signoff/pending
+     - Both head banks hold the whole table, and the lookup of position ``p`` reads bank ``p[0]``, so no lookup waits behind more than 30 others. The change was reviewed on its own (cases C-1 to C-4 below).
+     - testbench run ``predictor`` (worst-case frame and its interval figure) and the stage 2 assertion in the RTL
    * - D-4
      - The block buffer served the input's writes after every reader, so once the matcher re-read its block in stage 2 the next block was complete too late for the palette unit's overlapped seeding, and the interval grew to 133 cycles.
      - high
@@ -166,3 +166,39 @@ Design work
      - high
      - Positions not yet passed are kept as a mask, the run test compares every position's word in parallel, and the lookup engine's loop got the same mask. The testbench passes unchanged with 88 cycles a block, and the layout meets setup. At the 1% smaller outline of 53% utilization the engine's paths still missed by 120 and 239 ps, so that outline is not taken (see the outline in the specification's floorplan).
      - testbench, runs ``rtl-freeze`` and ``signoff-freeze``
+
+Matcher schedule
+----------------
+
+The change for D-3 (mirrored head banks, lookups by position parity, one insert engine writing both banks) was reviewed before its RTL by a reviewer who had no part in it, with the requirements, the specification and the change. Cycle counts were taken from the parse and insert engines in small harnesses of those modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - C-1
+     - The insert engine applies two requests a cycle, so a merged access of ``r`` requests takes ``ceil(r / 2)`` cycles and 16 merged accesses are not bounded by 32 cycles. Strings 0 to 14 on words of their own and strings 15 to 60 on one word, each hash unlike the one before, make 16 accesses that end at about cycle 100. The old per-bank rule had the same fault.
+     - medium
+     - A merged access holds at most four requests, so a fifth request to the same word opens a new access, and every access costs one read, one write and two engine cycles.
+     - testbench run ``matcher`` (block with a run of 46 requests on one word)
+   * - C-2
+     - The worst parse after the change is not at ``p = 29`` but with ``MAX_LINKS = 1``, empty buckets below ``p = 32`` and eight four-pixel matches from ``p = 32``, six of them through one link. It ends at cycle 88, not 83.
+     - low
+     - The figure is corrected in the specification, and this content is the covering case.
+     - testbench run ``predictor`` (worst-case frame, interval figure)
+   * - C-3
+     - The head table map, the lookup budget, the per-bank insert budget, the memory table and the one-bank cases of D-1 and DR-4 no longer hold, and every expected bitstream with matches changes.
+     - low
+     - The specification, the reference model and the case generator follow the change. The one-bank cases are replaced by a block past the insert budget, the run of C-1 and the worst case of C-2.
+     - ``make check-cases`` and every testbench run
+   * - C-4
+     - The memory table allowed 6 link reads and 8 compare beats a block, but positions read ahead of a match still read, and a match gives back the links they spent. The C-2 case issued 11 chain reads and 17 history beats.
+     - low
+     - The table gives the reads as bounded by the parse's cycles. No case was found in which they lengthen the interval.
+     - none beyond the interval figures
+

@@ -79,10 +79,10 @@ String matcher
 --------------
 
 Strings and hashes
-  The string at position ``p`` (0 to 60) is pixels ``p`` to ``p + 3``. Each pixel ``x`` first folds to 15 bits, ``f(x) = x[14:0] XOR rotl(x[29:15], 7)``, where ``rotl(v, s)`` rotates a 15-bit value left by ``s`` bits. The hash is ``h = f(pixel[p]) XOR rotl(f(pixel[p + 1]), 4) XOR rotl(f(pixel[p + 2]), 8) XOR rotl(f(pixel[p + 3]), 12)``. The rotations make the hash depend on the order of the pixels, so a string and its permutations, and strings whose pixels pair up, usually fall into different buckets. Bits 10:0 of ``h`` are the bucket and bits 14:11 are the check.
+  The string at position ``p`` (0 to 60) is pixels ``p`` to ``p + 3``. Each pixel ``x`` first folds to 15 bits, ``f(x) = x[14:0] XOR rotl(x[29:15], 7)``, where ``rotl(v, s)`` rotates a 15-bit value left by ``s`` bits. The hash is ``h = f(pixel[p]) XOR rotl(f(pixel[p + 1]), 4) XOR rotl(f(pixel[p + 2]), 8) XOR rotl(f(pixel[p + 3]), 12)``. The rotations make the hash depend on the order of the pixels, so a string and its permutations, and strings whose pixels pair up, usually fall into different buckets. Bits 9:0 of ``h`` are the bucket and bits 13:10 are the check. Bit 14 takes part only in the repeat test of the inserts.
 
 Head table
-  2,048 buckets of 16 bits, each ``{check[3:0], position[11:0]}``. The value ``0xFFFF`` is the empty code. Bucket ``b`` lies in head bank ``b[0]``, word ``b[10:3]``, bits ``16 b[2:1] + 15`` down to ``16 b[2:1]``. At each frame start all 512 words are written with the empty code.
+  1,024 buckets of 16 bits, each ``{check[3:0], position[11:0]}``. The value ``0xFFFF`` is the empty code. Both head banks hold the whole table, so bucket ``b`` lies in word ``b[9:2]``, bits ``16 b[1:0] + 15`` down to ``16 b[1:0]``, of each bank. Every insert writes both banks, and a lookup may read either. At each frame start the 256 words of both banks are written with the empty code.
 
 Chain
   One 16-bit link for each history position, in the same format as a head entry. The link of position ``q`` lies in chain bank ``q[3:2]``, word ``q[11:4]``, bits ``16 q[1:0] + 15`` down to ``16 q[1:0]``. The four links of a word are written together when the word's four positions are inserted, so a link is never read and modified.
@@ -91,10 +91,10 @@ History
   Pixel ``q`` (modulo 4,096) lies in history bank ``q[3:2]``, word ``q[11:4]``, bits ``30 q[1:0] + 29`` down to ``30 q[1:0]``. Bits 127:120 of a word are written as zero. Any eight consecutive positions lie in at most three banks.
 
 Inserts
-  When block ``m`` is written back, its strings at ``q`` = 0 to 60 are hashed from the reconstructed pixels, in ascending ``q``. A string whose hash equals, in all 15 bits, the hash of the string at ``q - 1`` of the same block is not inserted. The others are insert requests. Consecutive requests (in ascending ``q``, with no request in between) to the same word of the same head bank form one merged access (one read and one write), and each bank accepts at most ``INSERT_BUDGET`` = 16 merged accesses per block. The requests of a merged access beyond that budget are dropped. For each request that is carried out, in ascending ``q``, the link of position ``64m + q`` becomes the bucket's current entry and the bucket becomes ``{check, (64m + q) mod 4096}``. Every other link of the block (positions not inserted, dropped requests, and ``q`` = 61 to 63) is written with the empty code.
+  When block ``m`` is written back, its strings at ``q`` = 0 to 60 are hashed from the reconstructed pixels, in ascending ``q``. A string whose hash equals, in all 15 bits, the hash of the string at ``q - 1`` of the same block is not inserted. The others are insert requests. Consecutive requests (in ascending ``q``, with no request in between) to the same head word form merged accesses of at most four requests each, so a fifth request to the same word starts a new merged access. A merged access reads the word once and writes it once, into both banks. The table accepts at most ``INSERT_BUDGET`` = 16 merged accesses per block, and the requests of later merged accesses are dropped. For each request that is carried out, in ascending ``q``, the link of position ``64m + q`` becomes the bucket's current entry and the bucket becomes ``{check, (64m + q) mod 4096}``. Every other link of the block (positions not inserted, dropped requests, and ``q`` = 61 to 63) is written with the empty code.
 
 Lookups
-  For block ``n``, the strings at ``p`` = 0 to 60 are hashed from the source pixels and looked up in ascending ``p``. Each head bank serves at most ``LOOKUP_BUDGET`` = 32 lookups per block. A lookup beyond its bank's budget finds the empty code. A lookup returns the bucket's entry as the position's first candidate.
+  For block ``n``, the strings at ``p`` = 0 to 60 are hashed from the source pixels and looked up. The string at ``p`` is looked up in head bank ``p[0]``, so each bank serves at most 31 lookups per block, in ascending ``p``. A lookup returns the bucket's entry as the position's first candidate. Every lookup of block ``n`` reads the table after the inserts of block ``n - 2`` and before those of block ``n - 1``.
 
 Window
   For pixel ``p`` of block ``n`` a candidate at distance ``d`` is usable only when ``65 + p <= d <= min(4095, 64n + p)``. The distance of a candidate entry is ``d = (g - position) mod 4096`` with ``g = 64n + p``. A match of length ``L`` reads history positions ``g - d`` to ``g - d + L - 1``, which must all be written, so ``L <= d - 64 - p``, and the match stays inside the block, so ``L <= 64 - p``. The bound ``Lmax(d) = min(64 - p, d - 64 - p)``.
@@ -113,7 +113,7 @@ Compare
   A compare runs in beats of eight pixels. Beat ``k`` compares source pixels ``p + 8k`` to ``p + 8k + 7`` with history pixels ``g - d + 8k`` onwards. Each beat costs one from ``beats``, and a compare starts only when ``beats > 0``. The length is the number of leading equal pixels, at most ``Lmax(d)``. A further beat follows only when every pixel of the beat was equal, ``8(k + 1) < Lmax(d)`` and ``beats > 0``. When the beats run out the length found so far stands. A length greater than ``best_length`` replaces the best, so the nearest of equal lengths is kept.
 
 Budgets
-  ``MAX_LINKS`` is the frame's configuration (0 to 7). ``LINK_BUDGET``, ``BEAT_BUDGET``, ``LOOKUP_BUDGET`` and ``INSERT_BUDGET`` are fixed. Every bound is a count, so the parse does not depend on timing.
+  ``MAX_LINKS`` is the frame's configuration (0 to 7). ``LINK_BUDGET``, ``BEAT_BUDGET`` and ``INSERT_BUDGET`` are fixed. Every bound is a count, so the parse does not depend on timing.
 
 String bits
   A string-coded block costs 1 mode bit, then 31 bits for each literal (a 0 flag and the pixel) and 19 bits for each match (a 1 flag, ``d`` in 12 bits and ``L - 4`` in 6 bits). A block has at most 16 matches.
@@ -185,21 +185,27 @@ memory            accesses                                                      
 ================= ================================================================ ==========
 block buffer      8 writes, 8 seeding reads, 32 pass reads, 16 matcher reads,      80
                   8 reconstruction reads, 8 packer reads
-head, each bank   32 lookups and 16 merged inserts of one read and one write       64
-chain, each bank  4 word writes and at most 6 link reads                           10
-history, each     4 word writes and at most 8 compare beats                        12
+head, each bank   31 lookups, 16 merged inserts of one read and one write          63
+chain, each bank  4 word writes and one link read in each cycle of the parse        92
+history, each     4 word writes and one compare beat in each cycle of the parse     92
 bank
 predictor         32 reads and 32 writes                                           64
 ================= ================================================================ ==========
 
-The head table's budgets are the binding ones. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the insert budget, while a hash sequence that sends every string to one bank loses its lookups after the 32nd and its inserts after the 16th merged access. Both limits are part of the coding rules, so the model applies them too.
+The head table's insert budget is the binding one. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the budget, while a block whose strings all fall on different words loses its inserts after the 16th merged access. The budget and the four-request limit of a merged access are part of the coding rules, so the model applies them too. The inserts read the head word from bank 0 and write both banks, so bank 0 carries 31 lookups and 32 insert accesses and bank 1 31 lookups and 16 writes. The parse reads chains and history for positions ahead of a match too, and a match gives back the links that those positions spent, so the link and beat budgets bound the parse's time but not its reads. The reads take at most one port cycle of one bank each cycle, and they lengthen neither the parse nor the write-back.
 
 Interval and throughput
 -----------------------
 
 The block interval is ``384 / LANES`` cycles: 96 at the planned LANES = 4. The palette unit sets it. A block has four dependent pixel passes of ``ceil(64 / LANES)`` cycles (16 at four lanes) and three pass boundaries of at most 10 cycles for drain, division and reload, which is 94 of 96 cycles. Seeding reads the next block's diagonal while the current block is still being clustered. LANES = 3 gives 22-cycle passes and 118 of 128 cycles. LANES = 5 or 6 would need two blocks interleaved in the palette unit and a new review, because four dependent passes no longer fit the interval and the block buffer has no read slots left.
 
-At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking. The string matcher's budgets bound its stage 2 work to 6 links of two cycles, 8 compare beats and the lookups. The parse is a chain of dependent steps, because the next position depends on the length of the last match: a match on a lookup entry costs about 6 cycles and one reached through a link about 9. On every test case the matcher finishes within the palette unit's 86 cycles, and the workload's interval is 88 cycles. Content built to be the worst case, with the first 32 strings in one head bank (so position 31's lookup returns only at cycle 35) followed by six linked and two direct matches, stretches the parse to about 102 cycles, and 16 merged inserts that all fall in a block's last strings end at cycle 90. Such a block lengthens its interval, and the coded result is unchanged because every bound is a count. Lower budgets (4 links, 5 beats, 13 inserts) would bound the worst case under 90 cycles, but 5 beats cannot carry a 64-pixel match, so the budgets stay and the worst case is listed as an open finding in the design review.
+At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking.
+
+The string matcher's stage 2 must also end within the interval for any content, and its bound follows from the budgets and the lookup schedule. Cycles count from the advance. The string at ``p`` is read from head bank ``p[0]`` in cycle ``floor(p / 2) + 1``, and its entry reaches the parse in cycle ``floor(p / 2) + 5``, so entries arrive two positions a cycle and the parse never waits on a bank. The parse is a chain of dependent steps, because the next position depends on the length of the last match. A match on a lookup entry takes 6 cycles from its start to the next start, a match reached through one link 9, each further link 2 more and each further beat 1 more. Positions without a usable entry are skipped in the scan. With 6 links and 8 beats a block holds at most eight compared matches, which take at most 8 x 6 + 6 x 3 = 66 cycles. Eight four-pixel matches fit only from ``p = 32`` on, whose entry is in the parse at cycle 21, so the worst parse has ``MAX_LINKS`` = 1, no usable entry below ``p = 32``, six matches through one link and two direct ones. Its last match is decided at cycle 85 and stage 2 is done at cycle 88. An earlier first match leaves the same work with less wait, and a later one fewer matches (``p = 36`` gives 83). Compares and walks that end without a match cost less per link or beat than matches do.
+
+The inserts of block ``n - 1`` start once both banks have served the lookups of block ``n``, which is by cycle 32. Every merged access takes one read, one write and two cycles of the head update engine, so 16 accesses take 32 cycles and end by cycle 63 when the reconstruction is in. When the last reconstruction word reaches the inserts in cycle ``W``, the inserts end by ``W + 29``.
+
+The testbench measures 88 cycles on the workload and 92 cycles on a frame built as the worst parse (``predictor`` run, 49 blocks of that content), against 96. An assertion in the matcher fails when the parse of a block is not done 96 cycles after its advance. The coded result does not depend on any of these cycle counts, because every bound is a count.
 
 The frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
 
@@ -259,4 +265,4 @@ Each macro has a 1 um halo. Macros on the north edge are flush with it, and the 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) that cross the macros' M4 supply bars, M6 straps (0.288 um, 5.4 um pitch), M7 straps (0.544 um, two pairs every 21.6 um), M8 straps (1.6 um, 5.4 um pitch) and M9 straps (1.6 um, 21.6 um pitch) that are the block's supply pins. The M7 straps are the widest that the layer's 640 nm width limit allows, because a via stack from M6 straight to M9 would leave an M7 pad as wide as an M9 strap. They take about 11% of the M7 tracks. The M6 to M7 vias are single cuts at 80 nm, because the kit's via rule for 288 nm straps sets its bar cuts 34 nm apart against a 45 nm spacing rule. The two predictor banks draw about 3 mW each at the sign-off's workload (their Liberty power plus the 0.5 mW of the memory table) in 6 x 11 um at the west edge. Each has M5 straps of its own at 1.08 um pitch, which give every M4 supply bar six vias, and M7 straps of its own at 2.18 um pitch, which take the current straight up to the M8 straps above it. Signals route on M2 to M7. Static IR drop must stay within 2% on each rail at the workload's power with the macro powers of the memory table added (4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 27 mW in all).
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) that cross the macros' M4 supply bars, M6 straps (0.288 um, 5.4 um pitch), M7 straps (0.544 um, two pairs every 21.6 um), M8 straps (1.6 um, 5.4 um pitch) and M9 straps (1.6 um, 21.6 um pitch) that are the block's supply pins. The M7 straps are the widest that the layer's 640 nm width limit allows, because a via stack from M6 straight to M9 would leave an M7 pad as wide as an M9 strap. They take about 11% of the M7 tracks. The M6 to M7 vias are single cuts at 80 nm, because the kit's via rule for 288 nm straps sets its bar cuts 34 nm apart against a 45 nm spacing rule. The two predictor banks draw about 3 mW each at the sign-off's workload (their Liberty power plus the 0.5 mW of the memory table) in 6 x 11 um at the west edge. Each has M5 straps of its own at 1.08 um pitch, which give every M4 supply bar six vias, and M7 straps of its own at 2.18 um pitch, which take the current straight up to the M8 straps above it. Signals route on M2 to M7. Static IR drop must stay within 2% on each rail at the workload's power with the macro powers of the memory table added (4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all).

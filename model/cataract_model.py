@@ -9,13 +9,13 @@ PALETTE_SIZE = 8
 PASSES = 3
 STRINGS = 61
 HISTORY = 4096
-BUCKETS = 2048
+BUCKETS = 1024
 PRED_SIZE = 32
 MIN_MATCH = 4
 EMPTY = 0xFFFF
 
-LOOKUP_BUDGET = 32
 INSERT_BUDGET = 16
+MERGE_LIMIT = 4
 LINK_BUDGET = 6
 BEAT_BUDGET = 8
 
@@ -25,7 +25,8 @@ MATCH_BITS = 19
 FrameConfig = namedtuple("FrameConfig", "esc_threshold row_blocks max_links")
 Palette = namedtuple("Palette", "colors symbols escapes used_count escape_any")
 Run = namedtuple("Run", "position copy length value")
-Token = namedtuple("Token", "position distance length pixel")
+Token = namedtuple("Token", "position distance length pixel followed")
+InsertPlan = namedtuple("InsertPlan", "hashes requests accesses carried")
 Beat = namedtuple("Beat", "data keep last")
 
 
@@ -150,12 +151,16 @@ def string_hash(pixels, p):
     return value
 
 
-def head_bank(value):
-    return value & 1
+def head_bucket(value):
+    return value & 0x3FF
+
+
+def head_check(value):
+    return (value >> 10) & 0xF
 
 
 def head_word(value):
-    return (value >> 3) & 0xFF
+    return (value >> 2) & 0xFF
 
 
 # bitstream
@@ -177,14 +182,14 @@ BlockResult = namedtuple(
     "BlockResult",
     "frame number source mode palette runs tokens reuse palette_bits string_bits "
     "recon fields active banks column current_length row_length "
-    "links_used beats_used lookups_lost inserts requests accesses stale")
+    "links_used beats_used heads inserts requests accesses stale")
 
 FrameResult = namedtuple("FrameResult", "config blocks beats")
 
 
 class Encoder:
-    lookup_budget = LOOKUP_BUDGET
     insert_budget = INSERT_BUDGET
+    merge_limit = MERGE_LIMIT
     link_budget = LINK_BUDGET
     beat_budget = BEAT_BUDGET
 
@@ -225,51 +230,33 @@ class Encoder:
     # head lookups
 
     def lookup(self, hashes):
-        served = [0, 0]
-        entries = []
-        lost = 0
-        for value in hashes:
-            bank = head_bank(value)
-            bucket = value & 0x7FF
-            if served[bank] < self.lookup_budget:
-                served[bank] += 1
-                entries.append((self.head[bucket], self.head_owner[bucket]))
-            else:
-                entries.append((EMPTY, None))
-                if self.head[bucket] != EMPTY:
-                    lost += 1
-        return entries, lost
+        buckets = [head_bucket(value) for value in hashes]
+        return [(self.head[bucket], self.head_owner[bucket]) for bucket in buckets]
 
     # inserts
 
     def insert_plan(self, recon):
         hashes = [string_hash(recon, q) for q in range(STRINGS)]
         requests = [q for q in range(STRINGS) if q == 0 or hashes[q] != hashes[q - 1]]
-        groups = []
+        accesses = []
         for q in requests:
-            key = (head_bank(hashes[q]), head_word(hashes[q]))
-            if groups and groups[-1][0] == key:
-                groups[-1][1].append(q)
+            last = accesses[-1] if accesses else []
+            if last and head_word(hashes[last[-1]]) == head_word(hashes[q]) and len(last) < self.merge_limit:
+                last.append(q)
             else:
-                groups.append((key, [q]))
-        accepted = [0, 0]
-        carried = []
-        for (bank, _), members in groups:
-            if accepted[bank] < self.insert_budget:
-                accepted[bank] += 1
-                carried.extend(members)
-        carried.sort()
-        return hashes, carried, len(requests), len(groups)
+                accesses.append([q])
+        carried = [q for access in accesses[:self.insert_budget] for q in access]
+        return InsertPlan(hashes, requests, accesses, carried)
 
     def apply_inserts(self, number, hashes, carried):
         base = (64 * number) % HISTORY
         links = [EMPTY] * BLOCK_PIXELS
         owners = [None] * BLOCK_PIXELS
         for q in carried:
-            bucket = hashes[q] & 0x7FF
+            bucket = head_bucket(hashes[q])
             links[q] = self.head[bucket]
             owners[q] = self.head_owner[bucket]
-            self.head[bucket] = ((hashes[q] >> 11) << 12) | ((base + q) % HISTORY)
+            self.head[bucket] = (head_check(hashes[q]) << 12) | ((base + q) % HISTORY)
             self.head_owner[bucket] = self.frame
         for q in range(BLOCK_PIXELS):
             self.chain[base + q] = links[q]
@@ -310,12 +297,13 @@ class Encoder:
         while p < BLOCK_PIXELS:
             best_length = 0
             best_distance = 0
+            best_followed = 0
             if p < STRINGS:
                 g = 64 * n + p
                 last_distance = 0
                 followed = 0
                 candidate, owner = entries[p]
-                check = hashes[p] >> 11
+                check = head_check(hashes[p])
                 while candidate != EMPTY:
                     position = candidate & 0xFFF
                     distance = (g - position) % HISTORY
@@ -330,6 +318,7 @@ class Encoder:
                         if length > best_length:
                             best_length = length
                             best_distance = distance
+                            best_followed = followed
                     if followed < self.config.max_links and links > 0:
                         links -= 1
                         followed += 1
@@ -338,10 +327,10 @@ class Encoder:
                     else:
                         break
             if best_length >= MIN_MATCH:
-                tokens.append(Token(p, best_distance, best_length, None))
+                tokens.append(Token(p, best_distance, best_length, None, best_followed))
                 p += best_length
             else:
-                tokens.append(Token(p, 0, 1, source[p]))
+                tokens.append(Token(p, 0, 1, source[p], 0))
                 p += 1
         return tokens, self.link_budget - links, self.beat_budget - beats, stale
 
@@ -352,7 +341,7 @@ class Encoder:
         self.flush_inserts(n - 1)
 
         hashes = [string_hash(source, p) for p in range(STRINGS)]
-        entries, lookups_lost = self.lookup(hashes)
+        entries = self.lookup(hashes)
         tokens, links_used, beats_used, stale = self.parse(n, source, hashes, entries)
         string_bits = 1 + sum(LITERAL_BITS if token.pixel is not None else MATCH_BITS for token in tokens)
 
@@ -405,14 +394,14 @@ class Encoder:
         # write-back and deferred inserts
         base = (64 * n) % HISTORY
         self.history[base:base + BLOCK_PIXELS] = recon
-        insert_hashes, carried, requests, merged = self.insert_plan(recon)
-        self.pending.append((n, insert_hashes, carried))
+        plan = self.insert_plan(recon)
+        self.pending.append((n, plan.hashes, plan.carried))
 
         return BlockResult(
             self.frame, n, source, mode, palette, runs, tokens, reuse, palette_bits, string_bits,
             recon, fields, "row" if row_start else "current", banks, column,
-            len(self.current), len(self.row_bank), links_used, beats_used, lookups_lost,
-            len(carried), requests, merged, stale)
+            len(self.current), len(self.row_bank), links_used, beats_used,
+            tuple(entry for entry, _ in entries), len(plan.carried), len(plan.requests), len(plan.accesses), stale)
 
 
 # case files
@@ -457,17 +446,18 @@ def read_case(prefix):
 
 
 def trace_line(block):
-    matches = " ".join("(%d,%d,%d)" % (t.position, t.distance, t.length)
+    matches = " ".join("(%d,%d,%d%s)" % (t.position, t.distance, t.length,
+                                          ",links=%d" % t.followed if t.followed else "")
                        for t in block.tokens if t.pixel is None)
     literals = sum(1 for t in block.tokens if t.pixel is not None)
     reuse = ",".join("-" if r is None else str(r) for r in block.reuse)
     return ("frame=%d block=%d mode=%s palette_bits=%d string_bits=%d used=%d escapes=%d "
             "reuse=[%s] active=%s pred=%d/%d literals=%d links=%d beats=%d "
-            "lookups_lost=%d inserted=%d accesses=%d requests=%d matches=%s" % (
+            "empty_lookups=%d inserted=%d accesses=%d requests=%d matches=%s" % (
                 block.frame, block.number, block.mode, block.palette_bits, block.string_bits,
                 block.palette.used_count, sum(block.palette.escapes), reuse, block.active,
                 block.current_length, block.row_length, literals, block.links_used,
-                block.beats_used, block.lookups_lost, block.inserts, block.accesses, block.requests,
+                block.beats_used, block.heads.count(EMPTY), block.inserts, block.accesses, block.requests,
                 matches or "none"))
 
 

@@ -46,20 +46,20 @@ def random_color(rng):
     return pixel(rng.randrange(1024), rng.randrange(1024), rng.randrange(1024))
 
 
-# a fold with bits 0, 3, 7 and 11 clear gives bucket bit 0 clear at every
-# string position, so every string of such colors lands in head bank 0
-def one_bank_color(rng):
-    value = random_color(rng)
-    high = model.rotate15(value >> 15, 7)
-    for bit in (0, 3, 7, 11):
-        value = (value & ~(1 << bit)) | (high & (1 << bit))
-    return value
+# The first pixel of a string enters its hash unrotated, so its low 15 bits set the hash to any value.
+# Strings are steered from the last one down, because the pixel also enters the three strings before it.
+def steer(block, q, wanted):
+    rest = model.string_hash(block, q) ^ model.pixel_fold(block[q])
+    high = block[q] >> 15
+    block[q] = (high << 15) | (wanted ^ rest ^ model.rotate15(high, 7))
 
 
-# a change of bit 3 of the last pixel flips bit 0 of the string's hash
-def steer_bank(block, q, bank):
-    if model.head_bank(model.string_hash(block, q)) != bank:
-        block[q + 3] ^= 1 << 3
+def hash_in(rng, bucket):
+    return (rng.randrange(32) << 10) | bucket
+
+
+def hash_on_word(rng, word):
+    return hash_in(rng, 4 * word + rng.randrange(4))
 
 
 def noise_block(rng):
@@ -211,7 +211,8 @@ def predictor_frames():
     paper, ink = random_color(rng), random_color(rng)
     close = [paper] * 64
     close[7] = random_color(rng)
-    return [((48, 3, 7), blocks), ((48, 480, 3), [[ink] * 64, [ink] * 64, [paper] * 64, [ink] * 64, close])]
+    return [((48, 3, 7), blocks), ((48, 480, 3), [[ink] * 64, [ink] * 64, [paper] * 64, [ink] * 64, close]),
+            slow_frame(rng)]
 
 
 def map_bits(block):
@@ -263,12 +264,95 @@ def predictor_check(results, frames):
     require(close.mode == "palette" and close.string_bits - close.palette_bits < 8 and not map_bits(close) & 8,
             "predictor has no palette block within eight bits of its string bits with map bit 3 clear")
 
+    slow_check(results[2], frames[2][0])
+
+
+# slowest parse
+
+SLOW_FRAME_BLOCKS = 56
+
+
+# Eight four-pixel targets fill pixels 32 to 63 of every slow block. The first six targets are hidden
+# behind a decoy with another check, so each is reached through one link, and the last two are found
+# on their lookups once the links are spent.
+def slow_frame(rng):
+    targets = []
+    reserved = set()
+    while len(targets) < 8:
+        target = [random_color(rng) for _ in range(4)]
+        bucket = model.head_bucket(model.string_hash(target, 0))
+        if bucket not in reserved:
+            reserved.add(bucket)
+            targets.append(target)
+    decoys = []
+    for target in targets[:6]:
+        decoy = list(target)
+        decoy[0] ^= rng.randint(1, 15) << 10
+        decoys.append(decoy)
+
+    # a block sees the inserts of the blocks up to two before it
+    setups = [targets[:4], targets[4:], decoys[:4], decoys[4:], []]
+    blocks = []
+    inserted = []
+    for n in range(SLOW_FRAME_BLOCKS):
+        taken = set().union(*inserted[:max(0, n - 1)])
+        if n < len(setups):
+            block = seeded_block(rng, setups[n], reserved)
+        else:
+            block = slow_block(rng, targets, taken | reserved)
+        plan = model.Encoder().insert_plan(block)
+        inserted.append({model.head_bucket(plan.hashes[q]) for q in plan.carried})
+        blocks.append(block)
+    return (48, 480, 1), blocks
+
+
+# strings at 0, 5, 10 and 15 are always inserted, and no other string may touch their buckets
+def seeded_block(rng, strings, reserved):
+    block = noise_block(rng)
+    fixed = set()
+    for index, string in enumerate(strings):
+        block[5 * index:5 * index + 4] = string
+        fixed.update(range(5 * index, 5 * index + 4))
+    starts = {5 * index for index in range(len(strings))}
+    while True:
+        clashes = [q for q in range(model.STRINGS)
+                   if q not in starts and model.head_bucket(model.string_hash(block, q)) in reserved]
+        if not clashes:
+            return block
+        free = [k for k in range(clashes[0], clashes[0] + 4) if k not in fixed]
+        block[rng.choice(free)] = random_color(rng)
+
+
+# Strings 0 to 31 alternate between two empty buckets on different words. Each is a merged access of its
+# own, so the budget ends with string 15 and no target is inserted again.
+def slow_block(rng, targets, taken):
+    free = [bucket for bucket in range(model.BUCKETS) if bucket not in taken]
+    even = rng.choice(free)
+    odd = rng.choice([bucket for bucket in free if model.head_word(bucket) != model.head_word(even)])
+    wanted = [hash_in(rng, even), hash_in(rng, odd)]
+    block = [random_color(rng) for _ in range(32)] + [value for target in targets for value in target]
+    for q in reversed(range(32)):
+        steer(block, q, wanted[q % 2])
+    return block
+
+
+def slow_shape(block):
+    literals = [t.position for t in block.tokens if t.pixel is not None]
+    matches = [(t.position, t.length, t.followed) for t in block.tokens if t.pixel is None]
+    return (all(entry == model.EMPTY for entry in block.heads[:32]) and literals == list(range(32))
+            and matches == [(32 + 4 * k, 4, int(k < 6)) for k in range(8)])
+
+
+def slow_check(result, config):
+    blocks = result.blocks
+    require(config[2] == 1 and len(blocks) >= 49, "slow frame needs MAX_LINKS 1 and at least 49 blocks")
+    shaped = [block.number for block in blocks if slow_shape(block)]
+    require(shaped == list(range(5, len(blocks))),
+            "slow frame blocks %s do not have 32 empty lookups, then six matches of four through one link "
+            "and two direct ones" % sorted(set(range(5, len(blocks))) - set(shaped)))
+
 
 # matcher
-
-class UnboundedLookups(model.Encoder):
-    lookup_budget = model.STRINGS
-
 
 class UnboundedInserts(model.Encoder):
     insert_budget = model.STRINGS
@@ -282,6 +366,10 @@ class UnboundedBeats(model.Encoder):
     beat_budget = 1000
 
 
+class UncappedAccesses(model.Encoder):
+    merge_limit = model.STRINGS
+
+
 def matcher_frames():
     rng = random.Random(3003)
     flat = [random_color(rng)] * 64
@@ -291,29 +379,23 @@ def matcher_frames():
     order = [0, None, 0, 1, None, 0, 1, 2, None, 0, None, 2]
     repeats = [background if index is None else glyphs[index] for index in order]
 
-    colors = [one_bank_color(rng) for _ in range(8)]
-    first = palette_block(rng, colors)
-    second = palette_block(rng, colors)
-    # the strings after the break were dropped at insert, and the break ends a compare beat
-    cut = model.INSERT_BUDGET + 7
-    broken = list(first)
-    broken[cut] = next(color for color in colors if color != first[cut])
-    one_bank = [first, second, broken, second[:32] + first[:32]]
-
     # decoys in the same bucket with another check use up the links
     palettes = [[random_color(rng) for _ in range(8)] for _ in range(4)]
     sources = [palette_block(rng, colors) for colors in palettes]
     paper = random_color(rng)
     decoys = []
     for index, source in enumerate(sources):
-        start = 16 * index
-        decoy = [source[start] ^ (rng.randint(1, 15) << 11)] + source[start + 1:start + 4]
-        # five copies at the start fit the insert budget, and pixel 27 seeds the last color
+        start = 4 * index
+        decoy = [source[start] ^ (rng.randint(1, 15) << 10)] + source[start + 1:start + 4]
+        # the first four of five copies fit the insert budget, and pixel 27 seeds the last color
         block = decoy * 5 + [paper] * 44
         block[27] = decoy[3]
         decoys.append(block)
-    target = [value for index, source in enumerate(sources) for value in source[16 * index:16 * index + 16]]
-    links = sources + decoys + [[paper] * 64, target]
+    # a fifth decoy of the first source, whose colors are all seeds
+    echo = decoys[0][:4] + [paper] * 60
+    echo[9], echo[18], echo[27] = echo[1:4]
+    target = [value for index, source in enumerate(sources) for value in source[4 * index:4 * index + 16]]
+    links = sources + decoys + [echo, [paper] * 64, target]
 
     # ever longer prefixes use up the compare beats
     source = sources[0]
@@ -324,21 +406,36 @@ def matcher_frames():
         prefixes.append(block)
     beats = [source, [paper] * 64] + prefixes + [[paper] * 64, source]
 
-    return [((48, 480, 3), [flat] * 4), ((48, 480, 3), repeats), ((48, 480, 7), one_bank),
+    return [((48, 480, 3), [flat] * 4), ((48, 480, 3), repeats), ((48, 480, 7), budget_blocks(rng)),
             ((48, 480, 7), links), ((48, 480, 7), beats), ((48, 480, 3), walk_blocks(rng)),
-            ((48, 480, 3), backlog_blocks(rng))]
+            ((48, 480, 3), last_string_blocks(rng)), ((48, 480, 3), long_run_blocks(rng))]
+
+
+# a palette block of eight colors sends most strings to words of their own, so its 17th merged access
+# and all after it are dropped
+def budget_blocks(rng):
+    colors = [random_color(rng) for _ in range(8)]
+    first = palette_block(rng, colors)
+    second = palette_block(rng, colors)
+
+    # the strings after the break were dropped at insert, and the break ends a compare beat
+    cut = model.INSERT_BUDGET + 7
+    broken = list(first)
+    broken[cut] = next(color for color in colors if color != first[cut])
+
+    # late lookups of both banks, at 32 and 47
+    late = second[:32] + first[:15] + second[:17]
+    return [first, second, broken, late]
 
 
 # blocks of 64 escapes code exactly, and only the copied pieces match
 def walk_blocks(rng):
     first, second = noise_block(rng), noise_block(rng)
 
-    # strings 8 and 9 share a head word, and string 9 starts a run of first. The first pixel of
-    # a string enters its hash unrotated, so changing its low bits moves the bucket by the same bits.
+    # strings 8 and 9 share a head word, and string 9 starts a run of first
     pair = noise_block(rng)
     pair[9:13] = first[0:4]
-    wanted = model.string_hash(pair, 9) ^ 2
-    pair[8] ^= model.string_hash(pair, 8) ^ wanted
+    steer(pair, 8, model.string_hash(pair, 9) ^ 2)
     reached = noise_block(rng)
     reached[8:48] = first[0:40]
 
@@ -357,16 +454,44 @@ def walk_blocks(rng):
     return [first, second, pair, split, reached, older, noise_block(rng), repeated]
 
 
-# strings 35 to 51 all go to head bank 1, whose inserts then queue behind each other
-def backlog_blocks(rng):
-    burst = [random_color(rng) for _ in range(3)]
-    for q in range(model.STRINGS):
-        burst.append(random_color(rng))
-        if q < 52:
-            steer_bank(burst, q, int(q >= 35))
+# A flat start matched from block 0 leaves one request for strings 0 to 45, and strings 46 to 60 take
+# the other 15 merged accesses, which all wait for the block's last reconstruction words.
+def last_string_blocks(rng):
+    flat = [random_color(rng)] * 64
+    requests = [0] + list(range(46, model.STRINGS))
+    while True:
+        burst = flat[:49] + [random_color(rng) for _ in range(15)]
+        words = rng.sample(range(256), 12)
+        for q in reversed(range(49, model.STRINGS)):
+            steer(burst, q, hash_on_word(rng, words[q - 49]))
+        words = [model.head_word(model.string_hash(burst, q)) for q in requests]
+        if all(earlier != later for earlier, later in zip(words, words[1:])):
+            break
     reveal = noise_block(rng)
     reveal[10:25] = burst[49:64]
-    return [noise_block(rng), noise_block(rng), burst, noise_block(rng), noise_block(rng), reveal]
+    reveal[40:44] = burst[60:64]
+    return [flat, noise_block(rng), burst, noise_block(rng), noise_block(rng), reveal]
+
+
+# Strings 0 to 14 lie on words of their own and strings 15 to 60 on one word, each hash unlike the one
+# before. Only string 15 uses its bucket and only string 19 uses another, so a later block shows which
+# of the two was inserted.
+def long_run_blocks(rng):
+    words = rng.sample(range(256), 16)
+    shared = words[15]
+    lanes = rng.sample(range(4), 4)
+    wanted = [hash_on_word(rng, word) for word in words[:15]]
+    for q in range(15, model.STRINGS):
+        lane = lanes[0] if q == 15 else lanes[1] if q == 19 else lanes[2 + q % 2]
+        wanted.append(hash_in(rng, 4 * shared + lane))
+    block = noise_block(rng)
+    for q in reversed(range(model.STRINGS)):
+        steer(block, q, wanted[q])
+
+    reveal = noise_block(rng)
+    reveal[8:12] = block[15:19]
+    reveal[40:48] = block[19:27]
+    return [noise_block(rng), noise_block(rng), block, noise_block(rng), reveal]
 
 
 def encode_bits(encoder, frames):
@@ -374,7 +499,7 @@ def encode_bits(encoder, frames):
 
 
 def matcher_check(results, frames):
-    flat, repeats, one_bank, links, beats, walks, backlog = (frame.blocks for frame in results)
+    flat, repeats, budget, links, beats, walks, last_strings, long_run = (frame.blocks for frame in results)
 
     for block in flat[2:]:
         tokens = [(t.position, t.distance, t.length) for t in block.tokens]
@@ -387,33 +512,43 @@ def matcher_check(results, frames):
             distances.add(block.tokens[0].distance)
     require({128, 192, 256} <= distances, "repeated glyphs matched only at %s" % sorted(distances))
 
-    for block in one_bank[2:]:
-        banks = {model.head_bank(model.string_hash(block.source, p)) for p in range(model.STRINGS)}
-        banks |= {model.head_bank(model.string_hash(block.recon, p)) for p in range(model.STRINGS)}
-        require(len(banks) == 1, "block %d uses both head banks" % block.number)
-    require(any(block.lookups_lost > 0 for block in one_bank[2:]), "one-bank frame loses no lookup")
-    require(all(block.inserts < block.requests for block in one_bank[2:]), "one-bank frame drops no insert")
-
     require(links[-1].links_used == model.LINK_BUDGET, "links frame leaves links unused")
     require(beats[-1].beats_used == model.BEAT_BUDGET, "beats frame leaves beats unused")
 
     reference = encode_bits(model.Encoder(), frames)
-    for index, variant in ((2, UnboundedLookups), (2, UnboundedInserts), (3, UnboundedLinks), (4, UnboundedBeats)):
+    for index, variant in ((2, UnboundedInserts), (3, UnboundedLinks), (4, UnboundedBeats), (7, UncappedAccesses)):
         require(encode_bits(variant(), frames)[index] != reference[index],
                 "matcher frame %d does not depend on %s" % (index, variant.__name__))
     shallow = [((48, 480, 4), frames[3][1])]
     require(encode_bits(model.Encoder(), shallow)[0] != reference[3], "links frame does not depend on MAX_LINKS")
 
+    budget_check(budget)
     walks_check(walks)
-    backlog_check(backlog)
+    last_string_check(last_strings)
+    long_run_check(long_run, frames[7])
 
 
 def match_at(block, position):
     return next((t for t in block.tokens if t.position == position and t.pixel is None), None)
 
 
-def head_access(value):
-    return model.head_bank(value), model.head_word(value)
+def distance_to(block, position, source, q):
+    return 64 * (block.number - source.number) + position - q
+
+
+def budget_check(blocks):
+    first, _, broken, late = blocks
+    plan = model.Encoder().insert_plan(first.recon)
+    dropped = [q for access in plan.accesses[model.INSERT_BUDGET:] for q in access]
+    require(first.recon == first.source and len(plan.accesses) > model.INSERT_BUDGET
+            and dropped and not set(dropped) & set(plan.carried),
+            "budget frame has no block whose 17th merged access is dropped")
+    cut = model.INSERT_BUDGET + 7
+    token = match_at(broken, 0)
+    require(min(dropped) < cut and token is not None and token.length == cut,
+            "budget frame has no match that ends at the break after the dropped strings")
+    require(late.mode == "string" and match_at(late, 32) is not None and match_at(late, 47) is not None,
+            "budget frame has no matches at 32 and 47")
 
 
 def walks_check(blocks):
@@ -421,9 +556,10 @@ def walks_check(blocks):
     for block in (split, reached, repeated):
         require(block.mode == "string", "walks block %d is not string-coded" % block.number)
 
-    hashes, carried, _, _ = model.Encoder().insert_plan(pair.recon)
-    merged = head_access(hashes[8]) == head_access(hashes[9]) and head_access(hashes[7]) != head_access(hashes[8])
-    require(merged and hashes[8] != hashes[9] and {8, 9} <= set(carried),
+    plan = model.Encoder().insert_plan(pair.recon)
+    hashes = plan.hashes
+    words = [model.head_word(value) for value in hashes]
+    require(words[7] != words[8] == words[9] and hashes[8] != hashes[9] and {8, 9} <= set(plan.carried),
             "walks frame has no merged insert pair at strings 8 and 9")
     token = match_at(reached, 8)
     require(model.string_hash(reached.source, 8) == hashes[9] and token is not None
@@ -442,16 +578,41 @@ def walks_check(blocks):
             "walks frame has no link candidate behind the head that fills a limit with bit 2 set")
 
 
-def backlog_check(blocks):
+def last_string_check(blocks):
     burst, reveal = blocks[2], blocks[-1]
-    hashes, carried, _, _ = model.Encoder().insert_plan(burst.recon)
-    bank_one = [q for q in carried if model.head_bank(hashes[q]) == 1]
-    require(bank_one[0] == 35 and {48, 49} <= set(bank_one) and head_access(hashes[48]) != head_access(hashes[49]),
-            "backlog block does not insert strings 35 to 49 in head bank 1")
-    token = match_at(reveal, 10)
-    require(reveal.mode == "string" and token is not None and token.length == 15
-            and token.distance == 64 * (reveal.number - burst.number) + 10 - 49,
-            "backlog frame does not match the string inserted at 49")
+    plan = model.Encoder().insert_plan(burst.recon)
+    late = list(range(46, model.STRINGS))
+    require(burst.recon == burst.source and plan.accesses == [[0]] + [[q] for q in late]
+            and plan.carried == [0] + late,
+            "last-strings block does not insert strings 46 to 60 in 15 merged accesses of their own")
+    token = match_at(burst, 0)
+    require(token is not None and token.length == 49, "last-strings block does not match its flat start")
+    for position, q, length in ((10, 49, 15), (40, 60, 4)):
+        token = match_at(reveal, position)
+        require(reveal.mode == "string" and token is not None and token.length == length
+                and token.distance == distance_to(reveal, position, burst, q),
+                "last-strings frame does not match the string inserted at %d" % q)
+
+
+def long_run_check(blocks, frame):
+    block, reveal = blocks[2], blocks[-1]
+    plan = model.Encoder().insert_plan(block.recon)
+    words = [model.head_word(value) for value in plan.hashes]
+    require(block.recon == block.source and len(set(words[:15])) == 15 and words[15] not in words[:15]
+            and set(words[15:]) == {words[15]} and plan.requests == list(range(model.STRINGS)),
+            "long-run block does not put strings 15 to 60 on one word, each hash unlike the one before")
+    require(len(plan.accesses) == 27 and plan.accesses[15] == [15, 16, 17, 18] and plan.carried == list(range(19)),
+            "long-run block does not split its run into merged accesses of four")
+
+    token = match_at(reveal, 8)
+    require(reveal.mode == "string" and token is not None and token.length == 4
+            and token.distance == distance_to(reveal, 8, block, 15),
+            "long-run frame does not match the string of the 16th merged access")
+    require(match_at(reveal, 40) is None, "long-run frame matches a string of the 17th merged access")
+    uncapped = UncappedAccesses().encode([frame])[0].blocks[-1]
+    token = match_at(uncapped, 40)
+    require(token is not None and token.distance == distance_to(reveal, 40, block, 19),
+            "long-run frame would not match string 19 without the limit of four requests")
 
 
 # frame boundaries
@@ -482,8 +643,8 @@ def frames_frames():
     rng = random.Random(4004)
     glyphs = [palette_block(rng, [random_color(rng) for _ in range(8)]) for _ in range(3)]
 
-    # one-bank block whose tail string is dropped at insert
-    colors = [one_bank_color(rng) for _ in range(8)]
+    # palette block whose tail string is dropped at insert
+    colors = [random_color(rng) for _ in range(8)]
     tail = colors[:]
     rng.shuffle(tail)
     tail.remove(colors[7])
@@ -501,7 +662,7 @@ def frames_frames():
     variants = []
     for k in range(4):
         top = glyphs[0][:8]
-        top[0] ^= (k + 1) << 11
+        top[0] ^= (k + 1) << 10
         variants.append(top + palette_block(rng, list(dict.fromkeys(top)))[8:])
     long = list(first)
     for n in range(len(first), 64):
@@ -533,6 +694,13 @@ def frames_check(results, frames):
     require(len({config for config, _ in frames}) == len(frames), "frames repeat a configuration")
     require(frames[1][1][:len(frames[0][1])] == frames[0][1], "frame 1 does not repeat frame 0")
     require(len(frames[1][1]) >= 66 and len(frames[2][1]) >= 66, "frames 1 and 2 are too short")
+
+    sink = results[0].blocks[3]
+    papered = results[1].blocks[-3]
+    require(56 not in model.Encoder().insert_plan(sink.recon).carried,
+            "the tail string of frame 0 block 3 is not dropped at insert")
+    require(papered.recon == papered.source and 56 in model.Encoder().insert_plan(papered.recon).carried,
+            "the tail string after plain paper in frame 1 is not inserted")
 
     reference = [frame.beats for frame in results]
     for variant, earliest in ((StaleWindow, (1, 0)), (StaleTables, (2, 65)), (StalePredictor, (1, 0))):

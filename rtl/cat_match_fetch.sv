@@ -15,9 +15,6 @@ module cat_match_fetch
   output logic [2:0]             source_row,
   output logic [3:0]             source_rows,
   output logic [60:0][14:0]      hashes,
-  output logic [1:0]             first_valid,
-  output logic [1:0][5:0]        first_position,
-  output logic [1:0][14:0]       first_hash,
   output logic                   done
 );
 
@@ -107,53 +104,6 @@ module cat_match_fetch
     for (int p = 0; p < 61; p++) begin
       if (hash_load & (arrive_tag[2:0] == 3'((p + 3) / 8))) begin
         hashes[p] <= row_hash[(p + 3) % 8];
-      end
-    end
-  end
-
-  // first string of each bank, looked up in the advance cycle
-  logic [1:0][7:0] unit_bank;
-  logic [1:0][7:0] unit_first;
-  logic [1:0]      unit_any;
-
-  for (genvar bank = 0; bank < 2; bank++) begin : g_first
-    always_comb begin
-      for (int unit = 0; unit < 8; unit++) begin
-        unit_bank[bank][unit] = (row_hash[unit][0] == 1'(bank))
-                              & ((arrive_tag[2:0] != 3'd0) | (unit >= 3))
-                              & ((arrive_tag[2:0] != 3'd7) | (unit < 5));
-      end
-    end
-
-    cat_match_first #(.WIDTH(8)) u_first (
-      .request (unit_bank[bank]),
-      .grant   (unit_first[bank]),
-      .above   (),
-      .any     (unit_any[bank])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst | advance) begin
-      first_valid <= '0;
-    end else if (hash_load) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (unit_any[bank]) begin
-          first_valid[bank] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (hash_load & ~first_valid[bank]) begin
-        for (int unit = 0; unit < 8; unit++) begin
-          if (unit_first[bank][unit]) begin
-            first_position[bank] <= 6'({arrive_tag[2:0], 3'd0} + 6'(unit) - 6'd3);
-            first_hash[bank] <= row_hash[unit];
-          end
-        end
       end
     end
   end

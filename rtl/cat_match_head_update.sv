@@ -7,6 +7,7 @@ module cat_match_head_update
   input  logic              enable,
   input  logic [5:0]        base,
   input  logic [60:0]       requests,
+  input  logic [60:0]       heads,
   input  logic              complete,
   input  logic [60:0]       group_start,
   input  logic [60:0][14:0] hashes,
@@ -16,30 +17,24 @@ module cat_match_head_update
   output logic [63:0]       head_wdata,
   input  logic [63:0]       head_rdata,
   output logic [1:0]        link_valid,
-  output logic [5:0]        link_position,
+  output logic [1:0][5:0]   link_position,
   output logic [1:0][15:0]  link_value,
   output logic              finished
 );
 
-  // requests in ascending q
+  // first and third requests of each access in ascending q
   logic [60:0] remaining;
-  logic        last_valid;
-  logic [7:0]  last_word;
   logic [60:0] pending;
   logic [60:0] find_above;
   logic [60:0] find_grant;
-  logic [60:0] pair_grant;
   logic        find_any;
-  logic        find_pair;
-  logic [60:0] starts_run;
   logic        find_run;
   logic [5:0]  find_position;
   logic [14:0] find_hash;
-  logic [5:0]  pair_hash;
 
   // Positions not yet passed are kept as a mask, not as a count, so that the loop from one
   // request to the next holds no comparator and no adder.
-  assign pending = requests & remaining;
+  assign pending = heads & remaining;
 
   cat_match_first #(.WIDTH(61)) u_find (
     .request (pending),
@@ -48,33 +43,18 @@ module cat_match_head_update
     .any     (find_any)
   );
 
-  // pair with the next string in the same group
-  assign pair_grant = (find_grant << 1) & pending & ~group_start;
-  assign find_pair = |pair_grant;
-
   always_comb begin
     find_position = '0;
     find_hash = '0;
-    pair_hash = '0;
     for (int q = 0; q < 61; q++) begin
       if (find_grant[q]) begin
         find_position = find_position | 6'(q);
         find_hash = find_hash | hashes[q];
       end
-      if (pair_grant[q]) begin
-        pair_hash = pair_hash | {hashes[q][14:11], hashes[q][2:1]};
-      end
     end
   end
 
-  // a request on the word of the one before continues its run without a read
-  always_comb begin
-    for (int q = 0; q < 61; q++) begin
-      starts_run[q] = ~last_valid | (hashes[q][10:3] != last_word);
-    end
-  end
-
-  assign find_run = |(find_grant & starts_run);
+  assign find_run = |(find_grant & group_start);
 
   // read, wait and apply stages
   logic [2:0]      stage_valid;
@@ -83,9 +63,45 @@ module cat_match_head_update
   logic [2:0][1:0] stage_slot;
   logic [2:0][3:0] stage_check;
   logic [2:0]      stage_run;
-  logic [2:0]      stage_pair;
-  logic [2:0][1:0] stage_pair_slot;
-  logic [2:0][3:0] stage_pair_check;
+
+  // The partner is looked for in the cycle after the take, off the pick's loop, where the
+  // remaining mask holds the positions above the request just taken.
+  logic [60:0]     following;
+  logic [60:0]     partner_grant;
+  logic            partner_any;
+  logic            partner_pair;
+  logic [5:0]      partner_position;
+  logic [1:0]      partner_slot;
+  logic [3:0]      partner_check;
+  logic [2:1]      stage_pair;
+  logic [2:1][5:0] stage_pair_position;
+  logic [2:1][1:0] stage_pair_slot;
+  logic [2:1][3:0] stage_pair_check;
+
+  assign following = requests & remaining;
+
+  cat_match_first #(.WIDTH(61)) u_partner (
+    .request (following),
+    .grant   (partner_grant),
+    .above   (),
+    .any     (partner_any)
+  );
+
+  // the next request pairs unless it opens the next access
+  assign partner_pair = partner_any & ~(|(partner_grant & group_start));
+
+  always_comb begin
+    partner_position = '0;
+    partner_slot = '0;
+    partner_check = '0;
+    for (int q = 0; q < 61; q++) begin
+      if (partner_grant[q]) begin
+        partner_position = partner_position | 6'(q);
+        partner_slot = partner_slot | hashes[q][1:0];
+        partner_check = partner_check | hashes[q][13:10];
+      end
+    end
+  end
 
   logic        open;
   logic [7:0]  open_word;
@@ -120,7 +136,6 @@ module cat_match_head_update
   always_ff @(posedge clk) begin
     if (rst | advance) begin
       remaining <= '1;
-      last_valid <= 1'b0;
       stage_valid <= '0;
       open <= 1'b0;
       read_request <= 1'b0;
@@ -128,8 +143,7 @@ module cat_match_head_update
       recent_valid <= '0;
     end else begin
       if (take) begin
-        remaining <= find_above & ~pair_grant;
-        last_valid <= 1'b1;
+        remaining <= find_above;
       end
       stage_valid <= {stage_valid[1:0], take};
       read_request <= take & find_run;
@@ -146,39 +160,39 @@ module cat_match_head_update
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      last_word <= find_hash[10:3];
-    end
     stage_position[0] <= find_position;
-    stage_word[0] <= find_hash[10:3];
-    stage_slot[0] <= find_hash[2:1];
-    stage_check[0] <= find_hash[14:11];
+    stage_word[0] <= find_hash[9:2];
+    stage_slot[0] <= find_hash[1:0];
+    stage_check[0] <= find_hash[13:10];
     stage_run[0] <= find_run;
-    stage_pair[0] <= find_pair;
-    stage_pair_slot[0] <= pair_hash[1:0];
-    stage_pair_check[0] <= pair_hash[5:2];
     for (int s = 1; s < 3; s++) begin
       stage_position[s] <= stage_position[s-1];
       stage_word[s] <= stage_word[s-1];
       stage_slot[s] <= stage_slot[s-1];
       stage_check[s] <= stage_check[s-1];
       stage_run[s] <= stage_run[s-1];
-      stage_pair[s] <= stage_pair[s-1];
-      stage_pair_slot[s] <= stage_pair_slot[s-1];
-      stage_pair_check[s] <= stage_pair_check[s-1];
     end
+    stage_pair[1] <= partner_pair;
+    stage_pair_position[1] <= partner_position;
+    stage_pair_slot[1] <= partner_slot;
+    stage_pair_check[1] <= partner_check;
+    stage_pair[2] <= stage_pair[1];
+    stage_pair_position[2] <= stage_pair_position[1];
+    stage_pair_slot[2] <= stage_pair_slot[1];
+    stage_pair_check[2] <= stage_pair_check[1];
   end
 
   // apply one or two requests to the open run
+  logic             follows_open;
   logic [3:0][15:0] base_word;
   logic [3:0][15:0] middle;
   logic [3:0][15:0] updated;
-  logic [5:0]  pair_position;
 
-  assign pair_position = stage_position[2] + 6'd1;
+  // an access cut at MERGE_LIMIT is followed by one on the same word, whose read is older than the open run
+  assign follows_open = open & (open_word == stage_word[2]);
 
   always_comb begin
-    if (~stage_run[2]) begin
+    if (~stage_run[2] | follows_open) begin
       base_word = work;
     end else if (recent_valid[0] & (recent_word[0] == stage_word[2])) begin
       base_word = recent_data[0];
@@ -191,14 +205,15 @@ module cat_match_head_update
     middle[stage_slot[2]] = {stage_check[2], base, stage_position[2]};
     updated = middle;
     if (stage_pair[2]) begin
-      updated[stage_pair_slot[2]] = {stage_pair_check[2], base, pair_position};
+      updated[stage_pair_slot[2]] = {stage_pair_check[2], base, stage_pair_position[2]};
     end
   end
 
   // links of both requests
   assign link_valid[0] = stage_valid[2];
   assign link_valid[1] = stage_valid[2] & stage_pair[2];
-  assign link_position = stage_position[2];
+  assign link_position[0] = stage_position[2];
+  assign link_position[1] = stage_pair_position[2];
   assign link_value[0] = base_word[stage_slot[2]];
   assign link_value[1] = middle[stage_pair_slot[2]];
 

@@ -5,7 +5,7 @@ module cat_match_insert
   input  logic              rst,
   input  logic              advance,
   input  block_t            blk,
-  input  logic [1:0]        lookup_done,
+  input  logic              lookup_done,
   input  logic              wb_valid,
   output logic              wb_ready,
   input  logic [3:0]        wb_index,
@@ -17,11 +17,11 @@ module cat_match_insert
   output logic [1:0]        history_write_bank,
   output logic [7:0]        history_write_addr,
   output logic [127:0]      history_write_data,
-  output logic [1:0]        head_ce,
-  output logic [1:0]        head_we,
-  output logic [1:0][7:0]   head_addr,
-  output logic [1:0][63:0]  head_wdata,
-  input  logic [1:0][63:0]  head_rdata,
+  output logic              head_ce,
+  output logic              head_we,
+  output logic [7:0]        head_addr,
+  output logic [63:0]       head_wdata,
+  input  logic [63:0]       head_rdata,
   input  logic              chain_busy,
   output logic [3:0]        chain_ce,
   output logic [3:0][7:0]   chain_addr,
@@ -93,49 +93,92 @@ module cat_match_insert
     end
   end
 
-  // request, budget and run per string
-  logic [1:0][GROUP_W-1:0] groups;
-  logic [1:0][4:0]         room;
-  logic [3:0]              unit_request;
-  logic [3:0]              unit_start;
-  logic [3:0]              unit_carried;
-  logic [1:0][GROUP_W-1:0] groups_next;
+  // request, merged access and budget per string
+  localparam int MEMBER_W = $clog2(MERGE_LIMIT);
+
+  logic [GROUP_W-1:0]          groups;
+  logic [MEMBER_W-1:0]         last_member;
+  logic [4:0]                  room;
+  logic [3:0]                  unit_request;
+  logic [3:0]                  unit_change;
+  logic [3:0]                  unit_start;
+  logic [MEMBER_W-1:0]         member_next;
+  logic [3:0]                  unit_carried;
+  logic [3:0]                  unit_head;
+  logic [3:0]                  unit_followed;
+  logic [3:0][5:0]             unit_position;
+  logic                        word_request;
+  logic                        word_last;
+  logic [GROUP_W-1:0]          groups_next;
+  logic                        waiting;
+  logic [5:0]                  waiting_position;
+  logic                        waiting_next;
+  logic [5:0]                  waiting_position_next;
 
   // budget room k accesses ahead
   always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int k = 0; k < 5; k++) begin
-        room[bank][k] = {1'b0, groups[bank]} + (GROUP_W + 1)'(k) <= (GROUP_W + 1)'(INSERT_BUDGET);
-      end
+    for (int k = 0; k < 5; k++) begin
+      room[k] = {1'b0, groups} + (GROUP_W + 1)'(k) <= (GROUP_W + 1)'(INSERT_BUDGET);
     end
   end
 
+  assign word_request = |unit_request;
+  assign word_last = wb_index == 4'd15;
+
   always_comb begin
+    logic [MEMBER_W-1:0] member;
+    member = last_member;
     for (int unit = 0; unit < 4; unit++) begin
       logic [14:0] previous;
       logic [2:0]  starts;
       previous = (unit == 0) ? last_hash : word_hash[unit-1];
+      unit_position[unit] = {wb_index, 2'd0} + 6'(unit) - 6'd3;
       if (wb_index == 4'd0) begin
         unit_request[unit] = unit == 3;
-        unit_start[unit] = unit == 3;
+        unit_change[unit] = unit == 3;
       end else begin
         unit_request[unit] = word_hash[unit] != previous;
-        unit_start[unit] = unit_request[unit]
-                         & ({word_hash[unit][10:3], word_hash[unit][0]} != {previous[10:3], previous[0]});
+        unit_change[unit] = word_hash[unit][9:2] != previous[9:2];
+      end
+      unit_start[unit] = unit_request[unit] & (unit_change[unit] | (member == MEMBER_W'(MERGE_LIMIT - 1)));
+      if (unit_start[unit]) begin
+        member = '0;
+      end else if (unit_request[unit]) begin
+        member = member + MEMBER_W'(1);
       end
       // accesses past the budget are dropped whole
       starts = {2'd0, unit_start[unit]};
       for (int earlier = 0; earlier < unit; earlier++) begin
-        starts = starts + {2'd0, unit_start[earlier] & (word_hash[earlier][0] == word_hash[unit][0])};
+        starts = starts + {2'd0, unit_start[earlier]};
       end
-      unit_carried[unit] = unit_request[unit] & room[word_hash[unit][0]][starts];
+      unit_carried[unit] = unit_request[unit] & room[starts];
+      // the engine takes the first and third request of an access and pairs each with the next
+      unit_head[unit] = unit_carried[unit] & ~member[0];
     end
-    for (int bank = 0; bank < 2; bank++) begin
-      groups_next[bank] = groups[bank];
-      for (int unit = 0; unit < 4; unit++) begin
-        if (unit_start[unit] & (word_hash[unit][0] == 1'(bank)) & (groups_next[bank] <= GROUP_W'(INSERT_BUDGET))) begin
-          groups_next[bank] = groups_next[bank] + GROUP_W'(1);
-        end
+    member_next = member;
+    for (int unit = 0; unit < 4; unit++) begin
+      unit_followed[unit] = word_last;
+      for (int later = unit + 1; later < 4; later++) begin
+        unit_followed[unit] = unit_followed[unit] | unit_request[later];
+      end
+    end
+    groups_next = groups;
+    for (int unit = 0; unit < 4; unit++) begin
+      if (unit_start[unit] & (groups_next <= GROUP_W'(INSERT_BUDGET))) begin
+        groups_next = groups_next + GROUP_W'(1);
+      end
+    end
+  end
+
+  // A request is offered to the engine only once the request after it is known, so that the
+  // engine finds its partner in the table. Only the latest request of the block can be waiting.
+  always_comb begin
+    waiting_next = waiting & ~word_last;
+    waiting_position_next = waiting_position;
+    for (int unit = 0; unit < 4; unit++) begin
+      if (unit_request[unit]) begin
+        waiting_next = unit_head[unit] & ~word_last;
+        waiting_position_next = unit_position[unit];
       end
     end
   end
@@ -143,15 +186,25 @@ module cat_match_insert
   always_ff @(posedge clk) begin
     if (rst | advance) begin
       groups <= '0;
+      last_member <= '0;
+      waiting <= 1'b0;
     end else if (accept) begin
       groups <= groups_next;
+      last_member <= member_next;
+      waiting <= waiting_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      waiting_position <= waiting_position_next;
     end
   end
 
   // request table, field holds hash then link
   logic [60:0][15:0] field;
   logic [60:0]       requested;
-  logic [60:0]       string_bank;
+  logic [60:0]       eligible;
   logic [60:0]       group_start;
   logic [60:0]       hashed;
   logic [60:0]       link_set;
@@ -166,10 +219,14 @@ module cat_match_insert
   always_ff @(posedge clk) begin
     if (rst | advance) begin
       requested <= '0;
+      eligible <= '0;
     end else if (accept) begin
       for (int q = 0; q < 61; q++) begin
         if (wb_index == 4'((q + 3) / 4)) begin
           requested[q] <= unit_carried[(q + 3) % 4];
+          eligible[q] <= unit_head[(q + 3) % 4] & unit_followed[(q + 3) % 4];
+        end else if (waiting & (waiting_position == 6'(q)) & (word_request | word_last)) begin
+          eligible[q] <= 1'b1;
         end
       end
     end
@@ -179,64 +236,55 @@ module cat_match_insert
     if (accept) begin
       for (int q = 0; q < 61; q++) begin
         if (wb_index == 4'((q + 3) / 4)) begin
-          string_bank[q] <= word_hash[(q + 3) % 4][0];
           group_start[q] <= unit_start[(q + 3) % 4];
         end
       end
     end
   end
 
-  // one head update engine per bank
-  logic [1:0][60:0]      bank_requests;
-  logic [60:0][14:0]     hashes;
-  logic [1:0][1:0]       link_valid;
-  logic [1:0][5:0]       link_position;
-  logic [1:0][1:0][15:0] link_value;
-  logic [1:0]            finished;
+  // one head update engine for both banks
+  logic [60:0][14:0] hashes;
+  logic [1:0]        link_valid;
+  logic [1:0][5:0]   link_position;
+  logic [1:0][15:0]  link_value;
+  logic              finished;
 
   always_comb begin
     for (int q = 0; q < 61; q++) begin
       hashes[q] = field[q][14:0];
-      bank_requests[0][q] = requested[q] & ~string_bank[q];
-      bank_requests[1][q] = requested[q] & string_bank[q];
     end
   end
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    cat_match_head_update u_update (
-      .clk           (clk),
-      .rst           (rst),
-      .advance       (advance),
-      .enable        (lookup_done[bank] & blk.valid),
-      .base          (blk.base),
-      .requests      (bank_requests[bank]),
-      .complete      (hashed[60]),
-      .group_start   (group_start),
-      .hashes        (hashes),
-      .head_ce       (head_ce[bank]),
-      .head_we       (head_we[bank]),
-      .head_addr     (head_addr[bank]),
-      .head_wdata    (head_wdata[bank]),
-      .head_rdata    (head_rdata[bank]),
-      .link_valid    (link_valid[bank]),
-      .link_position (link_position[bank]),
-      .link_value    (link_value[bank]),
-      .finished      (finished[bank])
-    );
-  end
+  cat_match_head_update u_update (
+    .clk           (clk),
+    .rst           (rst),
+    .advance       (advance),
+    .enable        (lookup_done & blk.valid),
+    .base          (blk.base),
+    .requests      (requested),
+    .heads         (eligible),
+    .complete      (hashed[60]),
+    .group_start   (group_start),
+    .hashes        (hashes),
+    .head_ce       (head_ce),
+    .head_we       (head_we),
+    .head_addr     (head_addr),
+    .head_wdata    (head_wdata),
+    .head_rdata    (head_rdata),
+    .link_valid    (link_valid),
+    .link_position (link_position),
+    .link_value    (link_value),
+    .finished      (finished)
+  );
 
-  // hashes, then links from the string's bank
+  // hashes, then links
   logic [60:0] first_lane;
   logic [60:0] pair_lane;
 
   always_comb begin
     for (int q = 0; q < 61; q++) begin
-      first_lane[q] = link_valid[string_bank[q]][0] & (link_position[string_bank[q]] == 6'(q));
-      if (q == 0) begin
-        pair_lane[q] = 1'b0;
-      end else begin
-        pair_lane[q] = link_valid[string_bank[q]][1] & (link_position[string_bank[q]] == 6'(q - 1));
-      end
+      first_lane[q] = link_valid[0] & (link_position[0] == 6'(q));
+      pair_lane[q] = link_valid[1] & (link_position[1] == 6'(q));
     end
   end
 
@@ -253,9 +301,9 @@ module cat_match_insert
       if (accept & (wb_index == 4'((q + 3) / 4))) begin
         field[q] <= {1'b0, word_hash[(q + 3) % 4]};
       end else if (first_lane[q]) begin
-        field[q] <= link_value[string_bank[q]][0];
+        field[q] <= link_value[0];
       end else if (pair_lane[q]) begin
-        field[q] <= link_value[string_bank[q]][1];
+        field[q] <= link_value[1];
       end
     end
   end
@@ -331,6 +379,6 @@ module cat_match_insert
   end
 
   assign done = ~blk.valid
-              | (received[4] & (finished == 2'b11) & (&chain_finishing));
+              | (received[4] & finished & (&chain_finishing));
 
 endmodule

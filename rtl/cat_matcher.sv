@@ -28,9 +28,6 @@ module cat_matcher
   logic [2:0]        source_row;
   logic [3:0]        source_rows;
   logic [60:0][14:0] block_hashes;
-  logic [1:0]        first_valid;
-  logic [1:0][5:0]   first_position;
-  logic [1:0][14:0]  first_hash;
   logic              fetch_done;
 
   cat_match_fetch u_fetch (
@@ -48,11 +45,23 @@ module cat_matcher
     .source_row     (source_row),
     .source_rows    (source_rows),
     .hashes         (block_hashes),
-    .first_valid    (first_valid),
-    .first_position (first_position),
-    .first_hash     (first_hash),
     .done           (fetch_done)
   );
+
+  // cycles since the advance
+  localparam int ELAPSED_W = $clog2(BLOCK_INTERVAL + 1);
+
+  logic [ELAPSED_W-1:0] elapsed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elapsed <= '1;
+    end else if (advance) begin
+      elapsed <= ELAPSED_W'(1);
+    end else if (elapsed != '1) begin
+      elapsed <= elapsed + ELAPSED_W'(1);
+    end
+  end
 
   // stage 2 lookups
   logic [1:0]        lookup_ce;
@@ -63,18 +72,16 @@ module cat_matcher
   logic [60:0]       entry_usable;
   logic [60:0]       entry_equal;
   logic [60:0]       resolved;
-  logic [1:0]        lookup_done;
+  logic              lookup_done;
 
-  cat_match_lookup u_lookup (
+  cat_match_lookup #(.ELAPSED_W(ELAPSED_W)) u_lookup (
     .clk            (clk),
     .rst            (rst),
     .advance        (advance),
     .blk            (blk_s2),
     .next_valid     (blk_s1.valid),
+    .elapsed        (elapsed),
     .hashes         (block_hashes),
-    .first_valid    (first_valid),
-    .first_position (first_position),
-    .first_hash     (first_hash),
     .head_ce        (lookup_ce),
     .head_addr      (lookup_addr),
     .head_rdata     (head_rdata),
@@ -144,10 +151,10 @@ module cat_matcher
   logic [1:0]       history_write_bank;
   logic [7:0]       history_write_addr;
   logic [127:0]     history_write_data;
-  logic [1:0]       insert_ce;
-  logic [1:0]       insert_we;
-  logic [1:0][7:0]  insert_addr;
-  logic [1:0][63:0] insert_wdata;
+  logic             insert_ce;
+  logic             insert_we;
+  logic [7:0]       insert_addr;
+  logic [63:0]      insert_wdata;
   logic [3:0]       link_ce;
   logic [3:0][7:0]  link_addr;
   logic [3:0][63:0] link_wdata;
@@ -174,7 +181,7 @@ module cat_matcher
     .head_we            (insert_we),
     .head_addr          (insert_addr),
     .head_wdata         (insert_wdata),
-    .head_rdata         (head_rdata),
+    .head_rdata         (head_rdata[0]),
     .chain_busy         (chain_busy),
     .chain_ce           (link_ce),
     .chain_addr         (link_addr),
@@ -252,7 +259,7 @@ module cat_matcher
     .rdata (history_rdata[3])
   );
 
-  // head banks, sweep or lookups or inserts
+  // head banks, sweep or lookups or inserts; both hold the table, so inserts read bank 0 and write both
   logic [1:0]       head_ce;
   logic [1:0]       head_we;
   logic [1:0][7:0]  head_addr;
@@ -260,14 +267,14 @@ module cat_matcher
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      head_ce[bank] = clear_active | lookup_ce[bank] | insert_ce[bank];
-      head_we[bank] = clear_active | insert_we[bank];
+      head_ce[bank] = clear_active | lookup_ce[bank] | (insert_ce & (insert_we | (bank == 0)));
+      head_we[bank] = clear_active | insert_we;
       if (clear_active) begin
         head_addr[bank] = clear_address;
         head_wdata[bank] = {4{HEAD_EMPTY}};
       end else begin
-        head_addr[bank] = lookup_ce[bank] ? lookup_addr[bank] : insert_addr[bank];
-        head_wdata[bank] = insert_wdata[bank];
+        head_addr[bank] = lookup_ce[bank] ? lookup_addr[bank] : insert_addr;
+        head_wdata[bank] = insert_wdata;
       end
     end
   end
@@ -347,6 +354,14 @@ module cat_matcher
       done <= 1'b0;
     end else begin
       done <= fetch_done & parse_done & insert_done;
+    end
+  end
+
+  // stage 2 and 3 work within the interval
+  always_ff @(posedge clk) begin
+    if (blk_s2.valid & (elapsed == ELAPSED_W'(BLOCK_INTERVAL))) begin
+      assert (parse_done)
+      else $error("parse of block %0d not done %0d cycles after its advance", blk_s2.number, BLOCK_INTERVAL);
     end
   end
 

@@ -3,6 +3,7 @@ package cataract_pkg;
   // sizing
   parameter int LANES = 4;
   parameter int SCAN_CHAINS = 16;
+  parameter int BLOCK_INTERVAL = 384 / LANES;
 
   // pixels and blocks
   parameter int PIXEL_W = 30;
@@ -21,8 +22,8 @@ package cataract_pkg;
   // string matcher
   parameter int HIST_POS_W = 12;
   parameter int MIN_MATCH = 4;
-  parameter int LOOKUP_BUDGET = 32;
   parameter int INSERT_BUDGET = 16;
+  parameter int MERGE_LIMIT = 4;
   parameter int LINK_BUDGET = 6;
   parameter int BEAT_BUDGET = 8;
   parameter int MAX_MATCHES = 16;

@@ -160,6 +160,7 @@ module cataract_tb;
   longint input_closed_cycle;
   int     input_closed_out_end;
   longint first_accept_cycle;
+  longint in_gap_cycles;
 
   // output stream
   bit     out_active;
@@ -169,6 +170,7 @@ module cataract_tb;
   bit     out_hold;
   int     out_stop_beat;
   longint last_output_cycle;
+  longint out_stall_cycles;
 
   // configuration master
   logic [11:0] transfer_addr [TRANSFER_DEPTH];
@@ -643,6 +645,7 @@ module cataract_tb;
       s_axis_tuser <= beat.word[120];
       s_axis_tlast <= beat.word[121];
     end else begin
+      if (in_queue.size() > 0) in_gap_cycles++;
       s_axis_tvalid <= 1'b0;
       s_axis_tdata <= random_pixels();
       s_axis_tuser <= 1'($urandom);
@@ -651,7 +654,10 @@ module cataract_tb;
   endtask
 
   task automatic drive_stream_out();
-    m_axis_tready <= !out_hold && out_index != out_stop_beat && chance(out_ready_percent);
+    bit ready = !out_hold && out_index != out_stop_beat && chance(out_ready_percent);
+
+    if (!ready) out_stall_cycles++;
+    m_axis_tready <= ready;
   endtask
 
   task automatic note_start(int id, int channel, ref bit trigger);
@@ -1099,6 +1105,23 @@ module cataract_tb;
     return worst;
   endfunction
 
+  // throughput figure, printed only by a run whose input never paused and whose output was always ready
+  task automatic report_block_interval(int frame, output int interval);
+    interval = 0;
+    if (in_gap_cycles != 0 || out_stall_cycles != 0) begin
+      fail($sformatf("block interval asked for after %0d input gap cycles and %0d output stall cycles",
+                     in_gap_cycles, out_stall_cycles));
+      return;
+    end
+    if (frame_in_beats[frame] < 49 * 16) begin
+      fail($sformatf("frame %0d of case %s has fewer than 49 blocks for the interval figure", frame, case_name));
+      return;
+    end
+    interval = max_block_interval(frame, 16, 48);
+    $display("FIGURE block_interval_cycles %0d", interval);
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
   // reset helpers
   task automatic pulse_reset(int kind, int core_cycles = RESET_CYCLES, int cfg_cycles = RESET_CYCLES);
     core_reset_length = core_cycles;
@@ -1161,9 +1184,7 @@ module cataract_tb;
     code_frames(0, frame_count - 1);
     wait_output_done();
 
-    interval = max_block_interval(0, 16, 48);
-    $display("FIGURE block_interval_cycles %0d", interval);
-    $display("FIGURE lanes %0d", LANES);
+    report_block_interval(0, interval);
     $display("FIGURE traffic_start_ns %0.1f", (real'(first_accept_cycle) - 0.5) * period_ns);
     $display("FIGURE traffic_end_ns %0.1f", (real'(last_output_cycle) - 0.5) * period_ns);
     check_status_counters(0, frame_count - 1);
@@ -1419,6 +1440,17 @@ module cataract_tb;
     check_status_counters(0, frame_count - 1);
   endtask
 
+  // the last frame holds the matcher's slowest parse, so its interval is the worst case of the schedule
+  task automatic run_predictor();
+    int interval;
+
+    run_case("predictor", 0, 100);
+    report_block_interval(frame_count - 1, interval);
+    if (interval > INTERVAL_BOUND) begin
+      fail($sformatf("block interval %0d cycles on the slowest parse, bound %0d", interval, INTERVAL_BOUND));
+    end
+  endtask
+
   task automatic run_colors();
     int blocks;
     int first_block;
@@ -1656,6 +1688,8 @@ module cataract_tb;
     input_closed_cycle = 0;
     input_closed_out_end = 0;
     first_accept_cycle = -1;
+    in_gap_cycles = 0;
+    out_stall_cycles = 0;
     out_active = 1'b0;
     out_index = 0;
     out_limit = 0;
@@ -1728,7 +1762,7 @@ module cataract_tb;
     else if (test_name == "core_reset") run_core_reset();
     else if (test_name == "cfg_reset") run_cfg_reset();
     else if (test_name == "reset_both") run_reset_both();
-    else if (test_name == "predictor") run_case("predictor", 0, 100);
+    else if (test_name == "predictor") run_predictor();
     else if (test_name == "matcher") run_case("matcher", 15, 75);
     else if (test_name == "frames") run_frames();
     else if (test_name == "colors") run_colors();
