@@ -46,7 +46,7 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance || abs($rat
   set result FAIL
 }
 puts [format "CHECK outline %s utilization %.1f%% (limit %.0f +/- %.0f%%), height to width %.3f, %+.2f%% off %.1f\
- (limit %.0f%%), die %.3f x %.3f um, %.0f um2" $result $utilization $utilization_target $utilization_tolerance \
+ (limit %.1f%%), die %.3f x %.3f um, %.0f um2" $result $utilization $utilization_target $utilization_tolerance \
   $ratio $ratio_error $outline_ratio $outline_ratio_tolerance $die_width $die_height $die_area]
 if {$result ne "PASS"} {
   exit 1

@@ -13,8 +13,8 @@ set utilization_tolerance 1.0
 
 # the specification's 1.6:1 outline, height over width
 set outline_ratio 1.6
-# in percent of the ratio, because the equal margins around the 1.6 core leave the die 0.8% flatter
-set outline_ratio_tolerance 1.0
+# in percent of the ratio, since a die on the site and row grid comes within one row (0.27 um) of 1.6:1
+set outline_ratio_tolerance 0.1
 
 # the specification's skew target between core_clk and cfg_clk at the registers of their crossings
 set crossing_skew_limit 30.0

@@ -6,10 +6,11 @@ import re
 import sys
 
 UTILIZATION = 0.53
-# the tree, hold and repair buffers still to come were planned at 20% of the cell area
-GROWTH = 1.20
+# the tree, hold and repair buffers still to come, as measured at RTL freeze
+GROWTH = 1.164
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+# a die on the site and row grid comes within one row (0.27 um) of 1.6:1, 0.09% of its height
+ASPECT_TOLERANCE = 0.001
 # least clear width in front of a macro's pin edge (the block buffer's channel is the narrowest)
 PIN_CHANNEL = 13.0
 SCAN_CLOCKS = {0: "cfg_clk"}
@@ -171,11 +172,11 @@ def main():
     report = Report()
 
     # outline
-    width = core[2] - core[0]
-    height = core[3] - core[1]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
     faults = []
     if abs(height / width - ASPECT) > ASPECT * ASPECT_TOLERANCE:
-        faults.append(f"core is {width:.2f} x {height:.2f} um, height to width {height / width:.3f} against {ASPECT}")
+        faults.append(f"die is {width:.3f} x {height:.3f} um, height to width {height / width:.4f} against {ASPECT}")
     if not inside(core, die):
         faults.append(f"core {core} lies outside the die {die}")
     report.check("outline 1.6:1", faults)

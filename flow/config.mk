@@ -58,7 +58,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
-# decap cells carry M1 obstructions that can crowd wires already routed, so only fillers go in after routing
+# The platform appends its fillers and decap cells of the other two Vt flavours to this list, so the
+# fill after routing holds decaps too. Every routed layout so far took them without a routing or DRC fault.
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # final

@@ -26,16 +26,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock tree, hold and repair buffers, as measured from the scan netlist to the routed layout at RTL freeze
-set growth 1.164
+# clock tree, hold and repair buffers, as measured from the scan netlist to the routed layout
+set growth 1.13
 set routed_area [expr {($cell_area + $scan_growth) * $growth}]
 
-# The outline was frozen with the RTL: 53% of the routed area of the frozen netlist, with the die at 1.6:1.
-# 3,532 sites across and 1,130 rows up give the largest such die on the grid within 58,200 um2.
+# The outline was frozen again with the string matcher's last change: 53% of the routed area of that
+# netlist (27,600 um2 of cells, taps and macros), with the die at 1.6:1. 3,406 sites across and 1,090
+# rows up give a die of 183.924 x 294.300 um, 0.01% off 1.6:1.
 set row_height 0.270
 set site_width 0.054
-set die_width [expr {3532 * $site_width}]
-set die_height [expr {1130 * $row_height}]
+set die_width [expr {3406 * $site_width}]
+set die_height [expr {1090 * $row_height}]
 
 # 8 rows and 40 sites between core and die edge
 set margin_y [expr {8 * $row_height}]

@@ -60,7 +60,7 @@ workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 # One bump of each rail every 43.2 um across and 50 um along the M9 straps, the two rails staggered by 25 um,
-# with three feed points on the strap under each 16 um pad
+# with three feed points on the strap under each 16 um pad, where the pad lies over the core
 sources.VDD = [
   ["M9", 11.16, 23.0], ["M9", 11.16, 30.0], ["M9", 11.16, 37.0], ["M9", 11.16, 73.0], ["M9", 11.16, 80.0], ["M9", 11.16, 87.0],
   ["M9", 11.16, 123.0], ["M9", 11.16, 130.0], ["M9", 11.16, 137.0], ["M9", 11.16, 173.0], ["M9", 11.16, 180.0], ["M9", 11.16, 187.0],
@@ -74,23 +74,19 @@ sources.VDD = [
   ["M9", 140.76, 23.0], ["M9", 140.76, 30.0], ["M9", 140.76, 37.0], ["M9", 140.76, 73.0], ["M9", 140.76, 80.0], ["M9", 140.76, 87.0],
   ["M9", 140.76, 123.0], ["M9", 140.76, 130.0], ["M9", 140.76, 137.0], ["M9", 140.76, 173.0], ["M9", 140.76, 180.0], ["M9", 140.76, 187.0],
   ["M9", 140.76, 223.0], ["M9", 140.76, 230.0], ["M9", 140.76, 237.0], ["M9", 140.76, 273.0], ["M9", 140.76, 280.0], ["M9", 140.76, 287.0],
-  ["M9", 183.96, 23.0], ["M9", 183.96, 30.0], ["M9", 183.96, 37.0], ["M9", 183.96, 73.0], ["M9", 183.96, 80.0], ["M9", 183.96, 87.0],
-  ["M9", 183.96, 123.0], ["M9", 183.96, 130.0], ["M9", 183.96, 137.0], ["M9", 183.96, 173.0], ["M9", 183.96, 180.0], ["M9", 183.96, 187.0],
-  ["M9", 183.96, 223.0], ["M9", 183.96, 230.0], ["M9", 183.96, 237.0], ["M9", 183.96, 273.0], ["M9", 183.96, 280.0], ["M9", 183.96, 287.0],
 ]
 sources.VSS = [
   ["M9", 7.56, 48.0], ["M9", 7.56, 55.0], ["M9", 7.56, 62.0], ["M9", 7.56, 98.0], ["M9", 7.56, 105.0], ["M9", 7.56, 112.0],
   ["M9", 7.56, 148.0], ["M9", 7.56, 155.0], ["M9", 7.56, 162.0], ["M9", 7.56, 198.0], ["M9", 7.56, 205.0], ["M9", 7.56, 212.0],
-  ["M9", 7.56, 248.0], ["M9", 7.56, 255.0], ["M9", 7.56, 262.0], ["M9", 7.56, 298.0], ["M9", 50.76, 48.0], ["M9", 50.76, 55.0],
-  ["M9", 50.76, 62.0], ["M9", 50.76, 98.0], ["M9", 50.76, 105.0], ["M9", 50.76, 112.0], ["M9", 50.76, 148.0], ["M9", 50.76, 155.0],
-  ["M9", 50.76, 162.0], ["M9", 50.76, 198.0], ["M9", 50.76, 205.0], ["M9", 50.76, 212.0], ["M9", 50.76, 248.0], ["M9", 50.76, 255.0],
-  ["M9", 50.76, 262.0], ["M9", 50.76, 298.0], ["M9", 93.96, 48.0], ["M9", 93.96, 55.0], ["M9", 93.96, 62.0], ["M9", 93.96, 98.0],
-  ["M9", 93.96, 105.0], ["M9", 93.96, 112.0], ["M9", 93.96, 148.0], ["M9", 93.96, 155.0], ["M9", 93.96, 162.0], ["M9", 93.96, 198.0],
-  ["M9", 93.96, 205.0], ["M9", 93.96, 212.0], ["M9", 93.96, 248.0], ["M9", 93.96, 255.0], ["M9", 93.96, 262.0], ["M9", 93.96, 298.0],
-  ["M9", 137.16, 48.0], ["M9", 137.16, 55.0], ["M9", 137.16, 62.0], ["M9", 137.16, 98.0], ["M9", 137.16, 105.0], ["M9", 137.16, 112.0],
-  ["M9", 137.16, 148.0], ["M9", 137.16, 155.0], ["M9", 137.16, 162.0], ["M9", 137.16, 198.0], ["M9", 137.16, 205.0], ["M9", 137.16, 212.0],
-  ["M9", 137.16, 248.0], ["M9", 137.16, 255.0], ["M9", 137.16, 262.0], ["M9", 137.16, 298.0], ["M9", 180.36, 48.0], ["M9", 180.36, 55.0],
-  ["M9", 180.36, 62.0], ["M9", 180.36, 98.0], ["M9", 180.36, 105.0], ["M9", 180.36, 112.0], ["M9", 180.36, 148.0], ["M9", 180.36, 155.0],
-  ["M9", 180.36, 162.0], ["M9", 180.36, 198.0], ["M9", 180.36, 205.0], ["M9", 180.36, 212.0], ["M9", 180.36, 248.0], ["M9", 180.36, 255.0],
-  ["M9", 180.36, 262.0], ["M9", 180.36, 298.0],
+  ["M9", 7.56, 248.0], ["M9", 7.56, 255.0], ["M9", 7.56, 262.0], ["M9", 50.76, 48.0], ["M9", 50.76, 55.0], ["M9", 50.76, 62.0],
+  ["M9", 50.76, 98.0], ["M9", 50.76, 105.0], ["M9", 50.76, 112.0], ["M9", 50.76, 148.0], ["M9", 50.76, 155.0], ["M9", 50.76, 162.0],
+  ["M9", 50.76, 198.0], ["M9", 50.76, 205.0], ["M9", 50.76, 212.0], ["M9", 50.76, 248.0], ["M9", 50.76, 255.0], ["M9", 50.76, 262.0],
+  ["M9", 93.96, 48.0], ["M9", 93.96, 55.0], ["M9", 93.96, 62.0], ["M9", 93.96, 98.0], ["M9", 93.96, 105.0], ["M9", 93.96, 112.0],
+  ["M9", 93.96, 148.0], ["M9", 93.96, 155.0], ["M9", 93.96, 162.0], ["M9", 93.96, 198.0], ["M9", 93.96, 205.0], ["M9", 93.96, 212.0],
+  ["M9", 93.96, 248.0], ["M9", 93.96, 255.0], ["M9", 93.96, 262.0], ["M9", 137.16, 48.0], ["M9", 137.16, 55.0], ["M9", 137.16, 62.0],
+  ["M9", 137.16, 98.0], ["M9", 137.16, 105.0], ["M9", 137.16, 112.0], ["M9", 137.16, 148.0], ["M9", 137.16, 155.0], ["M9", 137.16, 162.0],
+  ["M9", 137.16, 198.0], ["M9", 137.16, 205.0], ["M9", 137.16, 212.0], ["M9", 137.16, 248.0], ["M9", 137.16, 255.0], ["M9", 137.16, 262.0],
+  ["M9", 180.36, 48.0], ["M9", 180.36, 55.0], ["M9", 180.36, 62.0], ["M9", 180.36, 98.0], ["M9", 180.36, 105.0], ["M9", 180.36, 112.0],
+  ["M9", 180.36, 148.0], ["M9", 180.36, 155.0], ["M9", 180.36, 162.0], ["M9", 180.36, 198.0], ["M9", 180.36, 205.0], ["M9", 180.36, 212.0],
+  ["M9", 180.36, 248.0], ["M9", 180.36, 255.0], ["M9", 180.36, 262.0],
 ]
