@@ -89,8 +89,10 @@ $(OUT)/final.def: $(STAMPS)/final.sha
 
 image: doc/layout.png
 
-doc/layout.png: $(OUT)/final.def flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/final.def IMAGE_FILE=$@ openroad -exit flow/layout_image.tcl
+# units by colour, the macros with their pin edge, and the pins
+doc/layout.png: $(OUT)/final.def flow/unit_extents.tcl flow/floorplan_image.py
+	UNITS_FILE=$(OUT)/units.txt DB_FILE=$(OUT)/final.odb $(OPENROAD_EXE) -exit flow/unit_extents.tcl > $(OUT)/unit_extents.txt
+	python3 flow/floorplan_image.py $(OUT)/units.txt $@ --scale 2
 
 timing: $(OUT)/placed.def
 	DB_FILE=$(OUT)/placed.odb $(OPENROAD_EXE) -exit flow/report_timing.tcl > $(OUT)/placed_timing.txt
