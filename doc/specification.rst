@@ -237,7 +237,7 @@ Floorplan
 
 The outline is a rectangle whose height is 1.6 times its width, so the south edge is the short one, at 53% utilization (cells, taps and macros over the core) on the routed layout. The outline is computed from the synthesized netlist by ``flow/floorplan.tcl``: the synthesized cell area plus the growth of the scan swap, times 1.20 for the clock tree, hold and repair buffers, plus taps and the 11,524 um2 of macros, divided by 0.53. The first synthesis at LANES = 4 gave 15,395 um2 of cells (108,000 cells, twice the plan's estimate of 50,000), which set a core of 195.4 x 312.7 um in a die of 199.7 x 317.0 um, against the plan's 156 x 250 um. The region table of the plan is scaled to the core.
 
-At RTL freeze the netlist has 13,947 um2 of cells and 1,411 um2 of scan growth, and the outline is 189.0 x 302.4 um of core in a die of 193.320 x 306.720 um (59,295 um2, height to width 1.587). The routed layout fills 52.1% of that core (18,026 um2 of cells, 238 um2 of taps and the macros), because the routed cells grew by 1.17 and not by the 1.20 that was assumed. The project's outline check accepts 53% within one point and the ratio within 1%. An outline at exactly 53% on the first routed layout's cell area, with the die at 1.6:1, is 186.4 x 300.8 um of core in a die of 190.728 x 305.100 um (58,191 um2). It was routed three times with the frozen RTL and each time the matcher's insert engines missed setup or the north-east could not be routed, so the frozen outline is the larger one.
+The string matcher's schedule changed after the first freeze, and the outline was frozen again on the new netlist: 53% of its routed area (about 27,600 um2 of cells, taps and macros) at 1.6:1 is a die of 183.924 x 294.300 um (54,129 um2, 3,406 sites by 1,090 rows, 0.01% off 1.6:1) around a core of 179.604 x 289.980 um. The die is set on the site and row grid, so the outline checks hold its ratio to 0.1% (one row of its height) and its utilization to 53% within one point. A floorplan that stood the ten matcher banks in two full-height columns around one channel met setup at the earlier, larger die, but a column of two history banks and three tables is 294 um tall and does not fit the 290 um core that 53% gives the smaller netlist (``runs/outline-53.rst``). The region table below is scaled to the core.
 
 ============= ============================ ====================================================
 region        place                        contents
