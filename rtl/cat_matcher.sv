@@ -259,7 +259,7 @@ module cat_matcher
     .rdata (history_rdata[3])
   );
 
-  // head banks, sweep or lookups or inserts; both hold the table, so inserts read bank 0 and write both
+  // head banks, sweep or lookups or inserts, with insert reads from bank 0 and writes to both
   logic [1:0]       head_ce;
   logic [1:0]       head_we;
   logic [1:0][7:0]  head_addr;

@@ -6,38 +6,38 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Revision A0 is **signed off**: the whole sign-off run `signoff-freeze` ended in SIGNOFF PASS (28 checks, both modes, SS, TT and FF), and every one of the project's own checks passes on the same layout (`runs/signoff-freeze.rst`).
+The string matcher's schedule changed after the first RTL freeze, for design review D-3: both head banks now hold the whole table and each position is looked up in the bank of its parity, so the worst parse takes 88 cycles (about 102 before). The netlist fell from 99,400 to 90,607 synthesized cells, and the outline was frozen again at 1.6:1 and 53% routed: a die of 183.924 x 294.300 um (`die_area_um2` 54,129, limit 58,200) around a core of 179.604 x 289.980 um (`runs/matcher-schedule.rst`, `runs/outline-53.rst`). The picture above shows the units by colour (palette blue, mode decision orange, packer purple, matcher insert red, compare dark green, parse light green, lookup salmon, hashing violet), the macros in white with their pin edge in red, and the pins in yellow.
 
-Revision B0 is **signed off**: the ECO script `eco/b0.tcl` adds 20 cells to the routed A0 database (14 slew buffers and 6 hold buffers, none resized or moved), 0.015% of the instances against 3%, with hold buffers at 1.89% of the standard-cell area against 10%. The whole B0 sign-off ended in SIGNOFF PASS with its frozen table kept, and the clock checks pass on it (`runs/b0-eco.rst`).
+Revision A0 on the new outline (layout of commit a183686, rebuilt byte for byte by `make final`) passed every check of a whole sign-off run but `record`, whose figures had been recorded for the old layout (`runs/signoff-53.rst`): setup +95.5 ps at SS, hold +10.1 ps at FF, VDD drop 1.76%, VSS 1.27%, DRC clean outside the stock classes. The record was renewed with `--record` afterwards. **A0 is therefore not yet signed off by one whole run on this commit**; that run, and `make signoff` from a clean checkout, are the next work.
 
-**RTL freeze** is declared at commit e19a76f. Any later RTL change needs a reason from a report, a review finding or a failing test. The frozen outline is a die of 193.320 x 306.720 um (`die_area_um2` 59,295, height to width 1.587) around a core of 189.0 x 302.4 um, which the routed layout fills to 52.1%. An outline at exactly 53% (a die of 190.728 x 305.100 um, 58,191 um2) was routed three times and missed setup in the matcher's insert engines each time (`runs/rtl-freeze.rst`).
+Revision B0: the unchanged `eco/b0.tcl` on the new A0 adds 3 cells (0.003% of the instances against 3%), hold buffers are 2.24% of the standard-cell area against 10%, and the router reports setup +87.9 ps, hold +5.6 ps with B0's 10 ps uncertainty and at most 104.2 ps of signal slew against 110. Its whole sign-off is recorded in `runs/signoff-53.rst`.
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with mutants caught 30 of 30 and 18 of 20 in control logic, and coverage at 99.9% of lines and 99.6% of branches), constraints for both modes, the flow from synthesis to GDS, and the project's own sign-off scripts, which `make signoff` runs after the sign-off command: clock-pin slew at every corner and mode, SLVT share, routed utilization and outline, skew between the clocks at their crossing registers, the projected B0 change, the scan-shift simulation through all 16 chains on the final netlist, and the four-state reset check. CI runs the bench with mutants and coverage, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan and reset checks.
+Release 1.0 is not declared: no `make signoff` from a clean checkout has been run on this commit.
 
-Open (in `signoff/pending` with its figure): the matcher's parse needs about 102 cycles on content built as its worst case (design review D-3), against 96; every test case runs at 88.
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with the constructed worst case at 92 cycles a block in the `predictor` run), constraints for both modes, the flow from synthesis to GDS, the hand-off views with timing and drop summaries (`make handoff`), and the project's own checks. CI passed 8 of 8 steps on commit 1a61329 from a fresh clone in 18.5 minutes.
 
-`make signoff` from a clean checkout of commit f39d754 rebuilt both layouts byte for byte and exited with 0 after 70 minutes (`runs/make-signoff.rst`). Figures below come from commit 22f09bd for A0 and commit 4792c52 for B0: the testbench, the flow's reports in `runs/`, the whole sign-off runs `signoff-freeze` and `signoff-b0`, and the project's checks on the same layouts.
+Open: the whole A0 sign-off on this commit, the clean-checkout `make signoff` and release 1.0; eight mutants that survive the bench, six of them in the reworked matcher (listed in `runs/matcher-schedule.rst`), which the mutants bar accepts but which want better tests.
 
 ## Targets and results
 
+Figures come from the sign-off run of the layout of commit a183686 (A0) and the ECO log of the same commit (B0), unless the source says otherwise.
+
 | target | limit | A0 | source |
 |---|---|---|---|
-| clock | 891 MHz (1.1223 ns) | setup WNS +27.1 ps at SS (func) | sign-off slack, `signoff-freeze` |
-| hold | >= 0 with 5 ps uncertainty, SS and FF | +10.5 ps at FF (func), +10.7 ps at FF (shift), +23.4 ps at SS | same run |
-| signal transition | 150 ps | met in both modes (electrical) | same run |
-| clock transition | 80 ps at every pin of the trees | 65.0 ps at SS (func), worst of SS, TT, FF in both modes | `make layout-checks` |
-| skew between the clocks | 30 ps at the crossing registers | 23.8 ps (SS, shift) | `make layout-checks` |
-| port budgets | 450 / 560 / 1,000 ps, at the mean clock arrival | constrained and checked (sdc, constrained, clocks) | `signoff-freeze` |
-| outline | 1.6:1, 53% | die 193.320 x 306.720 um (1.587), 52.1% routed | `make layout-checks` |
-| SLVT share | at most 35% of cells | 4.6% of the logic cells | `make layout-checks` |
-| routing layers | M1 to M7 | signals on M2 to M7 | routing check |
-| static IR drop | 2% per rail | VDD 1.52% (at a predictor bank), VSS 0.98% | `signoff-freeze` |
-| throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (648 Mpixel/s) | testbench run workload |
-| size | about 50,000 placed cells (planned) | 99,387 after synthesis, 134,394 placed with taps and repair | size check, `runs/lanes.rst` |
+| clock | 891 MHz (1.1223 ns) | setup WNS +95.5 ps at SS (func) | sign-off slack |
+| hold | >= 0 with 5 ps uncertainty, SS and FF | +10.1 ps at FF (func and shift), +15.2 ps at SS | sign-off slack |
+| signal transition | 150 ps | met in both modes (electrical) | sign-off electrical |
+| clock transition | 80 ps at every pin of the trees | 61.8 ps at SS in the flow's report | `make layout-checks` |
+| outline | 1.6:1, 53% | die 183.924 x 294.300 um (1.6001), 53.2% routed | outline check |
+| die area | at most 58,200 um2 (limit file) | 54,129 um2 | sign-off goals |
+| static IR drop | 2% per rail | VDD 1.76%, VSS 1.27% | sign-off ir |
+| throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 on the workload, 92 x 4 = 368 on the worst case | testbench runs workload and predictor |
+| size | about 50,000 placed cells (planned) | corrected: about 97,000 synthesized cells were planned from the first synthesis at four lanes; 90,594 after synthesis now, 116,016 instances in the routed layout with the SRAMs, taps and repair buffers | size check, `runs/lanes.rst` |
 | memories | 13 SRAM macros | 13 | macros check |
-| DRC | no class beyond a stock block's | 0 markers outside the stock classes (124 of 620 windows sampled) | `signoff-freeze` |
-| projected B0 change | 3% of instances | 7 instances (4 slow nets, 3 hold endpoints), 0.01% | `make layout-checks` |
-| B0 | hold 10 ps, slew 110 ps, 3% of instances, setup >= 0 | hold +5.5 ps, slew 103.8 ps, 0.015% touched, setup +27.1 ps, hold buffers 1.89% | `signoff-b0`, `runs/b0-eco.rst` |
+| routing layers | M1 to M7 | signals on M2 to M7 | routing check |
+| SLVT share | at most 35% of cells | see `runs/signoff-53.rst` | `make layout-checks` |
+| DRC | no class beyond a stock block's | passed (sampled windows) | sign-off drc |
+| B0 | hold 10 ps, slew 110 ps, 3% of instances, setup >= 0, hold buffers 10% | hold +5.6 ps, slew 104.2 ps, 0.003% touched, setup +87.9 ps, hold buffers 2.24% | ECO log, `runs/signoff-53.rst` |
 
 ## Layout of the repository
 
@@ -69,6 +69,6 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make signoff` | full rebuild to the GDS, `signoff run signoff/cataract.toml`, then the layout checks, the scan-shift simulation and the four-state reset check; fails unless the sign-off ends in SIGNOFF PASS and every check passes |
 | `make layout-checks` | clock-pin slew, SLVT share, outline, skew between the clocks and projected B0 change on the final layout (needs the sign-off run's parasitics) |
 | `make b0` | the B0 ECO (`eco/b0.tcl`) on the routed A0 database, with its DEF, netlist, SPEF and GDS under `build/b0/` |
-| `make handoff` | hand-off views of A0 and B0 under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (from constraints without the ports' driving cells), netlist, SPEF and the flat constraints of both modes |
+| `make handoff` | hand-off views of A0 and B0 under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (from constraints without the ports' driving cells), netlist, SPEF, the flat constraints of both modes, and each revision's timing and drop summaries from its sign-off run |
 | `make scan-shift` | traces the chains in the final layout and shifts a pattern through all of them in the final netlist |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
