@@ -201,4 +201,9 @@ The change for D-3 (mirrored head banks, lookups by position parity, one insert 
      - low
      - The table gives the reads as bounded by the parse's cycles. No case was found in which they lengthen the interval.
      - none beyond the interval figures
+   * - D-9
+     - The inserts end by ``W + 30``, where ``W`` is the cycle of the last reconstruction word, and ``W`` is set by the mode decision, which reads the block buffer at the lowest priority and is refused while a compare reads the history bank. The testbench's worst ``W`` is 65 (inserts done by 95), but no run combines a late reconstruction with a block whose last strings need many accesses, and nothing in the matcher bounds ``W``. The stage 2 assertion checks the parse at cycle 96, while the interval ends two cycles after the parse.
+     - medium
+     - Open. A bound on ``W`` in stage 3, or an insert budget counted from ``W``, and an assertion at cycle 94 are the candidate fixes.
+     - none yet
 

@@ -185,14 +185,14 @@ memory            accesses                                                      
 ================= ================================================================ ==========
 block buffer      8 writes, 8 seeding reads, 32 pass reads, 16 matcher reads,      80
                   8 reconstruction reads, 8 packer reads
-head, each bank   31 lookups, 16 merged inserts of one read and one write          63
+head, bank 0      31 lookups, 16 merged inserts of one read and one write          63
 chain, each bank  4 word writes and one link read in each cycle of the parse        92
 history, each     4 word writes and one compare beat in each cycle of the parse     92
 bank
 predictor         32 reads and 32 writes                                           64
 ================= ================================================================ ==========
 
-The head table's insert budget is the binding one. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the budget, while a block whose strings all fall on different words loses its inserts after the 16th merged access. The budget and the four-request limit of a merged access are part of the coding rules, so the model applies them too. The inserts read the head word from bank 0 and write both banks, so bank 0 carries 31 lookups and 32 insert accesses and bank 1 31 lookups and 16 writes. The parse reads chains and history for positions ahead of a match too, and a match gives back the links that those positions spent, so the link and beat budgets bound the parse's time but not its reads. The reads take at most one port cycle of one bank each cycle, and they lengthen neither the parse nor the write-back.
+The head table's insert budget is the binding one. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the budget, while a block whose strings all fall on different words loses its inserts after the 16th merged access. The budget and the four-request limit of a merged access are part of the coding rules, so the model applies them too. The inserts read the head word from bank 0 and write both banks, so bank 0 carries 31 lookups and 32 insert accesses and bank 1 30 lookups and 16 writes. The parse reads chains and history for positions ahead of a match too, and a match gives back the links that those positions spent, so the link and beat budgets bound the parse's time but not its reads. The reads take at most one port cycle of one bank each cycle, and they lengthen neither the parse nor the write-back.
 
 Interval and throughput
 -----------------------
@@ -203,9 +203,9 @@ At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixe
 
 The string matcher's stage 2 must also end within the interval for any content, and its bound follows from the budgets and the lookup schedule. Cycles count from the advance. The string at ``p`` is read from head bank ``p[0]`` in cycle ``floor(p / 2) + 1``, and its entry reaches the parse in cycle ``floor(p / 2) + 5``, so entries arrive two positions a cycle and the parse never waits on a bank. The parse is a chain of dependent steps, because the next position depends on the length of the last match. A match on a lookup entry takes 6 cycles from its start to the next start, a match reached through one link 9, each further link 2 more and each further beat 1 more. Positions without a usable entry are skipped in the scan. With 6 links and 8 beats a block holds at most eight compared matches, which take at most 8 x 6 + 6 x 3 = 66 cycles. Eight four-pixel matches fit only from ``p = 32`` on, whose entry is in the parse at cycle 21, so the worst parse has ``MAX_LINKS`` = 1, no usable entry below ``p = 32``, six matches through one link and two direct ones. Its last match is decided at cycle 85 and stage 2 is done at cycle 88. An earlier first match leaves the same work with less wait, and a later one fewer matches (``p = 36`` gives 83). Compares and walks that end without a match cost less per link or beat than matches do.
 
-The inserts of block ``n - 1`` start once both banks have served the lookups of block ``n``, which is by cycle 32. Every merged access takes one read, one write and two cycles of the head update engine, so 16 accesses take 32 cycles and end by cycle 63 when the reconstruction is in. When the last reconstruction word reaches the inserts in cycle ``W``, the inserts end by ``W + 29``.
+The inserts of block ``n - 1`` start once both banks have served the lookups of block ``n``, which is by cycle 31. Every merged access takes one read, one write and two cycles of the head update engine, so 16 accesses take 32 cycles, and with the engine's pipeline they end by cycle 69 when the reconstruction is in. When the last reconstruction word reaches the inserts in cycle ``W``, they end by ``W + 30``. ``W`` is set by the mode decision in stage 3 and is not bounded by the matcher. It was at most 65 over the testbench runs, which bounds the inserts of those runs by cycle 95, but a block whose reconstruction comes later and whose last strings need many accesses could pass 96. This is an open finding of the design review (D-9).
 
-The testbench measures 88 cycles on the workload and 92 cycles on a frame built as the worst parse (``predictor`` run, 49 blocks of that content), against 96. An assertion in the matcher fails when the parse of a block is not done 96 cycles after its advance. The coded result does not depend on any of these cycle counts, because every bound is a count.
+The testbench measures 88 cycles on the workload and 92 cycles on a frame built as the worst parse (``predictor`` run, 49 blocks of that content), against 96. An assertion in the matcher fails when the parse of a block is not done 96 cycles after its advance. The interval ends two cycles after the parse (the matcher's done register and the advance), so the assertion would let a parse of 95 cycles stretch an interval to 97. The coded result does not depend on any of these cycle counts, because every bound is a count.
 
 The frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
 

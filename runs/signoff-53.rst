@@ -1,0 +1,44 @@
+Sign-off at the 53% outline
+===========================
+
+The layout of commit a183686 (the new matcher at the die of 183.924 x 294.300 um, ``outline-53``)
+was built with ``make final`` on eight threads, byte for byte the same DEF as the run that chose it,
+and signed off in the working copy with ``signoff run signoff/cataract.toml -j 4``. The run took 51
+minutes.
+
+A0
+--
+
+Every check but ``record`` passed: lock, size, design, structure, coverage, placement, grid,
+crossings, equiv, lvs, rtl, bench, electrical, parasitics, slack, corners, power, routing, ir,
+macros, gatesim, exceptions, clocks, sdc, constrained, drc, mutants and goals (28 checks). The
+``record`` check failed because the recorded figures were those of the old layout::
+
+  FAIL  record       14 of 22 items passed, 0 s
+          fail die_area_um2: 54129, recorded as 59295 (within 1.19e+03)
+          fail setup_slack_ns: 0.095547, recorded as 0.027106 (within 0.0224)
+          fail synth_cells: 90594, recorded as 99387 (within 1.99e+03)
+  SIGNOFF FAIL cataract (not signed off): 28 passed; failed: record
+
+The figures of the checks behind the failed items (size, placement, slack, routing, bench) were
+then renewed with ``--only size,placement,slack,routing,bench --record``, which rewrote their rows in
+``runs/signoff.csv``. A whole run that ends in SIGNOFF PASS on this commit has not been made yet.
+
+================================  ==================  ==================
+Figure (sign-off)                 ``signoff-freeze``  this run
+================================  ==================  ==================
+die area                          59,295 um2          54,129 um2
+synthesized cells                 99,387              90,594
+cell area                         18,026 um2          15,979 um2
+setup WNS, SS func                +27.1 ps            +95.5 ps
+hold WNS, FF                      +10.5 ps            +10.1 ps
+VDD drop                          1.52%               1.76% (at head bank 1)
+VSS drop                          0.98%               1.27%
+power                             99.4 mW             97.9 mW
+block interval x lanes, worst     352                 368 (92 x 4)
+DRC windows run                   124 of 620          114 of 570
+================================  ==================  ==================
+
+The drop is an estimate, since the SRAM power is only Liberty's and the memory table's. The supply
+feed points are those of the earlier die that lie over the new core (72 for VDD, 75 for VSS), so the
+east edge has no VDD pad column. Eight mutants survive (``matcher-schedule``).
