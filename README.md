@@ -14,9 +14,11 @@ Revision B0: the unchanged `eco/b0.tcl` on the new A0 adds 3 cells (0.003% of th
 
 Release 1.0 is not declared: no `make signoff` from a clean checkout has been run on this commit.
 
+The project's own checks pass on the same A0 layout: clock-pin slew, SLVT share, outline, skew between the clocks, projected B0 change, the scan shift through all 16 chains (18,736 flops) and the four-state reset check.
+
 Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with the constructed worst case at 92 cycles a block in the `predictor` run), constraints for both modes, the flow from synthesis to GDS, the hand-off views with timing and drop summaries (`make handoff`), and the project's own checks. CI passed 8 of 8 steps on commit 1a61329 from a fresh clone in 18.5 minutes.
 
-Open: the whole A0 sign-off on this commit, the clean-checkout `make signoff` and release 1.0; eight mutants that survive the bench, six of them in the reworked matcher (listed in `runs/matcher-schedule.rst`), which the mutants bar accepts but which want better tests.
+Open: the whole A0 sign-off on this commit, the clean-checkout `make signoff` and release 1.0; design review D-9 (the inserts are bounded only through the timing of the reconstruction, at most cycle 95 in every bench run); eight mutants that survive the bench, six of them in the reworked matcher (listed in `runs/matcher-schedule.rst`), which the mutants bar accepts but which want better tests.
 
 ## Targets and results
 
@@ -27,7 +29,9 @@ Figures come from the sign-off run of the layout of commit a183686 (A0) and the 
 | clock | 891 MHz (1.1223 ns) | setup WNS +95.5 ps at SS (func) | sign-off slack |
 | hold | >= 0 with 5 ps uncertainty, SS and FF | +10.1 ps at FF (func and shift), +15.2 ps at SS | sign-off slack |
 | signal transition | 150 ps | met in both modes (electrical) | sign-off electrical |
-| clock transition | 80 ps at every pin of the trees | 61.8 ps at SS in the flow's report | `make layout-checks` |
+| clock transition | 80 ps at every pin of the trees | 62.3 ps at SS (func), worst of SS, TT, FF in both modes | `make layout-checks` |
+| skew between the clocks | 30 ps at the crossing registers | 21.1 ps (SS, func) | `make layout-checks` |
+| projected B0 change | 3% of instances | 1 instance (1 hold endpoint under 10 ps), 0.00% | `make layout-checks` |
 | outline | 1.6:1, 53% | die 183.924 x 294.300 um (1.6001), 53.2% routed | outline check |
 | die area | at most 58,200 um2 (limit file) | 54,129 um2 | sign-off goals |
 | static IR drop | 2% per rail | VDD 1.76%, VSS 1.27% | sign-off ir |
@@ -35,7 +39,7 @@ Figures come from the sign-off run of the layout of commit a183686 (A0) and the 
 | size | about 50,000 placed cells (planned) | corrected: about 97,000 synthesized cells were planned from the first synthesis at four lanes; 90,594 after synthesis now, 116,016 instances in the routed layout with the SRAMs, taps and repair buffers | size check, `runs/lanes.rst` |
 | memories | 13 SRAM macros | 13 | macros check |
 | routing layers | M1 to M7 | signals on M2 to M7 | routing check |
-| SLVT share | at most 35% of cells | see `runs/signoff-53.rst` | `make layout-checks` |
+| SLVT share | at most 35% of cells | 6.7% of the logic cells | `make layout-checks` |
 | DRC | no class beyond a stock block's | passed (sampled windows) | sign-off drc |
 | B0 | hold 10 ps, slew 110 ps, 3% of instances, setup >= 0, hold buffers 10% | hold +5.6 ps, slew 104.2 ps, 0.003% touched, setup +87.9 ps, hold buffers 2.24% | ECO log, `runs/signoff-53.rst` |
 
