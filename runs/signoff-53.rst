@@ -50,6 +50,5 @@ The project's checks ran on the same layout with the sign-off's parasitics (``ma
   CHECK outline PASS utilization 53.2% (limit 53 +/- 1%), height to width 1.600, +0.01% off 1.6 (limit 0.1%), die 183.924 x 294.300 um, 54129 um2
   CHECK clock_skew PASS worst 21.1 ps at SS func, u_config.row_blocks[5]$_DFFE_PP_/CLK to u_ctrl.frame_cfg[8]$_DFFE_PP_/CLK (limit 30 ps)
   CHECK b0_projection PASS 1 instances to touch (0 nets over 110 ps, 1 endpoints under 10 ps of hold slack), 0.00% of 116016 (limit 3%), hold buffers 2.2% of standard-cell area (limit 10%)
-    test $status -eq 0 && grep -q '^SCANSHIFT PASS' build/scan-shift/simulation.log
   SCANSHIFT PASS chains=16 flops=18736 cycles=2486
   XCHECK PASS
