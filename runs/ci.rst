@@ -66,6 +66,22 @@ xcheck            ``xcheck``                    0 s     PASS
 After the B0 ECO joined the Makefile, CI ran again on a fresh clone of commit f39d754 and passed all
 eight steps in 17 minutes 21 seconds, with the same step times within a minute.
 
+With the matcher's new schedule and the outline frozen again, CI ran on a fresh clone of commit
+1a61329 and passed all eight steps in 18 minutes 32 seconds:
+
+================  ============================  ======  ======
+Step              Target                        Time    Result
+================  ============================  ======  ======
+cases             ``check-cases``               4 s     PASS
+signoff           ``signoff-ci``                575 s   PASS
+flow              ``synth floorplan place``     95 s    PASS
+check-placed      ``check-placed``              3 s     PASS
+equiv             ``equiv``                     29 s    PASS
+early             ``early``                     398 s   PASS
+check-floorplan   ``check-floorplan``           4 s     PASS
+xcheck            ``xcheck``                    0 s     PASS
+================  ============================  ======  ======
+
 The mutants take most of the signoff step. The flow, the early sign-off and the mutants each ran on
 four threads, beside a sign-off run of the design rules and the B0 work on the same machine, so the
 times are an upper bound.
