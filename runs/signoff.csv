@@ -1,24 +1,24 @@
 name,figure,value
 cataract,bench_block_interval_cycles,88
-cataract,bench_cycles,9289
+cataract,bench_cycles,9297
 cataract,bench_lanes,4
-cataract,bench_traffic_end_ns,10074.3
+cataract,bench_traffic_end_ns,10084.4
 cataract,bench_traffic_start_ns,303.6
 cataract,block_interval_lanes,352
-cataract,cell_area_um2,18026.1
-cataract,core_area_um2,57153.6
-cataract,die_area_um2,59295.1
+cataract,cell_area_um2,15979
+cataract,core_area_um2,52081.6
+cataract,die_area_um2,54128.8
 cataract,excepted_endpoints,391
 cataract,exceptions,16
-cataract,hold_slack_ns,0.010451
+cataract,hold_slack_ns,0.01013
 cataract,max_delays_ns,11.1223
 cataract,period_ns,1.1223
 cataract,pixel_rate_mpix_s,648
 cataract,power_mw,99.4045
-cataract,setup_slack_ns,0.027106
-cataract,synth_cells,99387
+cataract,setup_slack_ns,0.095547
+cataract,synth_cells,90594
 cataract,timed_endpoints,80298
-cataract,wire_length_um,1.07795e+06
+cataract,wire_length_um,873570
 cataract_b0,bench_block_interval_cycles,88
 cataract_b0,bench_cycles,9289
 cataract_b0,bench_lanes,4
