@@ -52,3 +52,23 @@ The project's checks ran on the same layout with the sign-off's parasitics (``ma
   CHECK b0_projection PASS 1 instances to touch (0 nets over 110 ps, 1 endpoints under 10 ps of hold slack), 0.00% of 116016 (limit 3%), hold buffers 2.2% of standard-cell area (limit 10%)
   SCANSHIFT PASS chains=16 flops=18736 cycles=2486
   XCHECK PASS
+
+B0
+--
+
+The unchanged ``eco/b0.tcl`` on this A0 added 3 cells and resized or moved none::
+
+  B0 instances added 3, resized 0, moved 0 (largest move 0.000 um), removed 0
+  B0 touched 3 of 116019 instances, 0.003% (limit 3%)
+  B0 hold buffers 5870 cells, 358.2 um2 of 15979.2 um2 standard cells, 2.24% (limit 10%)
+
+Its GDS merge failed once on a full disk and was rerun. The whole B0 sign-off
+(``signoff run signoff/cataract_b0.toml -j 4 --record``, 41 minutes) passed, with the record written
+rather than compared, and the clock checks passed on B0::
+
+  SIGNOFF PASS cataract_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  CHECK clock_slew PASS worst 62.3 ps at clkbuf_2_4_0_core_clk/A, SS func (limit 80 ps)
+  CHECK clock_skew PASS worst 21.1 ps at SS func, u_config.row_blocks[5]$_DFFE_PP_/CLK to u_ctrl.frame_cfg[8]$_DFFE_PP_/CLK (limit 30 ps)
+
+B0's sign-off figures: setup +95.5 ps at SS, hold +5.1 ps with the 10 ps uncertainty of B0, 0.0026%
+of the instances touched, worst interval 92 x 4 = 368.

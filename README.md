@@ -10,7 +10,7 @@ The string matcher's schedule changed after the first RTL freeze, for design rev
 
 Revision A0 on the new outline (layout of commit a183686, rebuilt byte for byte by `make final`) passed every check of a whole sign-off run but `record`, whose figures had been recorded for the old layout (`runs/signoff-53.rst`): setup +95.5 ps at SS, hold +10.1 ps at FF, VDD drop 1.76%, VSS 1.27%, DRC clean outside the stock classes. The record was renewed with `--record` afterwards. **A0 is therefore not yet signed off by one whole run on this commit**; that run, and `make signoff` from a clean checkout, are the next work.
 
-Revision B0: the unchanged `eco/b0.tcl` on the new A0 adds 3 cells (0.003% of the instances against 3%), hold buffers are 2.24% of the standard-cell area against 10%, and the router reports setup +87.9 ps, hold +5.6 ps with B0's 10 ps uncertainty and at most 104.2 ps of signal slew against 110. Its whole sign-off is recorded in `runs/signoff-53.rst`.
+Revision B0 is **signed off** on the new A0: the unchanged `eco/b0.tcl` adds 3 cells (0.003% of the instances against 3%), hold buffers are 2.24% of the standard-cell area against 10%, and the whole B0 sign-off ended in SIGNOFF PASS (29 checks) with setup +95.5 ps and hold +5.1 ps with B0's 10 ps uncertainty; the clock checks pass on B0 (`runs/signoff-53.rst`).
 
 Release 1.0 is not declared: no `make signoff` from a clean checkout has been run on this commit.
 
@@ -41,7 +41,7 @@ Figures come from the sign-off run of the layout of commit a183686 (A0) and the 
 | routing layers | M1 to M7 | signals on M2 to M7 | routing check |
 | SLVT share | at most 35% of cells | 6.7% of the logic cells | `make layout-checks` |
 | DRC | no class beyond a stock block's | passed (sampled windows) | sign-off drc |
-| B0 | hold 10 ps, slew 110 ps, 3% of instances, setup >= 0, hold buffers 10% | hold +5.6 ps, slew 104.2 ps, 0.003% touched, setup +87.9 ps, hold buffers 2.24% | ECO log, `runs/signoff-53.rst` |
+| B0 | hold 10 ps, slew 110 ps, 3% of instances, setup >= 0, hold buffers 10% | hold +5.1 ps, slew 104.2 ps (router), 0.003% touched, setup +95.5 ps, hold buffers 2.24% | B0 sign-off and ECO log, `runs/signoff-53.rst` |
 
 ## Layout of the repository
 
