@@ -50,7 +50,7 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``outline-53``, new RTL, 53%, draw 1 GDS             +23.1 ps   0           +22.3 ps  0         n/a    not kept
 ``outline-53``, new RTL, 53%, draw 2 GDS             +87.9 ps   0           +8.5 ps   0         n/a    15,979 um2
 ``signoff-53``, whole run            sign-off        +95.5 ps   0           +10.1 ps  0         0      15,979 um2
-``signoff-53``, B0 ECO on A0          sign-off        +95.5 ps   0           +5.1 ps   0         0      15,979 um2
+``signoff-53``, B0 ECO on A0         sign-off        +95.5 ps   0           +5.1 ps   0         0      15,979 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
