@@ -40,17 +40,17 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``rtl-freeze``, grid taken          GDS             +19.8 ps   0           +7.1 ps   0         0      18,026 um2
 ``signoff-freeze``, whole run       sign-off        +27.1 ps   0           +10.5 ps  0         0      18,026 um2
 ``b0-eco``, ECO on A0               sign-off        +27.1 ps   0           +5.5 ps   0         0      18,028 um2
-``outline-53``, old RTL, draw 1      GDS             -120.3 ps  not kept    not kept  0         n/a    not kept
-``outline-53``, old RTL, draw 3      GDS             -104.8 ps  not kept    not kept  0         n/a    not kept
-``outline-53``, columns 40 um        GDS             +13.0 ps   0           +13.5 ps  0         n/a    not kept
-``outline-53``, columns 40, draw 2   GDS             -0.7 ps    -0.7 ps     +1.3 ps   0         n/a    not kept
-``outline-53``, registers held       global route    not timed                        181,134   n/a    not kept
-``outline-53``, columns 48 um        GDS             +29.0 ps   0           +9.7 ps   0         n/a    not kept
-``outline-53``, new RTL, columns     GDS             +27.9 ps   0           +8.5 ps   0         n/a    not kept
-``outline-53``, new RTL, 53%, draw 1 GDS             +23.1 ps   0           +22.3 ps  0         n/a    not kept
-``outline-53``, new RTL, 53%, draw 2 GDS             +87.9 ps   0           +8.5 ps   0         n/a    15,979 um2
-``signoff-53``, whole run            sign-off        +95.5 ps   0           +10.1 ps  0         0      15,979 um2
-``signoff-53``, B0 ECO on A0         sign-off        +95.5 ps   0           +5.1 ps   0         0      15,979 um2
+``outline-53``, old RTL, draw 1     GDS             -120.3 ps  not kept    not kept  0         n/a    not kept
+``outline-53``, old RTL, draw 3     GDS             -104.8 ps  not kept    not kept  0         n/a    not kept
+``outline-53``, columns 40 um       GDS             +13.0 ps   0           +13.5 ps  0         n/a    not kept
+``outline-53``, columns 40, draw 2  GDS             -0.7 ps    -0.7 ps     +1.3 ps   0         n/a    not kept
+``outline-53``, registers held      global route    not timed                        181,134   n/a    not kept
+``outline-53``, columns 48 um       GDS             +29.0 ps   0           +9.7 ps   0         n/a    not kept
+``outline-53``, new RTL, columns    GDS             +27.9 ps   0           +8.5 ps   0         n/a    not kept
+``outline-53``, 53%, draw 1         GDS             +23.1 ps   0           +22.3 ps  0         n/a    not kept
+``outline-53``, 53%, draw 2         GDS             +87.9 ps   0           +8.5 ps   0         n/a    15,979 um2
+``signoff-53``, whole run           sign-off        +95.5 ps   0           +10.1 ps  0         0      15,979 um2
+``signoff-53``, B0 ECO on A0        sign-off        +95.5 ps   0           +5.1 ps   0         0      15,979 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
