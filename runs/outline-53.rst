@@ -47,7 +47,7 @@ frozen RTL, region table, 58,191 um2, draw 1      -120.3 ps  not kept   17,907  
 frozen RTL, region table, 58,191 um2, draw 3      -104.8 ps  not kept   17,943     52%       routed
 frozen RTL, matcher columns, 40 um channel, 1     +13.0 ps   +13.5 ps   3,919      51.8%     routed
 frozen RTL, matcher columns, 40 um channel, 2     -0.7 ps    +1.3 ps    4,225      52%       routed
-frozen RTL, 48 um channel, registers held in it   global route failed   181,134    n/a       n/a
+frozen RTL, 48 um channel, registers held         no route   n/a        181,134    n/a       GR fail
 frozen RTL, matcher columns, 48 um channel, 1     +29.0 ps   +9.7 ps    4,788      52.3%     routed
 new RTL, matcher columns, 48 um channel, 1        +27.9 ps   +8.5 ps    1,783      49.3%     routed
 new RTL, matcher columns, 48 um channel, 2        +29.6 ps   +10.0 ps   5,525      49.8%     routed
