@@ -22,7 +22,7 @@ macros, gatesim, exceptions, clocks, sdc, constrained, drc, mutants and goals (2
 
 The figures of the checks behind the failed items (size, placement, slack, routing, bench) were
 then renewed with ``--only size,placement,slack,routing,bench --record``, which rewrote their rows in
-``runs/signoff.csv``. A whole run that ends in SIGNOFF PASS on this commit has not been made yet.
+``runs/signoff.csv``. The figures ``timed_endpoints`` (constrained) and ``worst_interval_lanes`` (goals) were not among them, and their renewal had not ended when this record was written. A whole run that ends in SIGNOFF PASS on this commit has not been made yet.
 
 ================================  ==================  ==================
 Figure (sign-off)                 ``signoff-freeze``  this run
