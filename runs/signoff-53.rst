@@ -22,7 +22,7 @@ macros, gatesim, exceptions, clocks, sdc, constrained, drc, mutants and goals (2
 
 The figures of the checks behind the failed items (size, placement, slack, routing, bench) were
 then renewed with ``--only size,placement,slack,routing,bench --record``, which rewrote their rows in
-``runs/signoff.csv``. The figures ``timed_endpoints`` (constrained) and ``worst_interval_lanes`` (goals) were not among them, and their renewal had not ended when this record was written. A whole run that ends in SIGNOFF PASS on this commit has not been made yet.
+``runs/signoff.csv``. A second run, ``--only bench,goals,constrained --record``, renewed ``timed_endpoints`` (77,838) and wrote ``worst_interval_lanes`` (368). Its goals check failed, since the goals need figures of checks that a partial run leaves out; the whole run above passed them. A whole run that ends in SIGNOFF PASS on this commit has not been made yet.
 
 ================================  ==================  ==================
 Figure (sign-off)                 ``signoff-freeze``  this run

@@ -17,8 +17,9 @@ cataract,pixel_rate_mpix_s,648
 cataract,power_mw,99.4045
 cataract,setup_slack_ns,0.095547
 cataract,synth_cells,90594
-cataract,timed_endpoints,80298
+cataract,timed_endpoints,77838
 cataract,wire_length_um,873570
+cataract,worst_interval_lanes,368
 cataract_b0,bench_block_interval_cycles,88
 cataract_b0,bench_cycles,9297
 cataract_b0,bench_lanes,4

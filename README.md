@@ -8,7 +8,7 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 The string matcher's schedule changed after the first RTL freeze, for design review D-3: both head banks now hold the whole table and each position is looked up in the bank of its parity, so the worst parse takes 88 cycles (about 102 before). The netlist fell from 99,400 to 90,607 synthesized cells, and the outline was frozen again at 1.6:1 and 53% routed: a die of 183.924 x 294.300 um (`die_area_um2` 54,129, limit 58,200) around a core of 179.604 x 289.980 um (`runs/matcher-schedule.rst`, `runs/outline-53.rst`). The picture above shows the units by colour (palette blue, mode decision orange, packer purple, matcher insert red, compare dark green, parse light green, lookup salmon, hashing violet), the macros in white with their pin edge in red, and the pins in yellow.
 
-Revision A0 on the new outline (layout of commit a183686, rebuilt byte for byte by `make final`) passed every check of a whole sign-off run but `record`, whose figures had been recorded for the old layout (`runs/signoff-53.rst`): setup +95.5 ps at SS, hold +10.1 ps at FF, VDD drop 1.76%, VSS 1.27%, DRC clean outside the stock classes. The record of size, placement, slack, routing and bench was renewed with `--record` afterwards; the figures of constrained and goals (`timed_endpoints`, `worst_interval_lanes`) were not yet renewed, so the next whole run can still fail `record` on those two. **A0 is therefore not yet signed off by one whole run on this commit**; that run, and `make signoff` from a clean checkout, are the next work.
+Revision A0 on the new outline (layout of commit a183686, rebuilt byte for byte by `make final`) passed every check of a whole sign-off run but `record`, whose figures had been recorded for the old layout (`runs/signoff-53.rst`): setup +95.5 ps at SS, hold +10.1 ps at FF, VDD drop 1.76%, VSS 1.27%, DRC clean outside the stock classes. Every record figure was renewed with `--record` afterwards, in two partial runs (size, placement, slack, routing and bench; then bench, goals and constrained, whose goals check failed only because a partial run lacks the figures of the checks left out). **A0 is therefore not yet signed off by one whole run on this commit**; that run, and `make signoff` from a clean checkout, are the next work.
 
 Revision B0 is **signed off** on the new A0: the unchanged `eco/b0.tcl` adds 3 cells (0.003% of the instances against 3%), hold buffers are 2.24% of the standard-cell area against 10%, and the whole B0 sign-off ended in SIGNOFF PASS (29 checks) with setup +95.5 ps and hold +5.1 ps with B0's 10 ps uncertainty; the clock checks pass on B0 (`runs/signoff-53.rst`).
 
