@@ -772,6 +772,68 @@ def short_check(results, frames):
         require(modes == {"palette", "string"}, "short frame %d has modes %s" % (index, sorted(modes)))
 
 
+# one screen under the reset configuration, with ESC_THRESHOLD written, and with all three registers written
+
+CONFIG_RESET = (48, 480, 3)
+CONFIG_WRITTEN = (12, 2, 0)
+
+
+def near_color(rng, color, spread):
+    while True:
+        offsets = [rng.randint(-spread, spread) for _ in range(3)]
+        if sum(abs(offset) for offset in offsets) >= spread:
+            return pixel(*(min(1023, max(0, c + offset)) for c, offset in zip(model.components(color), offsets)))
+
+
+# Block 3 repeats block 0 behind a decoy of its first string, so it needs one link. Block 2 reuses the
+# colors of block 1, which the row-start bank lacks when a row is two blocks, and has pixels that escape
+# only under the lower threshold.
+def config_frames():
+    rng = random.Random(9002)
+    first = [random_color(rng) for _ in range(4)]
+    second = [random_color(rng) for _ in range(4)]
+    block0 = palette_block(rng, first)
+    block1 = palette_block(rng, second)
+    block1[0:4] = [block0[0] ^ (rng.randint(1, 15) << 10)] + block0[1:4]
+    block2 = palette_block(rng, second)
+    for p in rng.sample([p for p in range(64) if p % 9], 6):
+        block2[p] = near_color(rng, block2[p], 30)
+    blocks = [block0, block1, block2, list(block0)]
+    threshold_only = (CONFIG_WRITTEN[0],) + CONFIG_RESET[1:]
+    return [(CONFIG_RESET, blocks), (threshold_only, blocks), (CONFIG_WRITTEN, blocks)]
+
+
+def config_check(results, frames):
+    require(len({config for config, _ in frames}) == 3 and len({tuple(map(tuple, b)) for _, b in frames}) == 1,
+            "config frames are not one screen under three configurations")
+    require(frames[0][0] == CONFIG_RESET and frames[2][0] == CONFIG_WRITTEN
+            and frames[1][0] == (CONFIG_WRITTEN[0],) + CONFIG_RESET[1:],
+            "config frames do not use the reset, the threshold-only and the written configuration")
+    require(len(frames[0][1]) >= 3, "config frames have fewer than three blocks")
+    beats = [frame.beats for frame in results]
+    require(len({tuple(frame) for frame in beats}) == 3, "config frames code the same under two configurations")
+
+    # every register on its own changes the bitstream
+    for field in range(3):
+        config = list(CONFIG_RESET)
+        config[field] = CONFIG_WRITTEN[field]
+        moved = [(tuple(config), frames[0][1])]
+        require(encode_bits(model.Encoder(), moved)[0] != beats[0],
+                "config frame does not depend on configuration field %d" % field)
+
+    reset, _, written = (frame.blocks for frame in results)
+    token = match_at(reset[3], 0)
+    require(token is not None and token.followed == 1 and match_at(written[3], 0) is None,
+            "config block 3 does not match through one link")
+    require(reset[2].active == "current" and written[2].active == "row" and reset[2].reuse != written[2].reuse,
+            "config block 2 does not read the row-start bank under the written configuration")
+    require(not reset[2].palette.escape_any and results[1].blocks[2].palette.escape_any,
+            "config block 2 has no pixels that escape only under the lower threshold")
+    for frame in results:
+        modes = {block.mode for block in frame.blocks}
+        require(modes == {"palette", "string"}, "config frame has modes %s" % sorted(modes))
+
+
 # eight new colors in every block
 
 def colors_frames():
@@ -844,6 +906,7 @@ CASES = {
     "frames": (frames_frames, frames_check),
     "mixed": (mixed_frames, mixed_check),
     "short": (short_frames, short_check),
+    "config": (config_frames, config_check),
     "colors": (colors_frames, colors_check),
     "random": (random_frames, random_check),
 }
