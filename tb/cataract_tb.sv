@@ -161,6 +161,8 @@ module cataract_tb;
   int     input_closed_out_end;
   longint first_accept_cycle;
   longint in_gap_cycles;
+  longint ready_rise_cycle;
+  int     reset_accepted;
 
   // output stream
   bit     out_active;
@@ -171,6 +173,19 @@ module cataract_tb;
   int     out_stop_beat;
   longint last_output_cycle;
   longint out_stall_cycles;
+  longint out_release_cycle;
+
+  // a frame whose bitstream may be that of either of two frames of the case
+  int     either_frame;
+  int     either_other;
+  bit [1:0] either_alive;
+  int     either_beat;
+  int     either_chosen;
+
+  // frames and blocks of the checked bitstream since the last core reset
+  int     counted_frames;
+  int     counted_palette;
+  int     counted_string;
 
   // configuration master
   logic [11:0] transfer_addr [TRANSFER_DEPTH];
@@ -198,11 +213,15 @@ module cataract_tb;
   int          axil_valid_percent;
   int          axil_ready_percent;
   bit          hold_config_writes;
+  bit          hold_write_data;
+  bit          keep_offers;
+  longint      cfg_clear_cycle;
   longint      last_b_taken_cycle;
   longint      last_r_taken_cycle;
   longint      cfg_exit_cycle;
 
   // samples from the previous edge
+  logic        last_s_ready;
   logic        last_m_valid;
   logic        last_m_ready;
   logic [72:0] last_m_beat;
@@ -431,6 +450,47 @@ module cataract_tb;
     end
   endtask
 
+  task automatic count_frame(int frame);
+    int palette_blocks;
+    int string_blocks;
+
+    if (!count_frame_blocks(frame, palette_blocks, string_blocks)) begin
+      fail($sformatf("expected bitstream of frame %0d does not parse as the specified block syntax", frame));
+    end
+    counted_frames++;
+    counted_palette += palette_blocks;
+    counted_string += string_blocks;
+  endtask
+
+  // the beat must continue the bitstream of at least one of the two frames
+  task automatic check_either_beat();
+    logic [72:0] beat = {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+    int          frames [2] = '{either_frame, either_other};
+
+    foreach (frames[i]) begin
+      int f = frames[i];
+
+      if (either_beat >= frame_out_beats[f] || out_mem[frame_out_start[f] + either_beat][72:0] !== beat) begin
+        either_alive[i] = 1'b0;
+      end
+    end
+    if (either_alive == 2'b00) begin
+      fail($sformatf("output beat %0d of the frame fits the bitstream of neither frame %0d nor frame %0d\n  got tdata %h tkeep %h tlast %b",
+                     either_beat, either_frame, either_other, m_axis_tdata, m_axis_tkeep, m_axis_tlast));
+      return;
+    end
+    either_beat++;
+    last_output_cycle = core_cycle;
+    last_progress_cycle = core_cycle;
+    if (m_axis_tlast) begin
+      if (either_alive == 2'b11) fail($sformatf("frames %0d and %0d have the same bitstream", either_frame, either_other));
+      either_chosen = either_alive[0] ? either_frame : either_other;
+      count_frame(either_chosen);
+      either_frame = -1;
+      out_index = out_limit;
+    end
+  endtask
+
   task automatic sample_stream_out();
     logic [79:0] expected;
     int          frame;
@@ -440,6 +500,10 @@ module cataract_tb;
     if (!out_active || out_index >= out_limit) begin
       fail($sformatf("unexpected output beat after %0d checked beats: tdata %h tkeep %h tlast %b",
                      out_index, m_axis_tdata, m_axis_tkeep, m_axis_tlast));
+      return;
+    end
+    if (either_frame >= 0) begin
+      check_either_beat();
       return;
     end
     expected = out_mem[out_index];
@@ -454,6 +518,7 @@ module cataract_tb;
     out_index++;
     last_output_cycle = core_cycle;
     last_progress_cycle = core_cycle;
+    if (expected[72]) count_frame(frame_of_output(out_index - 1));
   endtask
 
   // accepted at T + 2 and answered at T + 4 in cfg_clk cycles, T being the first cycle offered on an idle channel
@@ -537,6 +602,9 @@ module cataract_tb;
       if (s_axil_rresp !== 2'b00) fail($sformatf("read of %h answered with response %b", transfer_addr[id], s_axil_rresp));
     end
 
+    if (keep_offers && cfg_slip(k) && (s_axil_awvalid && s_axil_awready || s_axil_arvalid && s_axil_arready)) begin
+      fail("an offer raised after cfg_rst_n fell was accepted before the reset took effect");
+    end
     if (s_axil_awvalid && s_axil_awready) begin
       id = aw_queue.pop_front();
       transfer_addr_cycle[id] = core_cycle;
@@ -563,6 +631,20 @@ module cataract_tb;
     queue.delete();
   endtask
 
+  task automatic drop_accepted(ref int queue [$]);
+    int kept [$];
+
+    foreach (queue[i]) begin
+      if (transfer_addr_cycle[queue[i]] >= 0) begin
+        transfer_aborted[queue[i]] = 1'b1;
+        transfer_done[queue[i]] = 1'b1;
+      end else begin
+        kept.push_back(queue[i]);
+      end
+    end
+    queue = kept;
+  endtask
+
   task automatic begin_reset(int kind);
     if ((kind & RESET_CORE) != 0) begin
       core_rst_n <= 1'b0;
@@ -570,9 +652,14 @@ module cataract_tb;
       core_assert_cycle = core_cycle;
       core_reset_count++;
       in_queue.delete();
+      reset_accepted = case_accepted;
       case_accepted = 0;
       input_closed = 1'b0;
       out_active = 1'b0;
+      either_frame = -1;
+      counted_frames = 0;
+      counted_palette = 0;
+      counted_string = 0;
       s_axis_tvalid <= 1'b0;
     end
     if ((kind & RESET_CFG) != 0) begin
@@ -580,14 +667,20 @@ module cataract_tb;
       cfg_reset_left = 2 * cfg_reset_length;
       cfg_assert_edge = cfg_cycle;
       cfg_reset_count++;
-      abort_queue(aw_queue);
-      abort_queue(w_queue);
-      abort_queue(b_queue);
-      abort_queue(ar_queue);
-      abort_queue(r_queue);
-      s_axil_awvalid <= 1'b0;
-      s_axil_wvalid <= 1'b0;
-      s_axil_arvalid <= 1'b0;
+      if (keep_offers) begin
+        // offers not yet taken stay up, and only the transfers already accepted are lost
+        drop_accepted(b_queue);
+        drop_accepted(r_queue);
+      end else begin
+        abort_queue(aw_queue);
+        abort_queue(w_queue);
+        abort_queue(b_queue);
+        abort_queue(ar_queue);
+        abort_queue(r_queue);
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        s_axil_arvalid <= 1'b0;
+      end
     end
     last_progress_cycle = core_cycle;
   endtask
@@ -654,7 +747,13 @@ module cataract_tb;
   endtask
 
   task automatic drive_stream_out();
-    bit ready = !out_hold && out_index != out_stop_beat && chance(out_ready_percent);
+    bit ready;
+
+    if (out_release_cycle >= 0 && core_cycle >= out_release_cycle) begin
+      out_stop_beat = -1;
+      out_release_cycle = -1;
+    end
+    ready = !out_hold && out_index != out_stop_beat && chance(out_ready_percent);
 
     if (!ready) out_stall_cycles++;
     m_axis_tready <= ready;
@@ -679,7 +778,7 @@ module cataract_tb;
     cfg_release_pending = 1'b0;
     s_axil_bready <= chance(axil_ready_percent);
     s_axil_rready <= chance(axil_ready_percent);
-    if (cfg_reset_left > 0) begin
+    if (cfg_reset_left > 0 && !keep_offers) begin
       s_axil_awvalid <= 1'b0;
       s_axil_wvalid <= 1'b0;
       s_axil_arvalid <= 1'b0;
@@ -699,7 +798,7 @@ module cataract_tb;
     end
 
     if (!s_axil_wvalid || s_axil_wready) begin
-      if (w_queue.size() > 0 && (release_edge || chance(axil_valid_percent))) begin
+      if (w_queue.size() > 0 && !hold_write_data && (release_edge || chance(axil_valid_percent))) begin
         id = w_queue[0];
         s_axil_wvalid <= 1'b1;
         s_axil_wdata <= transfer_data[id];
@@ -734,6 +833,7 @@ module cataract_tb;
   endtask
 
   task automatic save_samples();
+    last_s_ready = s_axis_tready;
     last_m_valid = m_axis_tvalid;
     last_m_ready = m_axis_tready;
     last_m_beat = {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
@@ -753,6 +853,10 @@ module cataract_tb;
       core_cycle++;
       cfg_edge = cfg_clk;
       if (cfg_edge) cfg_cycle++;
+
+      // edges at which the input opens and at which a cfg reset clears the registers
+      if (s_axis_tready === 1'b1 && last_s_ready !== 1'b1) ready_rise_cycle = core_cycle - 1;
+      if (cfg_edge && cfg_assert_edge >= 0 && cfg_cycle == cfg_assert_edge + RESET_LATENCY) cfg_clear_cycle = core_cycle;
 
       check_core_ports();
       if (cfg_edge) check_cfg_ports();
@@ -987,25 +1091,17 @@ module cataract_tb;
     return total_bits - decode_position < 8;
   endfunction
 
-  task automatic check_status_counters(int first_frame, int last_frame);
-    int palette_total = 0;
-    int string_total = 0;
-    int palette_blocks;
-    int string_blocks;
-    int frames = last_frame - first_frame + 1;
+  function automatic logic [31:0] counted_blocks();
+    return {16'(counted_string), 16'(counted_palette)};
+  endfunction
 
-    for (int f = first_frame; f <= last_frame; f++) begin
-      if (!count_frame_blocks(f, palette_blocks, string_blocks)) begin
-        fail($sformatf("expected bitstream of frame %0d does not parse as the specified block syntax", f));
-      end
-      palette_total += palette_blocks;
-      string_total += string_blocks;
-    end
+  task automatic check_status_counters();
     wait_idle();
-    expect_read(ADDR_FRAMES, 32'(frames & 16'hFFFF), "FRAMES after the case");
-    expect_read(ADDR_BLOCKS, {16'(string_total), 16'(palette_total)}, "BLOCKS after the case");
+    expect_read(ADDR_FRAMES, 32'(counted_frames & 16'hFFFF), "FRAMES after the case");
+    expect_read(ADDR_BLOCKS, counted_blocks(), "BLOCKS after the case");
     expect_read(ADDR_STATUS, 32'd0, "STATUS when idle");
-    $display("status: %0d frames, %0d palette-coded and %0d string-coded blocks", frames, palette_total, string_total);
+    $display("status: %0d frames, %0d palette-coded and %0d string-coded blocks", counted_frames, counted_palette,
+             counted_string);
   endtask
 
   // busy falls once the head table has been cleared after the last frame
@@ -1066,10 +1162,27 @@ module cataract_tb;
     end while (cut);
   endtask
 
+  // called once the output of every earlier frame has been checked
   task automatic expect_output(int first_frame, int last_frame);
+    input_closed_out_end = frame_out_start[first_frame];
     out_index = frame_out_start[first_frame];
     out_limit = frame_out_start[last_frame] + frame_out_beats[last_frame];
     out_active = 1'b1;
+  endtask
+
+  // the next frame out is coded as the first frame or as the other
+  task automatic expect_either(int frame, int other);
+    expect_output(frame, frame);
+    either_frame = frame;
+    either_other = other;
+    either_alive = 2'b11;
+    either_beat = 0;
+    either_chosen = -1;
+  endtask
+
+  // open and idle, so a beat offered now is taken at the next edge
+  task automatic wait_input_open();
+    while (s_axis_tready !== 1'b1 || in_queue.size() > 0) tick();
   endtask
 
   task automatic code_frames(int first_frame, int last_frame, bit stray_flags = 1'b0, int stray_percent = 0);
@@ -1187,7 +1300,7 @@ module cataract_tb;
     report_block_interval(0, interval);
     $display("FIGURE traffic_start_ns %0.1f", (real'(first_accept_cycle) - 0.5) * period_ns);
     $display("FIGURE traffic_end_ns %0.1f", (real'(last_output_cycle) - 0.5) * period_ns);
-    check_status_counters(0, frame_count - 1);
+    check_status_counters();
   endtask
 
   task automatic run_backpressure();
@@ -1232,7 +1345,7 @@ module cataract_tb;
       end
     join
     wait_output_done();
-    check_status_counters(0, frame_count - 1);
+    check_status_counters();
   endtask
 
   task automatic run_core_reset();
@@ -1273,11 +1386,62 @@ module cataract_tb;
     wait_input_drained();
     if (frame_count > 1) code_frames(1, frame_count - 1);
     wait_output_done();
-    check_status_counters(0, frame_count - 1);
+    check_status_counters();
+
+    resume_in_block();
+  endtask
+
+  task automatic queue_words(int first, int count, bit random_words = 1'b0);
+    for (int i = first; i < first + count; i++) begin
+      beat_t beat;
+
+      beat.word = random_words ? {6'd0, 1'b0, 1'b0, random_pixels()} : in_mem[i];
+      beat.index = -1;
+      in_queue.push_back(beat);
+    end
+  endtask
+
+  // core reset with a block partly taken, after which the sender goes on from the beat where it stopped
+  task automatic resume_in_block();
+    int target;
+    int taken;
+    int part;
+
+    write_frame_cfg(0);
+    wait_input_open();
+    expect_output(0, 0);
+    case_accepted = frame_in_start[0];
+    queue_frame(0);
+    target = frame_in_start[0] + 16 * (4 + $urandom_range(3)) + 3 + $urandom_range(9);
+    while (case_accepted < target) tick();
+    pulse_reset(RESET_CORE);
+    taken = reset_accepted - frame_in_start[0];
+    part = taken % 16;
+    if (part == 0) fail("core reset fell between two blocks instead of inside one");
+    $display("core reset after beat %0d of block %0d, the sender resumes with beat %0d", part - 1, taken / 16, part);
+
+    // the first beat taken after the reset counts as beat 0, so the rest of the block and the whole next
+    // frame, tuser included, are dropped in blocks of 16
+    queue_words(frame_in_start[0] + taken, 16 - part);
+    queue_words(frame_in_start[1], frame_in_beats[1]);
+    wait_input_drained();
+    tick(20);
+    expect_read(ADDR_STATUS, 32'd0, "STATUS after a frame sent out of block step");
+    expect_read(ADDR_FRAMES, 32'd0, "FRAMES after a frame sent out of block step");
+    expect_read(ADDR_BLOCKS, 32'd0, "BLOCKS after a frame sent out of block step");
+
+    // as many beats as were taken of the block before the reset bring the sender back into step
+    queue_words(0, part, 1'b1);
+    expect_output(0, 0);
+    queue_frame(0);
+    wait_input_drained();
+    wait_output_done();
+    check_status_counters();
   endtask
 
   task automatic run_cfg_reset();
     int reset_frame;
+    int leads [$] = '{-1, 32, 33, 74};
 
     load_case("mixed");
     start_up();
@@ -1333,7 +1497,123 @@ module cataract_tb;
       end
     join
     wait_output_done();
-    check_status_counters(0, frame_count - 1);
+    check_status_counters();
+
+    load_case("config");
+    in_gap_percent = 0;
+    out_ready_percent = 100;
+    axil_valid_percent = 100;
+    axil_ready_percent = 100;
+
+    // offers raised while the reset is in effect and kept up
+    for (int delay = 1; delay <= 5; delay++) offers_through_cfg_reset(delay, 1'b0);
+    offers_through_cfg_reset(2, 1'b1);
+
+    check_cfg_reset_near_copy(leads);
+
+    // written again after the reset, before the frame
+    pulse_reset(RESET_CFG);
+    wait_reset_done();
+    write_frame_cfg(2);
+    wait_input_open();
+    expect_output(2, 2);
+    queue_frame(2);
+    wait_input_drained();
+    wait_output_done();
+    check_status_counters();
+  endtask
+
+  // a write and a read of ESC_THRESHOLD offered delay cfg_clk cycles after cfg_rst_n falls, and kept up
+  task automatic offers_through_cfg_reset(int delay, bit address_first);
+    logic [31:0] value = 32'($urandom_range(4095));
+    int          write_id;
+    int          read_id;
+    string       note = address_first ? " (write address from before it)" : "";
+
+    keep_offers = 1'b1;
+    cfg_align();
+    if (address_first) begin
+      // the write address waits from before the reset, and the data come during it
+      hold_write_data = 1'b1;
+      write_id = submit_write(ADDR_ESC_THRESHOLD, value);
+      tick(2);
+    end
+    pulse_reset(RESET_CFG);
+    tick(2 * delay - 1);
+    if (address_first) begin
+      hold_write_data = 1'b0;
+    end else begin
+      write_id = submit_write(ADDR_ESC_THRESHOLD, value);
+    end
+    read_id = submit_read(ADDR_ESC_THRESHOLD);
+    wait_transfer(write_id);
+    wait_transfer(read_id);
+    keep_offers = 1'b0;
+
+    if (transfer_aborted[write_id] || transfer_aborted[read_id]) fail("an offer kept up through a cfg reset was lost");
+    if (transfer_addr_cycle[write_id] <= cfg_exit_cycle || transfer_addr_cycle[read_id] != transfer_addr_cycle[write_id]) begin
+      fail("a write and a read kept up through a cfg reset were not accepted together after it");
+    end
+    if (transfer_rdata[read_id] !== ESC_THRESHOLD_RESET) begin
+      fail($sformatf("read accepted with a write after a cfg reset returned %h, expected the reset value", transfer_rdata[read_id]));
+    end
+    expect_read(ADDR_ESC_THRESHOLD, value, "ESC_THRESHOLD written by an offer kept up through a cfg reset");
+    $display("cfg reset: write and read offered %0d cycles into the reset%s, taken in cycle T + %0d after it",
+             delay, note, (transfer_addr_cycle[write_id] - cfg_exit_cycle) / 2 - 1);
+  endtask
+
+  // cfg_rst_n asserted so that the registers take their reset values lead cycles after frame 2's first beat
+  task automatic cfg_reset_near_first_beat(int lead);
+    longint next;
+    longint reset_at;
+    longint beat_at;
+    longint last;
+
+    // asserted at a cfg_clk edge, the reset clears the registers 6 core cycles later
+    cfg_align();
+    next = core_cycle + 1;
+    if (lead <= 5) begin
+      reset_at = next;
+      beat_at = next + 5 - lead;
+    end else begin
+      beat_at = next + (lead - 5) % 2;
+      reset_at = beat_at + lead - 5;
+    end
+    last = reset_at > beat_at ? reset_at : beat_at;
+    for (longint at = next; at <= last; at++) begin
+      if (at == reset_at) begin
+        cfg_reset_length = RESET_CYCLES;
+        reset_request = RESET_CFG;
+      end
+      if (at == beat_at) queue_frame(2);
+      if (at < last) tick();
+    end
+  endtask
+
+  task automatic check_cfg_reset_near_copy(int leads [$]);
+    int base = frame_in_start[2] / 16;
+
+    foreach (leads[i]) begin
+      longint first;
+      longint third;
+
+      write_frame_cfg(2);
+      wait_input_open();
+      expect_either(2, 0);
+      cfg_reset_near_first_beat(leads[i]);
+      wait_reset_done();
+      wait_input_drained();
+      wait_output_done();
+      first = block_cycle[base];
+      third = block_cycle[base + 2];
+      if (cfg_clear_cycle - first != longint'(leads[i])) begin
+        fail($sformatf("cfg reset placed %0d cycles after the first beat instead of %0d", cfg_clear_cycle - first, leads[i]));
+      end
+      if (cfg_clear_cycle < first && either_chosen != 0) fail("a frame started after a cfg reset was not coded with the reset values");
+      if (cfg_clear_cycle >= third && either_chosen != 2) fail("a cfg reset after the third block's first beat changed the frame");
+      $display("cfg reset: registers cleared %0d cycles after the first beat, frame coded with the %0s values",
+               leads[i], either_chosen == 0 ? "reset" : "written");
+    end
   endtask
 
   // one transfer with a reset at a fixed offset from its first valid
@@ -1424,7 +1704,62 @@ module cataract_tb;
     expect_output(0, frame_count - 1);
     code_frames(0, frame_count - 1);
     wait_output_done();
-    check_status_counters(0, frame_count - 1);
+    check_status_counters();
+
+    // FRAMES and BLOCKS cleared and STATUS set by a core reset, read in the cycles around the change
+    for (int offset = 3; offset <= 5; offset++) begin
+      read_across_core_reset(ADDR_FRAMES, offset);
+      read_across_core_reset(ADDR_BLOCKS, offset);
+    end
+    for (int offset = 0; offset <= 1; offset++) read_across_core_reset(ADDR_STATUS, offset);
+    $display("status: FRAMES and BLOCKS read from 1 cycle before to 1 cycle after a core reset clears them, STATUS as it rises");
+  endtask
+
+  // a core reset asserted offset cycles after the read is offered
+  task automatic read_across_core_reset(logic [11:0] address, int offset);
+    logic [31:0] held;
+    logic [31:0] expected;
+    longint      sampled;
+    longint      change;
+    int          id;
+
+    // the counters must hold something to be cleared
+    if (address != ADDR_STATUS) begin
+      write_frame_cfg(0);
+      wait_input_open();
+      expect_output(0, 0);
+      queue_frame(0);
+      wait_input_drained();
+      wait_output_done();
+    end
+    wait_idle();
+    held = address == ADDR_FRAMES ? 32'(counted_frames) : counted_blocks();
+
+    cfg_align();
+    id = submit_read(address);
+    plan_transfer = id;
+    plan_kind = RESET_CORE;
+    plan_offset = offset;
+    plan_fired = 1'b0;
+    core_reset_length = RESET_CYCLES;
+    plan_armed = 1'b1;
+    while (!plan_fired) tick();
+    wait_transfer(id);
+    wait_reset_done();
+
+    // the registers clear at edge 3 of the reset, and busy rises at edge 3 after it
+    sampled = transfer_addr_cycle[id] + 1;
+    if (address == ADDR_STATUS) begin
+      change = core_release_cycle + 3;
+      expected = sampled >= change ? 32'd1 : 32'd0;
+    end else begin
+      change = core_assert_cycle + RESET_LATENCY;
+      expected = sampled >= change ? 32'd0 : held;
+    end
+    if (transfer_aborted[id] || transfer_rdata[id] !== expected) begin
+      fail($sformatf("read of %h sampled %0d cycles after a core reset changed it returned %h, expected %h",
+                     address, sampled - change, transfer_rdata[id], expected));
+    end
   endtask
 
   task automatic run_case(string name, int gap, int ready, bit stray_flags = 1'b0);
@@ -1437,7 +1772,7 @@ module cataract_tb;
     expect_output(0, frame_count - 1);
     code_frames(0, frame_count - 1, stray_flags);
     wait_output_done();
-    check_status_counters(0, frame_count - 1);
+    check_status_counters();
   endtask
 
   // the last frame holds the matcher's slowest parse, so its interval is the worst case of the schedule
@@ -1493,7 +1828,7 @@ module cataract_tb;
       hold_output_at(frame_out_start[stall_frame] + frame_out_beats[stall_frame] - 1, 400);
     join
     wait_output_done();
-    check_status_counters(0, frame_count - 1);
+    check_status_counters();
   endtask
 
   task automatic check_strobes(logic [11:0] address, logic [31:0] mask, ref logic [31:0] model, input int count);
@@ -1510,6 +1845,115 @@ module cataract_tb;
     end
   endtask
 
+  // frame 0 of the config case, with frame 1's ESC_THRESHOLD taking effect lead cycles after the first beat is taken
+  task automatic write_near_first_beat(int lead, output int write_id);
+    longint next;
+    longint write_at;
+    longint beat_at;
+    longint last;
+
+    // a write offered at a cfg_clk edge takes effect 8 core cycles later, and a beat offered at an edge is
+    // taken at the next one
+    cfg_align();
+    next = core_cycle + 1;
+    if (lead <= 7) begin
+      write_at = next;
+      beat_at = next + 7 - lead;
+    end else begin
+      beat_at = next + (lead - 7) % 2;
+      write_at = beat_at + lead - 7;
+    end
+    last = write_at > beat_at ? write_at : beat_at;
+    for (longint at = next; at <= last; at++) begin
+      if (at == write_at) write_id = submit_write(ADDR_ESC_THRESHOLD, cfg_mem[3]);
+      if (at == beat_at) queue_frame(0);
+      if (at < last) tick();
+    end
+  endtask
+
+  task automatic check_write_near_copy(int leads [$]);
+    int base = frame_in_start[0] / 16;
+    int late = 0;
+
+    foreach (leads[i]) begin
+      int     id;
+      longint taken;
+      longint first;
+      longint third;
+
+      write_frame_cfg(0);
+      wait_input_open();
+      expect_either(1, 0);
+      write_near_first_beat(leads[i], id);
+      wait_input_drained();
+      wait_output_done();
+      wait_transfer(id);
+      taken = transfer_response_cycle[id] - 2;
+      first = block_cycle[base];
+      third = block_cycle[base + 2];
+      if (taken - first != longint'(leads[i])) begin
+        fail($sformatf("write placed %0d cycles after the first beat instead of %0d", taken - first, leads[i]));
+      end
+      if (taken < first && either_chosen != 1) fail("a write answered before the first beat did not apply to the frame");
+      if (taken >= third && either_chosen != 0) fail("a write that took effect after the third block's first beat changed the frame");
+      $display("registers: ESC_THRESHOLD taken %0d cycles after the first beat, third block at %0d, frame coded with the %0s value",
+               leads[i], third - first, either_chosen == 1 ? "new" : "old");
+
+      // the next frame takes the written value with nothing written in between
+      if (taken >= third) begin
+        expect_output(1, 1);
+        queue_frame(1);
+        wait_input_drained();
+        wait_output_done();
+        late++;
+      end
+    end
+    if (late == 0) fail("no write took effect after the third block's first beat");
+  endtask
+
+  // lead counts core cycles from the change of the register in the core to the cycle that the read samples
+  task automatic read_at_frame_end(logic [11:0] address, int lead);
+    int          id;
+    int          frames_before;
+    longint      sampled;
+    longint      change;
+    logic [31:0] expected;
+
+    write_frame_cfg(0);
+    wait_input_open();
+    expect_output(0, 0);
+    out_stop_beat = out_limit - 1;
+    queue_frame(0);
+    while (out_index < out_limit - 1 || m_axis_tvalid !== 1'b1) tick();
+    // long enough for the head-table clear, so the input opens a fixed time after the last beat leaves
+    tick(400);
+    frames_before = counted_frames;
+
+    // the read is sampled 8 cycles after it is offered, FRAMES counts 2 cycles after the release and the
+    // input opens 4 cycles after it
+    cfg_align();
+    id = submit_read(address);
+    out_release_cycle = core_cycle + (address == ADDR_FRAMES ? 6 : 4) - lead;
+    wait_transfer(id);
+    wait_output_done();
+
+    sampled = transfer_addr_cycle[id] + 1;
+    if (address == ADDR_FRAMES) begin
+      change = last_output_cycle + 1;
+      expected = 32'(sampled >= change ? frames_before + 1 : frames_before);
+    end else begin
+      change = ready_rise_cycle;
+      expected = sampled >= change ? 32'd0 : 32'd1;
+    end
+    if (sampled - change != longint'(lead)) begin
+      fail($sformatf("read of %h sampled %0d cycles after the change instead of %0d", address, sampled - change, lead));
+    end
+    if (transfer_rdata[id] !== expected) begin
+      fail($sformatf("read of %h sampled %0d cycles after the core changed it returned %h, expected %h", address,
+                     sampled - change, transfer_rdata[id], expected));
+    end
+  endtask
+
   task automatic run_registers();
     logic [11:0] unmapped [8] = '{12'h01C, 12'h020, 12'h040, 12'h100, 12'h404, 12'h808, 12'hC0C, 12'hFFC};
     logic [11:0] read_only [4] = '{ADDR_ID, ADDR_STATUS, ADDR_FRAMES, ADDR_BLOCKS};
@@ -1518,8 +1962,9 @@ module cataract_tb;
     logic [31:0] max = MAX_LINKS_RESET;
     int          same_cycle = 0;
     int          ids [$];
+    int          leads [$] = '{-1, 0, 32, 33, 73, 74};
 
-    load_case("short");
+    load_case("config");
     start_up();
     axil_valid_percent = 100;
     axil_ready_percent = 100;
@@ -1649,12 +2094,21 @@ module cataract_tb;
         while (out_index < out_limit - 1 || m_axis_tvalid !== 1'b1) tick();
         tick(20);
         expect_read(ADDR_STATUS, 32'd1, "STATUS with the last beat held");
-        expect_read(ADDR_FRAMES, 32'(frame_count - 1), "FRAMES with the last beat held");
+        expect_read(ADDR_FRAMES, 32'(counted_frames), "FRAMES with the last beat held");
         out_stop_beat = -1;
       end
     join
     wait_output_done();
-    check_status_counters(0, frame_count - 1);
+
+    check_write_near_copy(leads);
+
+    // status reads in the cycles around a change
+    for (int lead = -1; lead <= 1; lead++) begin
+      read_at_frame_end(ADDR_FRAMES, lead);
+      read_at_frame_end(ADDR_STATUS, lead);
+    end
+    $display("registers: FRAMES and STATUS read sampled from 1 cycle before to 1 cycle after each change");
+    check_status_counters();
   endtask
 
   // sequence
@@ -1696,15 +2150,30 @@ module cataract_tb;
     out_ready_percent = 100;
     out_hold = 1'b0;
     out_stop_beat = -1;
+    out_release_cycle = -1;
     last_output_cycle = 0;
+    either_frame = -1;
+    either_other = -1;
+    either_alive = 2'b00;
+    either_beat = 0;
+    either_chosen = -1;
+    counted_frames = 0;
+    counted_palette = 0;
+    counted_string = 0;
+    ready_rise_cycle = -1;
+    reset_accepted = 0;
     transfer_count = 0;
     transfer_start_cycle[0] = -1;
     axil_valid_percent = 100;
     axil_ready_percent = 100;
     hold_config_writes = 1'b0;
+    hold_write_data = 1'b0;
+    keep_offers = 1'b0;
+    cfg_clear_cycle = -1;
     last_b_taken_cycle = -1;
     last_r_taken_cycle = -1;
     cfg_exit_cycle = -1;
+    last_s_ready = 1'b0;
     last_m_valid = 1'b0;
     last_m_ready = 1'b0;
     last_m_beat = '0;
