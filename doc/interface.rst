@@ -114,7 +114,7 @@ address      name          access reset value  fields
 0x018        BLOCKS        RO     0            bits 15:0 palette-coded blocks, bits 31:16 string-coded blocks
 ============ ============= ====== ============ ===============================================================
 
-The RW registers reset with cfg_rst_n. STATUS, FRAMES and BLOCKS are kept in the core and reset with core_rst_n. Both counters of BLOCKS count a block when its coding is chosen in stage 3, before its bits leave m_axis. FRAMES and BLOCKS wrap at 16 bits. STATUS.busy is 1 from the time the first block of a frame has been written into the block buffer until the input opens for the next frame, and during the clear after a core reset.
+The RW registers reset with cfg_rst_n. STATUS, FRAMES and BLOCKS are kept in the core and reset with core_rst_n. Both counters of BLOCKS count a block when its coding is chosen in stage 3, before its bits leave m_axis. FRAMES counts a frame from the second core_clk cycle after the cycle in which its last beat is taken. FRAMES and BLOCKS wrap at 16 bits. STATUS.busy is 1 from the time the first block of a frame has been written into the block buffer until the input opens for the next frame, and it falls in the cycle in which s_axis_tready rises. It is also 1 during the clear after a core reset, from the second cycle after the reset.
 
 Transfers
 ~~~~~~~~~
@@ -218,22 +218,22 @@ The table gives the outcome wherever two requests meet at a port, a register or 
      - ``registers`` (writes interleaved with reads of ID), and every run checks the timing of each transfer
    * - A register write answered before a frame's first beat is taken
      - It applies to that frame.
-     - every run that codes frames, and ``frames`` with a new configuration before each of its back-to-back frames
+     - every run that codes frames, ``frames`` with a new configuration before each of its back-to-back frames, and ``registers`` with ESC_THRESHOLD taking its value one core cycle before the first beat
    * - A register write that takes effect between a frame's first beat and its configuration copy
      - The order is free, and the write applies to this frame or to the next.
-     - none
+     - ``registers``, with ESC_THRESHOLD taking its value in the cycle of the first beat, 32 and 33 cycles later and one cycle before the first beat of the third block, and either bitstream accepted
    * - A register write that takes effect after the copy
-     - The frame in progress is coded with its copy.
-     - ``backpressure``, with all three RW registers written once 48 beats of a frame of four or more blocks have been taken
+     - The frame in progress is coded with its copy. The next frame takes the new value unless the register is written again first.
+     - ``registers``, with ESC_THRESHOLD taking its value in the cycle in which the first beat of the third block is taken and the next frame coded with nothing written in between, and ``backpressure``, with all three RW registers written once 48 beats of a frame of four or more blocks have been taken (there the next frame's own configuration is written over them)
    * - cfg_rst_n during a frame, after the copy
      - The frame keeps its copy.
-     - ``cfg_reset``
+     - ``cfg_reset``, at beat 48 of a frame and with the registers cleared in the cycle in which the first beat of the third block is taken
    * - cfg_rst_n before a frame's copy
-     - The frame takes the reset values, unless they are written again first.
-     - none
+     - The frame takes the reset values, unless they are written again first. A reset that clears the registers between the frame's first beat and the copy meets the copy as a write does, so the frame takes either the reset or the written values.
+     - ``cfg_reset``, with the registers cleared one cycle before the first beat and 32 and 33 cycles after it with either bitstream accepted, and a frame coded with the values written again after a reset
    * - cfg_rst_n while a write and a read are open
-     - A transfer already accepted is never answered, and an offer that the master keeps up is accepted after the reset as a new transfer. The readies, bvalid and rvalid are low from edge 3.
-     - ``cfg_reset``, with offers withdrawn at the reset (an offer kept up is not run)
+     - A transfer already accepted is never answered, and an offer that the master keeps up is accepted after the reset as a new transfer. An offer raised after cfg_rst_n falls is never accepted before the first cycle after the reset. The readies, bvalid and rvalid are low from edge 3.
+     - ``cfg_reset``, with offers withdrawn at the reset, and with a write and a read of ESC_THRESHOLD offered one to five cfg_clk cycles after cfg_rst_n falls and kept up (once with the write address offered before the reset), which are accepted together at ``T + 2`` and read the reset value
    * - core_rst_n, cfg_rst_n or both in any cycle of a read or a write
      - With core_rst_n alone the transfer completes as without the reset. With cfg_rst_n a response not taken before edge 3 is withdrawn or never given, and the RW registers return to their reset values.
      - ``reset_both``, with the reset placed in every core cycle from the first valid to three cycles after the response
@@ -246,6 +246,9 @@ The table gives the outcome wherever two requests meet at a port, a register or 
    * - An s_axis beat offered in the first cycle after core_rst_n
      - It waits with s_axis_tready low until the head table has been cleared, and is then taken as beat 0 of a block.
      - ``core_reset``
+   * - The s_axis sender going on in mid-block after core_rst_n, with part of a block taken before the reset
+     - The first beat taken after the reset is beat 0 of a block, so the input is out of step with the sender by the beats of the block that were taken before the reset. The rest of the block is dropped as a block without tuser, and so is every later frame, because its tuser beat no longer falls on a beat 0. The sender is back in step once it has sent that many more beats, or after another core_rst_n.
+     - ``core_reset``, with the reset 3 to 12 beats into block 4 to 7 of a frame, a whole frame dropped after the rest of the block, and a frame coded once the missing beats have been sent
    * - Gaps in s_axis_tvalid and m_axis_tready low, alone or together
      - The bitstream is unchanged, and no beat is lost or repeated. A full input holds s_axis_tready low.
      - ``backpressure``, ``matcher``, ``random``, ``frames``
@@ -263,7 +266,7 @@ The table gives the outcome wherever two requests meet at a port, a register or 
      - ``frames``, with such a block before the first frame and before about half of the others
    * - A read of STATUS, FRAMES or BLOCKS in the cycle in which the core changes it
      - The read returns the value held in the last core_clk cycle of the cfg_clk cycle after its address was taken.
-     - none (``registers`` reads them with a frame's last beat held, away from any change)
+     - ``registers``, with that cycle placed from one cycle before to one cycle after FRAMES counts a frame and after STATUS.busy falls, and ``reset_both``, from one cycle before to one cycle after core_rst_n clears FRAMES and BLOCKS, and in the cycle in which STATUS.busy rises after the reset and the one before. BLOCKS counts at no port event, so its counting is checked only when the core is idle.
 
 Scan
 ----
