@@ -97,7 +97,7 @@ Second review
      - Stages that each copy the configuration when a frame's first block reaches them code one frame with two sets of settings when software writes between those times.
      - high
      - One copy per frame, taken when the first block enters stage 1 and used by every stage, because only one frame is ever in the pipeline. A cfg_rst_n pulse during a frame changes the registers, not the copy.
-     - testbench runs ``backpressure`` (register write in mid-frame) and ``cfg_reset``
+     - testbench runs ``backpressure`` (register write in mid-frame), ``registers`` (writes placed around the copy, the next frame checked with the value written after it) and ``cfg_reset`` (cfg_rst_n before, around and after the copy)
    * - R2-2
      - Pairing the inserts of block N-2 with the lookups of block N either hangs at frame end or lets an input pause change the result.
      - high

@@ -31,7 +31,7 @@ core_rst_n and cfg_rst_n are asynchronous and active low. Each must be held low 
 A reset of one domain does not reset the block's neighbors, so the top must take care of the transfers that it cuts off:
 
 - A write or read that the block accepted and had not answered before cfg_rst_n gets no response, so the AXI4-Lite master must be reset with it.
-- After core_rst_n the input counts blocks from the first beat that it takes, so the frame-fetch neighbor must start again at beat 0 of a block.
+- After core_rst_n the input counts blocks from the first beat that it takes, so the frame-fetch neighbor must be reset with the core and start again at beat 0 of a block. A sender that goes on in mid-block stays out of step, and the block drops every later frame without a sign at the ports or in STATUS, until the sender has sent the missing beats or another core_rst_n comes.
 - A frame cut short by core_rst_n has no tlast beat, so the packetizer must drop the part that it has received.
 
 Ports
