@@ -615,6 +615,194 @@ def long_run_check(blocks, frame):
             "long-run frame would not match string 19 without the limit of four requests")
 
 
+# ---------------------------------------------------------------------------------------------------
+# Survivors of the mutants check (runs/matcher-schedule.rst): five frames added to the matcher case.
+# Each frame opens with two noise blocks, so no match falls into blocks 0 and 1, and each checks the
+# property that its stimulus rests on. This block is kept apart from the other cases on purpose.
+
+SURVIVOR_SEED = 3113
+
+
+def distance_back(block, position, source, q):
+    return (64 * block.number + position - 64 * source.number - q) % model.HISTORY
+
+
+def window_usable(block, p):
+    entry = block.heads[p]
+    if entry == model.EMPTY:
+        return False
+    d = (64 * block.number + p - (entry & 0xFFF)) % model.HISTORY
+    return 65 + p <= d <= min(model.HISTORY - 1, 64 * block.number + p)
+
+
+# Strings 59 and 60 of block 2 form one merged access of two requests on one head word, so string 60 is
+# the partner that the head update engine applies with the first (its partner check in
+# cat_match_head_update), and its check has bit 3 (hash bit 13) clear. Block 4 matches the four pixels
+# of string 60, on its head entry's check alone.
+def partner_check_blocks(rng):
+    while True:
+        flat = random_color(rng)
+        block = [flat] * 59 + [random_color(rng) for _ in range(5)]
+        word = rng.randrange(256)
+        steer(block, 60, (rng.randrange(8) << 10) | (4 * word + rng.randrange(4)))
+        steer(block, 59, (rng.randrange(32) << 10) | (4 * word + rng.randrange(4)))
+        plan = model.Encoder().insert_plan(block)
+        if [59, 60] in plan.accesses and 60 in plan.carried:
+            break
+    reveal = noise_block(rng)
+    reveal[20:24] = block[60:64]
+    return [noise_block(rng), noise_block(rng), block, noise_block(rng), reveal]
+
+
+def partner_check_check(blocks, config):
+    block, reveal = blocks[2], blocks[4]
+    plan = model.Encoder().insert_plan(block.recon)
+    require(block.recon == block.source and [59, 60] in plan.accesses and 60 in plan.carried
+            and not plan.hashes[60] >> 13 & 1,
+            "partner frame has no merged access [59, 60] with hash bit 13 of string 60 clear")
+    token = match_at(reveal, 20)
+    require(reveal.mode == "string" and token is not None and token.length == 4 and token.followed == 0
+            and token.distance == distance_back(reveal, 20, block, 60),
+            "partner frame does not match string 60 on its head entry")
+
+
+# Block 2 is flat up to pixel 59, so strings 1 to 56 repeat the hash of string 0 and are no requests,
+# while strings 57 to 60 are. String 56's entry in the insert request table must stay clear after the
+# last word, whose string 60 is a request. Block 4 holds four flat pixels, whose only candidate is
+# position 0 of block 2: a stray insert of string 56 would put a nearer candidate in front of it.
+def unrequested_blocks(rng):
+    flat = [random_color(rng)] * 64
+    block = flat[:60] + [random_color(rng) for _ in range(4)]
+    reveal = noise_block(rng)
+    reveal[20:24] = flat[:4]
+    return [noise_block(rng), noise_block(rng), block, noise_block(rng), reveal]
+
+
+def unrequested_check(blocks, config):
+    block, reveal = blocks[2], blocks[4]
+    plan = model.Encoder().insert_plan(block.recon)
+    require(block.recon == block.source and 56 not in plan.requests and 60 in plan.carried,
+            "unrequested frame has string 56 requested or string 60 dropped")
+    token = match_at(reveal, 20)
+    require(reveal.mode == "string" and token is not None and token.length == 4
+            and token.distance == distance_back(reveal, 20, block, 0),
+            "unrequested frame does not match position 0 of the flat block")
+
+
+# Block 4 copies pixels 0 to 8 of block 2 to positions 42 to 50, and no position below 42 has a
+# candidate. Positions 42 and 43 return from the two head banks in the same cycle, one cycle after
+# position 40 of the same bank, and 42 must be parsed first, on its own entry's window test.
+def lookup_return_blocks(rng):
+    while True:
+        source = noise_block(rng)
+        reveal = noise_block(rng)
+        reveal[42:51] = source[0:9]
+        blocks = [noise_block(rng), noise_block(rng), source, noise_block(rng), reveal]
+        coded = model.Encoder().encode([((48, 480, 3), blocks)])[0].blocks[4]
+        if all(entry == model.EMPTY for entry in coded.heads[:42]) and coded.mode == "string":
+            return blocks
+
+
+def lookup_return_check(blocks, config):
+    source, reveal = blocks[2], blocks[4]
+    token = match_at(reveal, 42)
+    require(reveal.mode == "string" and all(entry == model.EMPTY for entry in reveal.heads[:42])
+            and window_usable(reveal, 43) and token is not None and token.length == 9
+            and token.distance == distance_back(reveal, 42, source, 0),
+            "lookup frame has no match of 9 at 42 after 42 positions without a candidate")
+
+
+# Block 2 is flat with one odd pixel at 4, which with strings 48 to 57 fills the insert budget, then
+# x y z repeated from 51 to 62. Strings 58 and 59 are dropped, so the head entry of "y z x y" is
+# string 55 (limit 9, bit 2 clear) and its link string 52 (limit 12, bit 2 set). At MAX_LINKS 1,
+# block 4 at 29 matches 8 on the head entry and 11 through the link, which the parse compares only
+# because the link's queued limit (12) is above the best length (8); the next position's entries,
+# queued meanwhile, have limits 8 and 11, with bit 2 clear.
+QUEUE_LIMIT_AT = 29
+
+
+def queue_limit_blocks(rng):
+    while True:
+        history = [random_color(rng)] * 64
+        history[4] = random_color(rng)
+        pattern = [random_color(rng) for _ in range(3)]
+        for q in range(51, 63):
+            history[q] = pattern[(q - 51) % 3]
+        history[63] = random_color(rng)
+        reveal = noise_block(rng)
+        for k in range(23):
+            reveal[QUEUE_LIMIT_AT + k] = pattern[(k + 1) % 3]
+        blocks = [noise_block(rng), noise_block(rng), history, noise_block(rng), reveal]
+        coded = model.Encoder().encode([((48, 480, 1), blocks)])[0].blocks
+        plan = model.Encoder().insert_plan(coded[2].recon)
+        if (coded[2].recon == history and {52, 53, 55, 56} <= set(plan.carried)
+                and not {58, 59} & set(plan.carried) and coded[4].mode == "string"
+                and all(entry == model.EMPTY for entry in coded[4].heads[:QUEUE_LIMIT_AT])):
+            return blocks
+
+
+def queue_limit_check(blocks, config):
+    history, reveal = blocks[2], blocks[4]
+    at = QUEUE_LIMIT_AT
+    head = distance_back(reveal, at, history, 55)
+    token = match_at(reveal, at)
+    require(config[2] == 1 and reveal.heads[at] & 0xFFF == (64 * history.number + 55) % model.HISTORY
+            and head - 64 - at == 9 and token is not None and token.followed == 1 and token.length == 11
+            and token.distance == distance_back(reveal, at, history, 52) and token.distance - 64 - at == 12,
+            "queue frame does not match 11 through the link of limit 12 behind a head entry of limit 9")
+
+
+# A burst block as in the last-strings frame, after four palettes of eight new colors fill the
+# predictor: its 32 predictor reads delay the reconstruction, and the inserts of strings 46 to 60,
+# which wait for the last words, end after every other unit of the interval, so the insert done
+# term alone holds the advance (interval 91 cycles in the matcher run).
+def late_insert_blocks(rng):
+    flat, _, burst, first, second, reveal = last_string_blocks(rng)
+    fills = [palette_block(rng, [random_color(rng) for _ in range(8)]) for _ in range(4)]
+    return [flat] + fills + [burst, first, second, reveal]
+
+
+def late_insert_check(blocks, config):
+    burst = blocks[5]
+    require(len(burst.banks[0]) == model.PRED_SIZE and burst.active == "current",
+            "late-insert frame does not read a full predictor before the burst")
+    last_string_check([blocks[0], blocks[1], burst, blocks[-1]])
+
+
+SURVIVORS = [
+    ((48, 480, 3), partner_check_blocks, partner_check_check),
+    ((48, 480, 3), unrequested_blocks, unrequested_check),
+    ((48, 480, 3), lookup_return_blocks, lookup_return_check),
+    ((48, 480, 1), queue_limit_blocks, queue_limit_check),
+    ((48, 480, 3), late_insert_blocks, late_insert_check),
+]
+
+
+def survivor_frames():
+    rng = random.Random(SURVIVOR_SEED)
+    return [(config, build(rng)) for config, build, _ in SURVIVORS]
+
+
+def survivor_check(results, frames):
+    require(len(results) == len(SURVIVORS), "survivor frames are missing")
+    for frame, (config, _, check) in zip(results, SURVIVORS):
+        require(tuple(frame.config) == config, "survivor frame has configuration %s" % (tuple(frame.config),))
+        check(frame.blocks, config)
+
+
+def matcher_case_frames():
+    return matcher_frames() + survivor_frames()
+
+
+def matcher_case_check(results, frames):
+    count = len(frames) - len(SURVIVORS)
+    matcher_check(results[:count], frames[:count])
+    survivor_check(results[count:], frames[count:])
+
+# end of the survivors' block
+# ---------------------------------------------------------------------------------------------------
+
+
 # frame boundaries
 
 class StaleTables(model.Encoder):
@@ -840,7 +1028,7 @@ def random_check(results, frames):
 CASES = {
     "workload": (workload_frames, workload_check),
     "predictor": (predictor_frames, predictor_check),
-    "matcher": (matcher_frames, matcher_check),
+    "matcher": (matcher_case_frames, matcher_case_check),
     "frames": (frames_frames, frames_check),
     "mixed": (mixed_frames, mixed_check),
     "short": (short_frames, short_check),
