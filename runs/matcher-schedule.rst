@@ -55,7 +55,9 @@ survivors' block of ``model/gen_cases.py``, after the matcher checks), two are e
 changes only cycle counts that no run measures. Each kill was also seen with the mutation written by
 hand into a copy of the RTL, which fails only the ``matcher`` run and passes all runs on the former
 cases; the unchanged RTL passes all twelve runs. The ``matcher`` run grows from 8 to 13 frames and
-from 9,199 to 14,171 cycles, well under a second of simulation. By the check's numbers:
+from 9,199 to 14,171 cycles, well under a second of simulation. Run again on these cases, the check
+catches 29 of the 30 mutants over all modules and 18 of the 20 in control logic (was 28 and 14), and
+its survivors are 7, 100 and 107. By the check's numbers:
 
 - 7, ``rtl/cat_match_lookup.sv`` line 153, the write of ``known[13]`` stuck on: equivalent. Position
   13 then reads as resolved from the cycle after the advance, with ``usable`` and ``equal`` still
