@@ -13,15 +13,15 @@ Inside the block both trees are built to one insertion delay. The mean clock arr
 ========= ======== ======== ========
 clock     SS       TT       FF
 ========= ======== ======== ========
-core_clk  391.7 ps 284.5 ps 222.7 ps
-cfg_clk   409.8 ps 288.7 ps 217.7 ps
+core_clk  362.4 ps 257.6 ps 198.0 ps
+cfg_clk   380.6 ps 267.2 ps 201.3 ps
 ========= ======== ======== ========
 
 The top can rely on the following:
 
-- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On both revisions the worst pair is 23.8 ps apart (SS, shift, from ``u_config.s_axil_rdata[20]`` to ``dec_s4[58]``).
-- The port registers of each interface are clocked within 10 ps of their clock's mean arrival at every corner (9.9 ps at worst).
-- The clock-pin slew is at most 65.0 ps at every pin of both trees (SS, func), against 80 ps.
+- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On both revisions the worst pair is 21.1 ps apart (SS, func, from ``u_config.row_blocks[5]`` to ``u_ctrl.frame_cfg[8]``).
+- The port registers of each interface are clocked within 10 ps of their clock's mean arrival at every corner (9.1 ps at worst, core_clk at FF).
+- The clock-pin slew is at most 62.3 ps at every pin of both trees (SS, func), against 80 ps.
 
 Resets
 ------
@@ -59,32 +59,32 @@ Power
 
 The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Signals use M2 to M7 only. The block's grid covers most of M8 (1.6 um straps at a 2.7 um pitch), so the top may route over the block on M9 between the straps.
 
-The static drop of the sign-off was computed with ideal supplies at the feed points below, in die coordinates of the layout of commit 22f09bd (193.320 x 306.720 um, origin at the lower left). It stands for one 16 um bump of each rail every 43.2 um across and 50 um along the straps, the two rails staggered by 25 um, and each bump feeds its strap at three points 7 um apart. The top must feed the straps at these places or more densely.
+The static drop of the sign-off was computed with ideal supplies at the feed points below, in die coordinates (183.924 x 294.300 um, origin at the lower left). It stands for one 16 um bump of each rail every 43.2 um across and 50 um along the straps, the two rails staggered by 25 um, and each bump feeds its strap at three points 7 um apart. The top must feed the straps at these places or more densely.
 
 ===== ===================================== ================================================== ======
 rail  straps (x)                            bump centres along each strap (y)                  points
 ===== ===================================== ================================================== ======
-VDD   11.16, 54.36, 97.56, 140.76, 183.96   30, 80, 130, 180, 230, 280                         90
-VSS   7.56, 50.76, 93.96, 137.16, 180.36    55, 105, 155, 205, 255, and one point at 298       80
+VDD   11.16, 54.36, 97.56, 140.76           30, 80, 130, 180, 230, 280                         72
+VSS   7.56, 50.76, 93.96, 137.16, 180.36    55, 105, 155, 205, 255                             75
 ===== ===================================== ================================================== ======
 
-The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (1.52% on VDD and 0.98% on VSS, against 2%). The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (about 2.5 mW) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
+The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (1.76% on VDD and 1.27% on VSS, against 2%). The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (about 2.5 mW) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
 
 Test
 ----
 
-Scan has 16 chains of SDFH flops, stitched by location after placement. Chain ``i`` runs from scan_in[i] to scan_out[i]. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. On the layout of commit 22f09bd chain 0 has 102 flops and the others 1,283 or 1,284 each. A test goes as follows:
+Scan has 16 chains of SDFH flops, stitched by location after placement. Chain ``i`` runs from scan_in[i] to scan_out[i]. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. Chain 0 has 102 flops and the others 1,242 or 1,243 each. A test goes as follows:
 
 1. scan_mode is held high for the whole test. It bypasses both reset synchronizers and holds both resets inactive, because the synchronizer flops are in the chains, so the reset pins have no effect.
-2. To shift, scan_en is set high, which selects every flop's scan input and opens every clock gate. Both clocks run, because chain 0 shifts on cfg_clk, at up to 100 MHz and rising together within 20 ps, as the shift constraints assume. 1,284 edges load or unload the longest chain.
+2. To shift, scan_en is set high, which selects every flop's scan input and opens every clock gate. Both clocks run, because chain 0 shifts on cfg_clk, at up to 100 MHz and rising together within 20 ps, as the shift constraints assume. 1,243 edges load or unload the longest chain.
 3. scan_in may change up to 4 ns after the block's mean clock arrival, and scan_out is valid 4 ns before the next edge.
 
-The flop's QN output inverts, so a chain inverts or not according to its stitching. On the same layout chains 0, 4, 8, 12 and 15 do not invert and the others do. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on that layout (19,351 flops, 2,568 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
+The flop's QN output inverts, so a chain inverts or not according to its stitching. Chains 4, 8, 12 and 15 invert and the others do not. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on the released layout (18,736 flops, 2,486 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
 
 Revisions
 ---------
 
-B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 20 buffers (14 on slow nets and 6 for hold) and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
+B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 3 buffers (2 on slow nets and 1 for hold), rerouted 6 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
 
 =========== ====================================================================
 object      what stays as in A0
@@ -99,7 +99,7 @@ logic       the function, with only sizes, buffers, inverter pairs, cloned gates
 placement   every cell of A0, none moved or removed
 =========== ====================================================================
 
-The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted 43 nets. B0's timing models and parasitics are its own.
+The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted its 6 nets. B0's timing models and parasitics are its own.
 
 Views
 -----
@@ -126,34 +126,34 @@ The timing models are written one corner to a session, from constraints without 
 Sign-off results
 ----------------
 
-The tables below come from the whole sign-off of commit 22f09bd for A0 and of commit 4792c52 for B0, both SIGNOFF PASS. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
+The tables below come from the whole sign-off runs of A0 and B0 made by ``make signoff`` from a clean checkout for release 1.0 (both SIGNOFF PASS). The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
 
 A0 timing:
 
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +27.1 ps at SS (e)       +5,525.4 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +10.5 ps at FF (e)       +10.7 ps at FF (e)       0, with 5 ps of uncertainty
-signal slew      122.5 ps at SS           122.5 ps at SS           150 ps
-capacitance      6.67 fF                  6.67 fF                  23.04 fF (Liberty)
+setup WNS        +95.5 ps at SS (e)       +5,605.6 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +10.1 ps at FF (e)       +10.1 ps at FF (e)       0, with 5 ps of uncertainty
+signal slew      106.3 ps at SS           106.3 ps at SS           150 ps
+capacitance      7.27 fF at FF            7.27 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The worst setup endpoint in func is a centroid accumulator of the palette unit (``u_palette.g_centroid[6].u_acc.sum[46]``), and the worst hold path at FF runs from s_axil_rready to ``u_config.s_axil_rvalid``.
+The worst setup endpoint in func is a distance register of the palette unit (``u_palette.g_lane[1].u_lane.g_distance[6].u_sad.distance[10]``, from the lane's pixel register), and the worst hold endpoint at FF is a scan input inside the matcher's lookup (``u_matcher.u_lookup.data_check[4]``). The worst port path for hold runs from s_axis_tdata[112] into the input's landing register (+15.2 ps at SS).
 
 A0 drop:
 
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 10.66 mV, 1.52%  2%     ``u_mode.u_pred_current.u_ram``, (5.20, 106.80) um
+VDD drop                 12.35 mV, 1.76%  2%     ``u_matcher.u_head1.u_ram``, (173.40, 271.30) um
                          (e)
-VSS drop                 6.85 mV, 0.98%   2%     ``u_matcher.u_head0.u_ram``, (152.08, 283.34) um
+VSS drop                 8.92 mV, 1.27%   2%     ``clkbuf_6_38__f_core_clk``, (84.78, 132.84) um
                          (e)
-macro power in the drop  68.08 mW (e)            33.08 mW of Liberty power and 35.00 mW of the
+macro power in the drop  68.01 mW (e)            33.01 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              99.4 mW (e)             workload run at TT, mode func
+total power              97.85 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
 B0 timing:
@@ -161,10 +161,10 @@ B0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +27.1 ps at SS (e)       +5,500.8 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +5.5 ps at FF (e)        +5.7 ps at FF (e)        0, with 10 ps of uncertainty
-signal slew      103.8 ps at SS           103.8 ps at SS           110 ps
-capacitance      6.67 fF                  6.67 fF                  23.04 fF (Liberty)
+setup WNS        +95.5 ps at SS (e)       +5,605.6 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +5.1 ps at FF (e)        +5.1 ps at FF (e)        0, with 10 ps of uncertainty
+signal slew      103.2 ps at SS           103.2 ps at SS           110 ps
+capacitance      7.27 fF at FF            7.27 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
@@ -173,13 +173,13 @@ B0 drop:
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 10.66 mV, 1.52%  2%     ``u_mode.u_pred_current.u_ram``, (5.20, 106.80) um
+VDD drop                 12.35 mV, 1.76%  2%     ``u_matcher.u_head1.u_ram``, (173.40, 271.30) um
                          (e)
-VSS drop                 6.85 mV, 0.98%   2%     ``u_matcher.u_head0.u_ram``, (152.08, 283.34) um
+VSS drop                 8.92 mV, 1.27%   2%     ``clkbuf_6_38__f_core_clk``, (84.78, 132.84) um
                          (e)
-macro power in the drop  68.08 mW (e)            33.08 mW of Liberty power and 35.00 mW of the
+macro power in the drop  68.01 mW (e)            33.01 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              99.4 mW (e)             workload run at TT, mode func
+total power              97.85 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
-The B0 drop equals A0's to the last digit shown, because the ECO's 20 buffers add 0.2 uW. The ECO touched 0.015% of the instances (limit 3%), and hold buffers take 1.89% of the standard-cell area (limit 10%), which only the ECO script measures.
+The B0 drop equals A0's to the last digit shown, because the ECO's three buffers add almost no power. The ECO touched 0.003% of the instances (limit 3%), and hold buffers take 2.24% of the standard-cell area (limit 10%), which only the ECO script measures.
