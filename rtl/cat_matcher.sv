@@ -358,10 +358,21 @@ module cat_matcher
   end
 
   // stage 2 and 3 work within the interval
+  // The done register and the advance each take a cycle, so the work must be done by two cycles
+  // before the interval ends for the next advance to come BLOCK_INTERVAL cycles after this one.
+  localparam int LAST_WORK_CYCLE = BLOCK_INTERVAL - 2;
+
   always_ff @(posedge clk) begin
-    if (blk_s2.valid & (elapsed == ELAPSED_W'(BLOCK_INTERVAL))) begin
+    if (blk_s2.valid & (elapsed == ELAPSED_W'(LAST_WORK_CYCLE))) begin
       assert (parse_done)
-      else $error("parse of block %0d not done %0d cycles after its advance", blk_s2.number, BLOCK_INTERVAL);
+      else $error("parse of block %0d not done %0d cycles after its advance", blk_s2.number, LAST_WORK_CYCLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blk_s3.valid & (elapsed == ELAPSED_W'(LAST_WORK_CYCLE))) begin
+      assert (insert_done)
+      else $error("inserts of block %0d not done %0d cycles after its advance", blk_s3.number, LAST_WORK_CYCLE);
     end
   end
 
