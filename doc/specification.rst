@@ -203,9 +203,25 @@ At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixe
 
 The string matcher's stage 2 must also end within the interval for any content, and its bound follows from the budgets and the lookup schedule. Cycles count from the advance. The string at ``p`` is read from head bank ``p[0]`` in cycle ``floor(p / 2) + 1``, and its entry reaches the parse in cycle ``floor(p / 2) + 5``, so entries arrive two positions a cycle and the parse never waits on a bank. The parse is a chain of dependent steps, because the next position depends on the length of the last match. A match on a lookup entry takes 6 cycles from its start to the next start, a match reached through one link 9, each further link 2 more and each further beat 1 more. Positions without a usable entry are skipped in the scan. With 6 links and 8 beats a block holds at most eight compared matches, which take at most 8 x 6 + 6 x 3 = 66 cycles. Eight four-pixel matches fit only from ``p = 32`` on, whose entry is in the parse at cycle 21, so the worst parse has ``MAX_LINKS`` = 1, no usable entry below ``p = 32``, six matches through one link and two direct ones. Its last match is decided at cycle 85 and stage 2 is done at cycle 88. An earlier first match leaves the same work with less wait, and a later one fewer matches (``p = 36`` gives 83). Compares and walks that end without a match cost less per link or beat than matches do.
 
-The inserts of block ``n - 1`` start once both banks have served the lookups of block ``n``, which is by cycle 31. Every merged access takes one read, one write and two cycles of the head update engine, so 16 accesses take 32 cycles, and with the engine's pipeline they end by cycle 69 when the reconstruction is in. When the last reconstruction word reaches the inserts in cycle ``W``, they end by ``W + 30``. ``W`` is set by the mode decision in stage 3 and is not bounded by the matcher. It was at most 65 over the testbench runs, which bounds the inserts of those runs by cycle 95, but a block whose reconstruction comes later and whose last strings need many accesses could pass 96. This is an open finding of the design review (D-9).
+The inserts of block ``n - 1`` start once both banks have served the lookups of block ``n``, which is by cycle 31. Every merged access takes one read, one write and two cycles of the head update engine, so 16 accesses take 32 cycles, and with the engine's pipeline they end by cycle 69 if the reconstruction is in by then. Otherwise they end by ``W + 30``, where ``W`` is the cycle in which the last reconstruction word reaches the inserts. The 30 cycles hold the insert budget: string 0 always opens an access, the other 15 can all come with the last four words, and the tail is longest when those words arrive in consecutive cycles (29 cycles when they arrive in pairs). The chain walk can hold a chain write only while the parse runs, which is over by cycle 88.
 
-The testbench measures 88 cycles on the workload and 92 cycles on a frame built as the worst parse (``predictor`` run, 49 blocks of that content), against 96. An assertion in the matcher fails when the parse of a block is not done 96 cycles after its advance. The interval ends two cycles after the parse (the matcher's done register and the advance), so the assertion would let a parse of 95 cycles stretch an interval to 97. The coded result does not depend on any of these cycle counts, because every bound is a count.
+``W`` follows from the reconstruction's eight block buffer reads, which wait for every client of higher priority, and from its history writes, which wait for compare beats:
+
+=============== ========================================================= =====================
+requester       accesses in one interval                                  effect on ``W``
+=============== ========================================================= =====================
+mode decision   up to 32 predictor reads, decision by cycle 40            none, row 1 is later
+palette unit    8 seeding and 32 pass reads, block buffer priority 1      part of the 63 below
+input           8 writes (15 after an input stall), priority 2            part of the 63 below
+matcher fetch   16 reads from cycle 1, priority 3                         part of the 63 below
+packer          block buffer priority 5, below the reconstruction         none
+compare beats   a word waits while a beat reads its history bank, and     ``R``, at most 2
+                claims the bank after its first refusal                   cycles a word
+=============== ========================================================= =====================
+
+With the input always valid and the output always ready, the palette unit starts at the advance and is never refused, the input writes its rows at a fixed pace and the matcher's reads start in cycle 1, so their grants depend only on the cycle and not on the content. The reconstruction's rows are then granted by cycles 38, 41, 43, 47, 49, 53, 55 and 58, and ``W = 63 + R``, where ``R`` counts the cycles that the write-back loses to compare beats on the path to the last word. The inserts end by cycle ``93 + R`` and must end by cycle 94. The beat budget does not bound ``R``, because beats for positions read ahead of a match are not counted in it. The testbench's worst ``W`` is 65 (``R`` = 2). A block whose last 15 insert requests fall on separate head words, behind a block built as the worst parse, ends its inserts in cycle 94 with ``W`` = 65, which is an interval of exactly 96 cycles. After an input stall, the next interval takes up to 15 input writes, and the palette unit, which reads its seeds only once the block is complete, ends in cycle 100 instead of 87. With the same content ``W`` was then 80 and the inserts ended in cycle 108, 8 cycles after the palette unit. The end of the inserts is therefore not bounded within the interval. This is an open finding of the design review (D-9).
+
+The testbench measures 88 cycles on the workload and 92 cycles on a frame built as the worst parse (``predictor`` run, 49 blocks of that content), against 96. The matcher's done register and the advance take a cycle each, so the parse and the inserts must be done in cycle 94 for the next advance to come in cycle 96. Assertions in the matcher fail when either is not done by then. The coded result does not depend on any of these cycle counts, because every bound is a count.
 
 The frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
 
