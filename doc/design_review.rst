@@ -204,6 +204,6 @@ The change for D-3 (mirrored head banks, lookups by position parity, one insert 
    * - D-9
      - The inserts end by ``W + 30``, where ``W`` is the cycle of the last reconstruction word, and ``W`` is set by the mode decision, which reads the block buffer at the lowest priority and is refused while a compare reads the history bank. The testbench's worst ``W`` is 65 (inserts done by 95), but no run combines a late reconstruction with a block whose last strings need many accesses, and nothing in the matcher bounds ``W``. The stage 2 assertion checks the parse at cycle 96, while the interval ends two cycles after the parse.
      - medium
-     - Open. A bound on ``W`` in stage 3, or an insert budget counted from ``W``, and an assertion at cycle 94 are the candidate fixes.
-     - none yet
+     - Open. The assertions now check the parse and the inserts at cycle 94. With the input always valid and the output always ready, the block buffer grants ahead of the reconstruction do not depend on the content, so ``W = 63 + R``, where ``R`` is the cycles that the write-back loses to compare beats (at most two a word, and not bounded by the beat budget), and the inserts end by ``93 + R``. A block whose last 15 insert requests fall on separate head words, behind a worst-case parse, ends them in cycle 94 (``W`` = 65), an interval of exactly 96 with no margin. After an input stall the next interval takes 15 input writes, and the same content ended the inserts in cycle 108 (``W`` = 80), 8 cycles after the palette unit. A bound on ``R`` or an earlier reconstruction is still needed.
+     - assertions at cycle 94 in every testbench run, which pass. No testbench run holds the content above.
 
