@@ -91,3 +91,20 @@ Not run
 
 CI runs no layout stage after placement. The clock tree, routing, the whole sign-off, the layout
 checks and the scan-shift simulation run in ``make signoff``, outside CI.
+
+With the new interface stimulus and the matcher frames that catch five mutants, CI ran on a fresh
+clone of commit d0a41fb (the testbench and cases of the release, without the assertions at cycle 94)
+beside a ``make signoff`` on eight threads, and passed all eight steps in 16 minutes 33 seconds:
+
+================  ============================  ======  ======
+Step              Target                        Time    Result
+================  ============================  ======  ======
+cases             ``check-cases``               6 s     PASS
+signoff           ``signoff-ci``                482 s   PASS
+flow              ``synth floorplan place``     86 s    PASS
+check-placed      ``check-placed``              3 s     PASS
+equiv             ``equiv``                     25 s    PASS
+early             ``early``                     379 s   PASS
+check-floorplan   ``check-floorplan``           6 s     PASS
+xcheck            ``xcheck``                    1 s     PASS
+================  ============================  ======  ======
