@@ -86,12 +86,6 @@ The mutants take most of the signoff step. The flow, the early sign-off and the 
 four threads, beside a sign-off run of the design rules and the B0 work on the same machine, so the
 times are an upper bound.
 
-Not run
--------
-
-CI runs no layout stage after placement. The clock tree, routing, the whole sign-off, the layout
-checks and the scan-shift simulation run in ``make signoff``, outside CI.
-
 With the new interface stimulus and the matcher frames that catch five mutants, CI ran on a fresh
 clone of commit d0a41fb (the testbench and cases of the release, without the assertions at cycle 94)
 beside a ``make signoff`` on eight threads, and passed all eight steps in 16 minutes 33 seconds:
@@ -108,3 +102,9 @@ early             ``early``                     379 s   PASS
 check-floorplan   ``check-floorplan``           6 s     PASS
 xcheck            ``xcheck``                    1 s     PASS
 ================  ============================  ======  ======
+
+Not run
+-------
+
+CI runs no layout stage after placement. The clock tree, routing, the whole sign-off, the layout
+checks and the scan-shift simulation run in ``make signoff``, outside CI.
