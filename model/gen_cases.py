@@ -212,7 +212,7 @@ def predictor_frames():
     close = [paper] * 64
     close[7] = random_color(rng)
     return [((48, 3, 7), blocks), ((48, 480, 3), [[ink] * 64, [ink] * 64, [paper] * 64, [ink] * 64, close]),
-            slow_frame(rng)]
+            slow_frame(rng), packer_frame(random.Random(PACKER_SEED))]
 
 
 def map_bits(block):
@@ -265,6 +265,7 @@ def predictor_check(results, frames):
             "predictor has no palette block within eight bits of its string bits with map bit 3 clear")
 
     slow_check(results[2], frames[2][0])
+    packer_check(results[3])
 
 
 # slowest parse
@@ -275,7 +276,7 @@ SLOW_FRAME_BLOCKS = 56
 # Eight four-pixel targets fill pixels 32 to 63 of every slow block. The first six targets are hidden
 # behind a decoy with another check, so each is reached through one link, and the last two are found
 # on their lookups once the links are spent.
-def slow_frame(rng):
+def slow_targets(rng):
     targets = []
     reserved = set()
     while len(targets) < 8:
@@ -289,9 +290,19 @@ def slow_frame(rng):
         decoy = list(target)
         decoy[0] ^= rng.randint(1, 15) << 10
         decoys.append(decoy)
+    setups = [targets[:4], targets[4:], decoys[:4], decoys[4:], []]
+    return targets, setups, reserved
+
+
+def inserted_buckets(block):
+    plan = model.Encoder().insert_plan(block)
+    return {model.head_bucket(plan.hashes[q]) for q in plan.carried}
+
+
+def slow_frame(rng):
+    targets, setups, reserved = slow_targets(rng)
 
     # a block sees the inserts of the blocks up to two before it
-    setups = [targets[:4], targets[4:], decoys[:4], decoys[4:], []]
     blocks = []
     inserted = []
     for n in range(SLOW_FRAME_BLOCKS):
@@ -300,8 +311,7 @@ def slow_frame(rng):
             block = seeded_block(rng, setups[n], reserved)
         else:
             block = slow_block(rng, targets, taken | reserved)
-        plan = model.Encoder().insert_plan(block)
-        inserted.append({model.head_bucket(plan.hashes[q]) for q in plan.carried})
+        inserted.append(inserted_buckets(block))
         blocks.append(block)
     return (48, 480, 1), blocks
 
@@ -350,6 +360,48 @@ def slow_check(result, config):
     require(shaped == list(range(5, len(blocks))),
             "slow frame blocks %s do not have 32 empty lookups, then six matches of four through one link "
             "and two direct ones" % sorted(set(range(5, len(blocks))) - set(shaped)))
+
+
+# packer
+
+PACKER_SEED = 7
+PACKER_FRAME_BLOCKS = 60
+
+
+# Pixels 0 to 44 are one color and pixels 45 to 63 are new, so the block is palette-coded with escapes
+# in its last three rows. Strings 45 to 60 are steered onto head words of their own, and no string
+# touches a bucket of the slow frame's setup blocks.
+def burst_block(rng, reserved):
+    while True:
+        block = [random_color(rng)] * 45 + [random_color(rng) for _ in range(19)]
+        words = rng.sample(range(256), 16)
+        for q in reversed(range(45, model.STRINGS)):
+            steer(block, q, hash_on_word(rng, words[q - 45]))
+        if not any(model.head_bucket(model.string_hash(block, q)) in reserved for q in range(model.STRINGS)):
+            return block
+
+
+# Burst blocks alternate with the blocks of a slow frame, so the reconstruction of a burst block shares
+# the block buffer with the packing of a string block of eight literal rows.
+def packer_frame(rng):
+    _, slow = slow_frame(rng)
+    reserved = set().union(*(inserted_buckets(block) for block in slow[:5]))
+    blocks = list(slow[:5])
+    for block in slow[5:]:
+        blocks += [burst_block(rng, reserved), block]
+    return (0, 480, 1), blocks[:PACKER_FRAME_BLOCKS]
+
+
+def packer_check(result):
+    blocks = result.blocks
+    require(len(blocks) >= 49, "packer frame needs at least 49 blocks")
+    for block in blocks[5:]:
+        if block.number % 2:
+            require(block.mode == "palette" and sum(block.palette.escapes[45:]) >= 16,
+                    "packer frame block %d is not a palette block with a burst of escapes" % block.number)
+        else:
+            require(block.mode == "string" and sum(t.pixel is not None for t in block.tokens) >= 32,
+                    "packer frame block %d is not a string block of at least 32 literals" % block.number)
 
 
 # matcher
