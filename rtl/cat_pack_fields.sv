@@ -84,6 +84,7 @@ module cat_pack_fields
   logic               at_match;
   logic               row_ready;
   logic               row_behind;
+  logic               row_finished;
   logic               two_literals;
   logic [2:0]         literal_next;
   logic [PIXEL_W-1:0] literal_pixel1;
@@ -200,6 +201,7 @@ module cat_pack_fields
     literal_pixel1 = head_data[30*token_position[2:0] +: 30];
     literal_next   = token_position[2:0] + 3'd1;
     literal_pixel2 = head_data[30*literal_next +: 30];
+    row_finished   = row_ready && !at_match && ((token_position[2:0] == 3'd7) || (two_literals && (literal_next == 3'd7)));
   end
 
   always_comb begin
@@ -208,7 +210,7 @@ module cat_pack_fields
       if (phase == P_ESCAPE) begin
         pop = head_valid && (escape_rest == '0);
       end else if (phase == P_TOKEN) begin
-        pop = row_behind;
+        pop = row_behind || row_finished;
       end
     end
   end

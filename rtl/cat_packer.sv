@@ -62,7 +62,10 @@ module cat_packer
   // the whole packer waits while the queue is full
   assign stall = queue_full && align_valid;
 
-  cat_row_fetch u_rows (
+  // four entries, so the last rows are read before the palette unit's pass reads
+  cat_row_fetch #(
+    .DEPTH (4)
+  ) u_rows (
     .clk        (clk),
     .rst        (rst),
     .start      (begin_block),
@@ -153,6 +156,39 @@ module cat_packer
       end else if (block_end) begin
         done <= 1'b1;
       end
+    end
+  end
+
+  // work within the interval
+  // The done register and the advance each take a cycle, so a block must end by two cycles before
+  // the interval ends. Blocks that met a full output queue are left out.
+  localparam int LAST_WORK_CYCLE = BLOCK_INTERVAL - 2;
+  localparam int ELAPSED_W = $clog2(BLOCK_INTERVAL + 1);
+
+  logic [ELAPSED_W-1:0] elapsed;
+  logic                 stalled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elapsed <= '1;
+      stalled <= 1'b0;
+    end else if (advance) begin
+      elapsed <= ELAPSED_W'(1);
+      stalled <= 1'b0;
+    end else begin
+      if (elapsed != '1) begin
+        elapsed <= elapsed + ELAPSED_W'(1);
+      end
+      if (stall) begin
+        stalled <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blk.valid & ~stalled & (elapsed == ELAPSED_W'(LAST_WORK_CYCLE))) begin
+      assert (done | block_end)
+      else $error("packer block %0d not done %0d cycles after its advance", blk.number, LAST_WORK_CYCLE);
     end
   end
 

@@ -1,5 +1,8 @@
 module cat_row_fetch
   import cataract_pkg::*;
+#(
+  parameter int DEPTH = 2
+)
 (
   input  logic                   clk,
   input  logic                   rst,
@@ -18,17 +21,20 @@ module cat_row_fetch
   output logic                   idle
 );
 
-  logic [7:0]                  rows_left;
-  logic [2:0]                  slot_held;
-  logic [2:0]                  next_row;
-  logic [1:0]                  allocated;
-  logic                        alloc_pointer;
-  logic                        fill_pointer;
-  logic                        head_pointer;
-  logic [1:0]                  entry_valid;
-  logic [1:0][2:0]             entry_row;
-  logic [1:0][BBUF_DATA_W-1:0] entry_data;
-  logic                        granted;
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [7:0]                      rows_left;
+  logic [2:0]                      slot_held;
+  logic [2:0]                      next_row;
+  logic [COUNT_W-1:0]              allocated;
+  logic [POINTER_W-1:0]            alloc_pointer;
+  logic [POINTER_W-1:0]            fill_pointer;
+  logic [POINTER_W-1:0]            head_pointer;
+  logic [DEPTH-1:0]                entry_valid;
+  logic [DEPTH-1:0][2:0]           entry_row;
+  logic [DEPTH-1:0][BBUF_DATA_W-1:0] entry_data;
+  logic                            granted;
 
   // lowest row still to be read
   always_comb begin
@@ -40,14 +46,14 @@ module cat_row_fetch
     end
   end
 
-  assign rd_req  = (rows_left != '0) && (allocated != 2'd2);
+  assign rd_req  = (rows_left != '0) && (allocated != COUNT_W'(DEPTH));
   assign rd_addr = {slot_held, next_row};
   assign granted = rd_req && rd_gnt;
 
   assign head_valid = entry_valid[head_pointer];
   assign head_row   = entry_row[head_pointer];
   assign head_data  = entry_data[head_pointer];
-  assign idle       = (rows_left == '0) && (allocated == 2'd0);
+  assign idle       = (rows_left == '0) && (allocated == '0);
 
   // request and entry bookkeeping
   always_ff @(posedge clk) begin
@@ -65,20 +71,20 @@ module cat_row_fetch
         rows_left[next_row] <= 1'b0;
       end
 
-      allocated <= allocated + 2'(granted) - 2'(pop);
+      allocated <= allocated + COUNT_W'(granted) - COUNT_W'(pop);
 
       if (granted) begin
-        alloc_pointer <= ~alloc_pointer;
+        alloc_pointer <= alloc_pointer + POINTER_W'(1);
       end
 
       if (rd_valid) begin
         entry_valid[fill_pointer] <= 1'b1;
-        fill_pointer              <= ~fill_pointer;
+        fill_pointer              <= fill_pointer + POINTER_W'(1);
       end
 
       if (pop) begin
         entry_valid[head_pointer] <= 1'b0;
-        head_pointer              <= ~head_pointer;
+        head_pointer              <= head_pointer + POINTER_W'(1);
       end
     end
   end
