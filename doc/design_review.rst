@@ -207,3 +207,8 @@ The change for D-3 (mirrored head banks, lookups by position parity, one insert 
      - Open. The assertions now check the parse and the inserts at cycle 94. With the input always valid and the output always ready, the block buffer grants ahead of the reconstruction do not depend on the content, so ``W = 63 + R``, where ``R`` is the cycles that the write-back loses to compare beats (at most two a word, and not bounded by the beat budget), and the inserts end by ``93 + R``. A block whose last 15 insert requests fall on separate head words, behind a worst-case parse, ends them in cycle 94 (``W`` = 65), an interval of exactly 96 with no margin. After an input stall the next interval takes 15 input writes, and the same content ended the inserts in cycle 108 (``W`` = 80), 8 cycles after the palette unit. A bound on ``R`` or an earlier reconstruction is still needed.
      - assertions at cycle 94 in every testbench run, which pass. No testbench run holds the content above.
 
+   * - D-10
+     - The packer reads its rows at the lowest block buffer priority and kept two rows in flight, requesting row ``r`` only once row ``r - 2`` had left. On a frame of burst blocks (flat to pixel 44, the strings from 45 on steered onto separate head words) between worst-parse blocks, the last two rows of a string-coded block missed the free cycles before the palette unit's pass reads (68 to 84), and the block ended in cycle 96, an interval of 98 cycles against 96. Blocks 0 to 3 of the earlier worst-case frame already ended the packer in cycle 98, outside the blocks that the interval figure measures.
+     - high
+     - The packer keeps four rows in flight and releases a literal row with its last field pair. A block now ends by cycle 86 when all its rows are literals, and by cycle 93 at worst over the grant patterns seen and every layout of matches, which leaves one cycle. An assertion in the packer fails when a block that met no full output queue has not ended by cycle 94. The change is timing only, and every expected bitstream stays as it was.
+     - testbench run ``predictor`` (last frame, interval figure 96; 98 before the change), packer assertion in every run

@@ -219,9 +219,11 @@ compare beats   a word waits while a beat reads its history bank, and     ``R``,
                 claims the bank after its first refusal                   cycles a word
 =============== ========================================================= =====================
 
-With the input always valid and the output always ready, the palette unit starts at the advance and is never refused, the input writes its rows at a fixed pace and the matcher's reads start in cycle 1, so their grants depend only on the cycle and not on the content. The reconstruction's rows are then granted by cycles 38, 41, 43, 47, 49, 53, 55 and 58, and ``W = 63 + R``, where ``R`` counts the cycles that the write-back loses to compare beats on the path to the last word. The inserts end by cycle ``93 + R`` and must end by cycle 94. The beat budget does not bound ``R``, because beats for positions read ahead of a match are not counted in it. The testbench's worst ``W`` is 65 (``R`` = 2). A block whose last 15 insert requests fall on separate head words, behind a block built as the worst parse, ends its inserts in cycle 94 with ``W`` = 65, which is an interval of exactly 96 cycles. After an input stall, the next interval takes up to 15 input writes, and the palette unit, which reads its seeds only once the block is complete, ends in cycle 100 instead of 87. With the same content ``W`` was then 80 and the inserts ended in cycle 108, 8 cycles after the palette unit. The end of the inserts is therefore not bounded within the interval. This is an open finding of the design review (D-9).
+With the input always valid and the output always ready, the palette unit starts at the advance and is never refused, the input writes its rows at a fixed pace and the matcher's reads start in cycle 1, so their grants depend only on the cycle and not on the content. The reconstruction's rows are then granted in about cycles 38, 41, 43, 47, 49, 53, 55 and 58 (the seventh was seen at 57 too), and ``W = 63 + R``, where ``R`` counts the cycles that the write-back loses to compare beats on the path to the last word. The inserts end by cycle ``93 + R`` and must end by cycle 94. The beat budget does not bound ``R``, because beats for positions read ahead of a match are not counted in it. The testbench's worst ``W`` is 65 (``R`` = 2). A block whose last 15 insert requests fall on separate head words, behind a block built as the worst parse, ends its inserts in cycle 94 with ``W`` = 65, which is an interval of exactly 96 cycles. After an input stall, the next interval takes up to 15 input writes, and the palette unit, which reads its seeds only once the block is complete, ends in cycle 100 instead of 87. With the same content ``W`` was then 80 and the inserts ended in cycle 108, 8 cycles after the palette unit. The end of the inserts is therefore not bounded within the interval. This is an open finding of the design review (D-9).
 
-The testbench measures 88 cycles on the workload and 92 cycles on a frame built as the worst parse (``predictor`` run, 49 blocks of that content), against 96. The matcher's done register and the advance take a cycle each, so the parse and the inserts must be done in cycle 94 for the next advance to come in cycle 96. Assertions in the matcher fail when either is not done by then. The coded result does not depend on any of these cycle counts, because every bound is a count.
+The packer reads the rows that it needs (every row of a string-coded block, and the rows with escapes of a palette-coded one) at the lowest block buffer priority. With the input always valid, the palette unit, the input and the matcher's reads leave it and the reconstruction only some cycles up to 67, and the palette unit's pass reads then hold the block buffer in nearly every cycle from 68 to 84. A worst block is one header field, 64 literals or escapes at two fields a cycle and an end field. A literal row feeds four cycles of fields, and the packer ends a block five cycles after it releases the last row, whose data is usable three cycles after its grant. The packer therefore keeps four rows in flight, so that row ``r`` is requested as soon as row ``r - 4`` is released, and releases a literal row in the cycle of its last field pair. All its rows are then read before cycle 68 in the common grant pattern, and an all-literal block ends in cycle 86. A search over the grant patterns seen in the testbench, with the reconstruction's reads placed in any free cycles, and over the layouts of matches found cycle 93 at worst, one cycle inside the 94 that the interval allows. With only two rows in flight the last rows missed cycle 67 and waited for the pass reads, and a frame of burst blocks between worst-parse blocks ended the packer in cycle 96, an interval of 98 cycles (design review D-10).
+
+The testbench measures 88 cycles on the workload and 96 cycles on the constructed worst case (``predictor`` run, last frame), against 96. That frame alternates blocks built as the worst parse with blocks whose last strings need 16 insert accesses, and its figure is set by the inserts' end in cycle 94 (D-9). The matcher's done register and the advance take a cycle each, so the parse and the inserts must be done in cycle 94 for the next advance to come in cycle 96. Assertions in the matcher fail when either is not done by then, and one in the packer fails when a block that met no full output queue has not ended by then. The coded result does not depend on any of these cycle counts, because every bound is a count.
 
 The frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
 
