@@ -255,7 +255,7 @@ Floorplan
 
 The outline is a rectangle whose height is 1.6 times its width, so the south edge is the short one, at 53% utilization (cells, taps and macros over the core) on the routed layout. The outline was first computed from the synthesized netlist: the synthesized cell area plus the growth of the scan swap, times 1.20 for the clock tree, hold and repair buffers, plus taps and the 11,524 um2 of macros, divided by 0.53. Since each freeze, ``flow/floorplan.tcl`` sets the frozen die and reports the utilization that the measured growth (1.13 now) predicts. The first synthesis at LANES = 4 gave 15,395 um2 of cells (108,000 cells, twice the plan's estimate of 50,000), which set a core of 195.4 x 312.7 um in a die of 199.7 x 317.0 um, against the plan's 156 x 250 um. The region table of the plan is scaled to the core.
 
-The string matcher's schedule changed after the first freeze, and the outline was frozen again on the new netlist: 53% of its routed area (about 27,600 um2 of cells, taps and macros) at 1.6:1 is a die of 183.924 x 294.300 um (54,129 um2, 3,406 sites by 1,090 rows, 0.01% off 1.6:1) around a core of 179.604 x 289.980 um. The die is set on the site and row grid, so the outline checks hold its ratio to 0.1% (one row of its height) and its utilization to 53% within one point. A floorplan that stood the ten matcher banks in two full-height columns around one channel met setup at the earlier, larger die, but a column of two history banks and three tables is 294 um tall and does not fit the 290 um core that 53% gives the smaller netlist (``runs/outline-53.rst``). The region table below is scaled to the core.
+The string matcher's schedule changed after the first freeze, and the outline was frozen again on the new netlist at a die of 183.924 x 294.300 um. The packer's row queue (design review D-10) then added about 900 cells and 490 registers, which took that outline to 54.5% routed, so the outline was frozen once more: 53% of the routed area (about 28,360 um2 of cells, taps and macros) at 1.6:1 is a die of 186.246 x 298.080 um (55,516 um2, 3,449 sites by 1,104 rows, 0.03% off 1.6:1) around a core of 181.926 x 293.760 um. The die is set on the site and row grid, so the outline checks hold its ratio to 0.1% (one row of its height) and its utilization to 53% within one point. A floorplan that stood the ten matcher banks in two full-height columns around one channel met setup at the earlier, larger die, but a column of two history banks and three tables is 294 um tall and does not fit the 290 um core that 53% gives the smaller netlist (``runs/outline-53.rst``). The region table below is scaled to the core.
 
 ============= ============================ ====================================================
 region        place                        contents
