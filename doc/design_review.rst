@@ -210,5 +210,5 @@ The change for D-3 (mirrored head banks, lookups by position parity, one insert 
    * - D-10
      - The packer reads its rows at the lowest block buffer priority and kept two rows in flight, requesting row ``r`` only once row ``r - 2`` had left. On a frame of burst blocks (flat to pixel 44, the strings from 45 on steered onto separate head words) between worst-parse blocks, the last two rows of a string-coded block missed the free cycles before the palette unit's pass reads (68 to 84), and the block ended in cycle 96, an interval of 98 cycles against 96. Blocks 0 to 3 of the earlier worst-case frame already ended the packer in cycle 98, outside the blocks that the interval figure measures.
      - high
-     - The packer keeps four rows in flight and releases a literal row with its last field pair. A block now ends by cycle 86 when all its rows are literals, and by cycle 93 at worst over the grant patterns seen and every layout of matches, which leaves one cycle. An assertion in the packer fails when a block that met no full output queue has not ended by cycle 94. The change is timing only, and every expected bitstream stays as it was.
+     - The packer keeps four rows in flight and releases a literal row with its last field pair. A block now ends by cycle 86 when all its rows are literals, and by cycle 93 at worst over the grant patterns seen and every layout of matches, which leaves one cycle. An assertion in the packer fails when a block that met no full output queue has not ended by cycle 94. The change is timing only, and every expected bitstream stays as it was. Its two extra rows of 240 bits (about 900 cells) took the routed layout to 54.5%, so the outline was frozen again at 53% (a die of 186.246 x 298.080 um). Giving the reconstruction and the packer priority over the matcher's reads instead, which costs no area, delayed the lookups and failed the parse assertion.
      - testbench run ``predictor`` (last frame, interval figure 96; 98 before the change), packer assertion in every run
