@@ -13,14 +13,14 @@ Inside the block both trees are built to one insertion delay. The mean clock arr
 ========= ======== ======== ========
 clock     SS       TT       FF
 ========= ======== ======== ========
-core_clk  362.4 ps 257.6 ps 198.0 ps
-cfg_clk   380.6 ps 267.2 ps 201.3 ps
+core_clk  394.8 ps 279.7 ps 214.2 ps
+cfg_clk   408.9 ps 285.9 ps 214.0 ps
 ========= ======== ======== ========
 
 The top can rely on the following:
 
 - At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On both revisions the worst pair is 21.1 ps apart (SS, func, from ``u_config.row_blocks[5]`` to ``u_ctrl.frame_cfg[8]``).
-- The port registers of each interface are clocked within 10 ps of their clock's mean arrival at every corner (9.1 ps at worst, core_clk at FF).
+- The port registers of each interface are clocked within 8 ps of their clock's mean arrival at every corner in func (7.4 ps at worst), and within 12 ps in shift (11.7 ps).
 - The clock-pin slew is at most 62.3 ps at every pin of both trees (SS, func), against 80 ps.
 
 Resets
@@ -59,7 +59,7 @@ Power
 
 The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Signals use M2 to M7 only. The block's grid covers most of M8 (1.6 um straps at a 2.7 um pitch), so the top may route over the block on M9 between the straps.
 
-The static drop of the sign-off was computed with ideal supplies at the feed points below, in die coordinates (183.924 x 294.300 um, origin at the lower left). It stands for one 16 um bump of each rail every 43.2 um across and 50 um along the straps, the two rails staggered by 25 um, and each bump feeds its strap at three points 7 um apart. The top must feed the straps at these places or more densely.
+The static drop of the sign-off was computed with ideal supplies at the feed points below, in die coordinates (186.246 x 298.080 um, origin at the lower left). It stands for one 16 um bump of each rail every 43.2 um across and 50 um along the straps, the two rails staggered by 25 um, and each bump feeds its strap at three points 7 um apart. The top must feed the straps at these places or more densely.
 
 ===== ===================================== ================================================== ======
 rail  straps (x)                            bump centres along each strap (y)                  points
@@ -73,18 +73,18 @@ The drop of the top's own grid and bumps up to these points adds to the block's,
 Test
 ----
 
-Scan has 16 chains of SDFH flops, stitched by location after placement. Chain ``i`` runs from scan_in[i] to scan_out[i]. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. Chain 0 has 102 flops and the others 1,242 or 1,243 each. A test goes as follows:
+Scan has 16 chains of SDFH flops, stitched by location after placement. Chain ``i`` runs from scan_in[i] to scan_out[i]. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. Chain 0 has 102 flops and the others 1,275 or 1,276 each. A test goes as follows:
 
 1. scan_mode is held high for the whole test. It bypasses both reset synchronizers and holds both resets inactive, because the synchronizer flops are in the chains, so the reset pins have no effect.
-2. To shift, scan_en is set high, which selects every flop's scan input and opens every clock gate. Both clocks run, because chain 0 shifts on cfg_clk, at up to 100 MHz and rising together within 20 ps, as the shift constraints assume. 1,243 edges load or unload the longest chain.
+2. To shift, scan_en is set high, which selects every flop's scan input and opens every clock gate. Both clocks run, because chain 0 shifts on cfg_clk, at up to 100 MHz and rising together within 20 ps, as the shift constraints assume. 1,276 edges load or unload the longest chain.
 3. scan_in may change up to 4 ns after the block's mean clock arrival, and scan_out is valid 4 ns before the next edge.
 
-The flop's QN output inverts, so a chain inverts or not according to its stitching. Chains 4, 8, 12 and 15 invert and the others do not. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on the released layout (18,736 flops, 2,486 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
+The flop's QN output inverts, so a chain inverts or not according to its stitching. Chains 1 to 14 invert, and chains 0 and 15 do not. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on the released layout (19,228 flops, 2,552 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
 
 Revisions
 ---------
 
-B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 3 buffers (2 on slow nets and 1 for hold), rerouted 6 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
+B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 2 buffers on slow nets, no hold buffer, rerouted 4 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
 
 =========== ====================================================================
 object      what stays as in A0
@@ -99,7 +99,7 @@ logic       the function, with only sizes, buffers, inverter pairs, cloned gates
 placement   every cell of A0, none moved or removed
 =========== ====================================================================
 
-The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted its 6 nets. B0's timing models and parasitics are its own.
+The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted its 4 nets. B0's timing models and parasitics are its own.
 
 Views
 -----
