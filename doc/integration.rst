@@ -19,9 +19,9 @@ cfg_clk   408.9 ps 285.9 ps 214.0 ps
 
 The top can rely on the following:
 
-- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On both revisions the worst pair is 21.1 ps apart (SS, func, from ``u_config.row_blocks[5]`` to ``u_ctrl.frame_cfg[8]``).
+- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On both revisions the worst pair is 18.8 ps apart (SS, func, from ``u_config.row_blocks[9]`` to ``u_ctrl.frame_cfg[12]``).
 - The port registers of each interface are clocked within 8 ps of their clock's mean arrival at every corner in func (7.4 ps at worst), and within 12 ps in shift (11.7 ps).
-- The clock-pin slew is at most 62.3 ps at every pin of both trees (SS, func), against 80 ps.
+- The clock-pin slew is at most 68.8 ps at every pin of both trees (SS, func), against 80 ps.
 
 Resets
 ------
@@ -68,7 +68,7 @@ VDD   11.16, 54.36, 97.56, 140.76           30, 80, 130, 180, 230, 280          
 VSS   7.56, 50.76, 93.96, 137.16, 180.36    55, 105, 155, 205, 255                             75
 ===== ===================================== ================================================== ======
 
-The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (1.76% on VDD and 1.27% on VSS, against 2%). The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (about 2.5 mW) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
+The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (1.80% on VDD and 1.10% on VSS, against 2%). The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (about 2.5 mW) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
 
 Test
 ----
@@ -126,34 +126,34 @@ The timing models are written one corner to a session, from constraints without 
 Sign-off results
 ----------------
 
-The tables below come from the whole sign-off runs of A0 and B0 made by ``make signoff`` from a clean checkout for release 1.0 (both SIGNOFF PASS). The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
+The tables below come from the whole sign-off runs of A0 and B0 of the release 1.0 layout (both SIGNOFF PASS), whose summaries ``make handoff`` wrote. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
 
 A0 timing:
 
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +95.5 ps at SS (e)       +5,605.6 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +10.1 ps at FF (e)       +10.1 ps at FF (e)       0, with 5 ps of uncertainty
-signal slew      106.3 ps at SS           106.3 ps at SS           150 ps
-capacitance      7.27 fF at FF            7.27 fF at FF            23.04 fF (Liberty)
+setup WNS        +35.3 ps at SS (e)       +5,660.9 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +8.2 ps at FF (e)        +8.2 ps at FF (e)        0, with 5 ps of uncertainty
+signal slew      107.1 ps at SS           107.1 ps at SS           150 ps
+capacitance      7.17 fF at FF            7.17 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The worst setup endpoint in func is a distance register of the palette unit (``u_palette.g_lane[1].u_lane.g_distance[6].u_sad.distance[10]``, from the lane's pixel register), and the worst hold endpoint at FF is a scan input inside the matcher's lookup (``u_matcher.u_lookup.data_check[4]``). The worst port path for hold runs from s_axis_tdata[112] into the input's landing register (+15.2 ps at SS).
+The worst setup endpoint in func is a request group register of the matcher's insert engine (``u_matcher.u_insert.groups[3]``), fed from the reconstruction's write-back pixels, and the worst hold endpoint at FF is a scan input between two registers of a chain bank's read data (``u_matcher.u_chain0.rdata[37]``).
 
 A0 drop:
 
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 12.35 mV, 1.76%  2%     ``u_matcher.u_head1.u_ram``, (173.40, 271.30) um
+VDD drop                 12.63 mV, 1.80%  2%     ``u_matcher.u_head1.u_ram``, (175.73, 275.09) um
                          (e)
-VSS drop                 8.92 mV, 1.27%   2%     ``clkbuf_6_38__f_core_clk``, (84.78, 132.84) um
+VSS drop                 7.72 mV, 1.10%   2%     a row end cap at the north edge, (154.44, 295.92) um
                          (e)
-macro power in the drop  68.01 mW (e)            33.01 mW of Liberty power and 35.00 mW of the
+macro power in the drop  68.05 mW (e)            33.05 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              97.85 mW (e)            workload run at TT, mode func
+total power              98.65 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
 B0 timing:
@@ -161,10 +161,10 @@ B0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +95.5 ps at SS (e)       +5,605.6 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +5.1 ps at FF (e)        +5.1 ps at FF (e)        0, with 10 ps of uncertainty
-signal slew      103.2 ps at SS           103.2 ps at SS           110 ps
-capacitance      7.27 fF at FF            7.27 fF at FF            23.04 fF (Liberty)
+setup WNS        +35.3 ps at SS (e)       +5,660.9 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +3.2 ps at FF (e)        +3.2 ps at FF (e)        0, with 10 ps of uncertainty
+signal slew      107.1 ps at SS           107.1 ps at SS           110 ps
+capacitance      7.17 fF at FF            7.17 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
@@ -173,13 +173,13 @@ B0 drop:
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 12.35 mV, 1.76%  2%     ``u_matcher.u_head1.u_ram``, (173.40, 271.30) um
+VDD drop                 12.63 mV, 1.80%  2%     ``u_matcher.u_head1.u_ram``, (175.73, 275.09) um
                          (e)
-VSS drop                 8.92 mV, 1.27%   2%     ``clkbuf_6_38__f_core_clk``, (84.78, 132.84) um
+VSS drop                 7.72 mV, 1.10%   2%     a row end cap at the north edge, (154.44, 295.92) um
                          (e)
-macro power in the drop  68.01 mW (e)            33.01 mW of Liberty power and 35.00 mW of the
+macro power in the drop  68.05 mW (e)            33.05 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              97.85 mW (e)            workload run at TT, mode func
+total power              98.65 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
-The B0 drop equals A0's to the last digit shown, because the ECO's three buffers add almost no power. The ECO touched 0.003% of the instances (limit 3%), and hold buffers take 2.24% of the standard-cell area (limit 10%), which only the ECO script measures.
+The B0 drop equals A0's to the last digit shown, because the ECO's two buffers add almost no power. The ECO touched 0.002% of the instances (limit 3%), and hold buffers take 2.09% of the standard-cell area (limit 10%), which only the ECO script measures.
