@@ -51,6 +51,12 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``outline-53``, 53%, draw 2         GDS             +87.9 ps   0           +8.5 ps   0         n/a    15,979 um2
 ``signoff-53``, whole run           sign-off        +95.5 ps   0           +10.1 ps  0         0      15,979 um2
 ``signoff-53``, B0 ECO on A0        sign-off        +95.5 ps   0           +5.1 ps   0         0      15,979 um2
+``release-1.0``, commit defb373     sign-off        +95.5 ps   0           +10.1 ps  0         0      15,979 um2
+``packer-queue``, old outline       GDS             +73.1 ps   0           +7.8 ps   0         n/a    16,610 um2
+``packer-queue``, new, draw 1       GDS             +25.6 ps   0           +8.0 ps   0         n/a    16,213 um2
+``packer-queue``, new, draw 2       GDS             +30.5 ps   0           +10.3 ps  0         n/a    16,456 um2
+``packer-queue``, whole run         sign-off        +35.3 ps   0           +8.2 ps   0         0      16,456 um2
+``packer-queue``, B0 ECO on A0      sign-off        +35.3 ps   0           +3.2 ps   0         0      16,456 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.

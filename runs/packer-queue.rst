@@ -76,3 +76,39 @@ synthesis estimate, worst slack        -178 ps          -93 ps
 =====================================  ===============  ===============
 
 The synthesis estimate is taken before any repair by fan-out wires alone.
+
+Sign-off
+--------
+
+The layout of draw 2 was signed off in the working copy of commit c61a692 in two whole runs with
+``--record``, A0 on four threads and B0 (the unchanged ECO, which added 2 buffers on slow nets)
+on six. Both ended in SIGNOFF PASS, A0 with 28 checks and B0 with 29. A first A0 run beside the B0
+run was stopped by the machine's out-of-memory killer after 20 minutes and run again alone::
+
+  SIGNOFF PASS cataract: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS cataract_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  CHECK clock_slew PASS worst 68.8 ps at clkbuf_2_0_0_core_clk/A, SS func (limit 80 ps)
+  CHECK vt_share PASS 9.5% SLVT, 11412 of 120709 logic cells (fillers, taps and SRAMs not counted) (limit 35%)
+  CHECK outline PASS utilization 52.8% (limit 53 +/- 1%), height to width 1.600, +0.03% off 1.6 (limit 0.1%), die 186.246 x 298.080 um, 55516 um2
+  CHECK clock_skew PASS worst 18.8 ps at SS func, u_config.row_blocks[9]$_DFFE_PP_/CLK to u_ctrl.frame_cfg[12]$_DFFE_PP_/CLK (limit 30 ps)
+  CHECK b0_projection PASS 5 instances to touch (0 nets over 110 ps, 5 endpoints under 10 ps of hold slack), 0.00% of 120722 (limit 3%), hold buffers 2.1% of standard-cell area (limit 10%)
+  SCANSHIFT PASS chains=16 flops=19228 cycles=2552
+
+=====================================  ===============  ===============
+figure                                 old outline      new outline
+=====================================  ===============  ===============
+A0 setup at SS                         +95.5 ps         +35.3 ps
+A0 hold at FF, 5 ps uncertainty        +10.1 ps         +8.2 ps
+B0 hold at FF, 10 ps uncertainty       +5.1 ps          +3.2 ps
+worst signal slew, B0                  104.2 ps         107.1 ps
+drop, VDD and VSS                      1.76%, 1.27%     1.80%, 1.10%
+power, workload at TT                  97.9 mW          98.7 mW
+worst_interval_lanes                   368              384
+mutants, all and control               93%, 70%         97%, 90%
+=====================================  ===============  ===============
+
+The old column is the release run of commit defb373. Setup lost 60 ps, which is the spread of
+earlier draws in the matcher's insert engine rather than the packer, whose paths are not among the
+worst. The interval product of 384 sits exactly at the limit, because the constructed worst case
+ends the inserts in cycle 94 (design review D-9). Mutant percentages include the five kills of the
+new matcher frames.
