@@ -87,7 +87,7 @@ four threads, beside a sign-off run of the design rules and the B0 work on the s
 times are an upper bound.
 
 With the new interface stimulus and the matcher frames that catch five mutants, CI ran on a fresh
-clone of commit d0a41fb (the testbench and cases of the release, without the assertions at cycle 94)
+clone of commit d0a41fb (without the assertions at cycle 94 and the packer's frame)
 beside a ``make signoff`` on eight threads, and passed all eight steps in 16 minutes 33 seconds:
 
 ================  ============================  ======  ======
@@ -102,6 +102,11 @@ early             ``early``                     379 s   PASS
 check-floorplan   ``check-floorplan``           6 s     PASS
 xcheck            ``xcheck``                    1 s     PASS
 ================  ============================  ======  ======
+
+On commit 9d6615a (the packer's row queue, its frame in the ``predictor`` case and the outline frozen
+again), CI ran on a fresh clone beside the release's ``make signoff`` and passed all eight steps in
+15 minutes 37 seconds: cases 3 s, signoff 434 s, flow 89 s, check-placed 3 s, equiv 27 s, early 373 s,
+check-floorplan 5 s and xcheck 0 s.
 
 Not run
 -------
