@@ -75,3 +75,6 @@ and ``ci`` record tests of checks and the CI path, and ``lanes`` compares synthe
 have no row. Nor do ``placement-spread``, which measures where the units lie, and ``matcher-schedule``,
 whose layouts are the ``outline-53`` rows. The ``outline-53`` rows give the overflow after rerouting;
 the first global route's overflow of each is in its record.
+``release-1.0`` records the clean-checkout ``make signoff`` runs: the row is the first, on commit
+defb373, at the outline of the matcher's schedule. The release itself is commit b23050f, whose run
+rebuilt the ``packer-queue`` layout of draw 2 byte for byte and gave the figures of its whole-run rows.

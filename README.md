@@ -6,42 +6,54 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-The string matcher's schedule changed after the first RTL freeze, for design review D-3: both head banks now hold the whole table and each position is looked up in the bank of its parity, so the worst parse takes 88 cycles (about 102 before). The netlist fell from 99,400 to 90,607 synthesized cells, and the outline was frozen again at 1.6:1 and 53% routed: a die of 183.924 x 294.300 um (`die_area_um2` 54,129, limit 58,200) around a core of 179.604 x 289.980 um (`runs/matcher-schedule.rst`, `runs/outline-53.rst`). The picture above shows the units by colour (palette blue, mode decision orange, packer purple, matcher insert red, compare dark green, parse light green, lookup salmon, hashing violet), the macros in white with their pin edge in red, and the pins in yellow.
+Release 1.0 is commit b23050f. `make signoff` ran on a clean checkout of it, with an empty build folder and eight threads, and rebuilt both revisions from the RTL to the GDS: it exited with 0 after 63 minutes, the whole sign-offs of A0 and B0 both ended in SIGNOFF PASS (28 and 29 checks, the record matched), and the layout checks, the scan shift through all 16 chains and the four-state reset check passed (`runs/release-1.0.rst`). Both revisions meet every target of the requirements on a die of 186.246 x 298.080 um (55,516 um2 against the limit of 58,200, height to width 1.6005, 52.8% routed), and every testbench run keeps each block inside 96 cycles, the constructed worst case included.
 
-Revision A0 on the new outline (layout of commit a183686, rebuilt byte for byte by `make final`) passed every check of a whole sign-off run but `record`, whose figures had been recorded for the old layout (`runs/signoff-53.rst`): setup +95.5 ps at SS, hold +10.1 ps at FF, VDD drop 1.76%, VSS 1.27%, DRC clean outside the stock classes. Every record figure was renewed with `--record` afterwards, in two partial runs (size, placement, slack, routing and bench; then bench, goals and constrained, whose goals check failed only because a partial run lacks the figures of the checks left out). **A0 is therefore not yet signed off by one whole run on this commit**; that run, and `make signoff` from a clean checkout, are the next work.
+The picture above shows the units by colour (palette blue, mode decision orange, packer purple, matcher insert red, compare dark green, parse light green, lookup salmon, hashing violet), the macros in white with their pin edge in red, and the pins in yellow.
 
-Revision B0 is **signed off** on the new A0: the unchanged `eco/b0.tcl` adds 3 cells (0.003% of the instances against 3%), hold buffers are 2.24% of the standard-cell area against 10%, and the whole B0 sign-off ended in SIGNOFF PASS (29 checks) with setup +95.5 ps and hold +5.1 ps with B0's 10 ps uncertainty; the clock checks pass on B0 (`runs/signoff-53.rst`).
+Since the sign-off of the previous layout, a frame that loads the block buffer late made the packer overrun the interval (98 cycles), so the packer now keeps four rows in flight (design review D-10, `runs/packer-queue.rst`), and the outline was frozen again for the larger netlist. The testbench now shows every outcome of the interface's table of requests that meet, and five of the eight mutants that survived are now caught.
 
-Release 1.0 is not declared: no `make signoff` from a clean checkout has been run on this commit.
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, both sign-offs, the hand-off views with timing and drop summaries (`make handoff`, tables in the integration notes), and the project's own checks. CI passed all eight steps from a fresh clone of commit 9d6615a in 15.6 minutes (`runs/ci.rst`).
 
-The project's own checks pass on the same A0 layout: clock-pin slew, SLVT share, outline, skew between the clocks, projected B0 change, the scan shift through all 16 chains (18,736 flops) and the four-state reset check.
-
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with the constructed worst case at 92 cycles a block in the `predictor` run), constraints for both modes, the flow from synthesis to GDS, the hand-off views with timing and drop summaries (`make handoff`), and the project's own checks. CI passed 8 of 8 steps on commit 1a61329 from a fresh clone in 18.5 minutes.
-
-Open: the whole A0 sign-off on this commit, the clean-checkout `make signoff` and release 1.0; design review D-9 (the inserts are bounded only through the timing of the reconstruction, at most cycle 95 in every bench run); eight mutants that survive the bench, six of them in the reworked matcher (listed in `runs/matcher-schedule.rst`), which the mutants bar accepts but which want better tests.
+Open, with nothing in `signoff/pending`:
+- Design review D-9: with the input always valid, the matcher's inserts end by cycle 93 + R, where R (the cycles that the write-back loses to compare beats) is not bounded by a budget. The constructed worst case ends them in cycle 94, the last that keeps a 96-cycle interval, and after an input stall the same content ended them 8 cycles after the palette unit.
+- Three mutants survive the testbench, which passes the mutants check's bars (29 of 30, 18 of 20 in control logic): two are equivalent and one changes only a setup cycle of the parse that no run measures (`runs/matcher-schedule.rst`).
+- The packer's bound of cycle 93 comes from a search over the block buffer grant patterns seen in the testbench, not from a closed proof, and leaves one cycle. An assertion in every run checks it.
+- The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
 ## Targets and results
 
-Figures come from the sign-off run of the layout of commit a183686 (A0) and the ECO log of the same commit (B0), unless the source says otherwise.
+Figures come from the whole sign-off runs of A0 and B0 in the working copy of commit c61a692, whose layouts the release run of commit b23050f rebuilt (the same final DEF, byte for byte) and signed off with the same figures (`runs/packer-queue.rst`, `runs/release-1.0.rst`), and from the project's checks on the same layouts.
 
-| target | limit | A0 | source |
-|---|---|---|---|
-| clock | 891 MHz (1.1223 ns) | setup WNS +95.5 ps at SS (func) | sign-off slack |
-| hold | >= 0 with 5 ps uncertainty, SS and FF | +10.1 ps at FF (func and shift), +15.2 ps at SS | sign-off slack |
-| signal transition | 150 ps | met in both modes (electrical) | sign-off electrical |
-| clock transition | 80 ps at every pin of the trees | 62.3 ps at SS (func), worst of SS, TT, FF in both modes | `make layout-checks` |
-| skew between the clocks | 30 ps at the crossing registers | 21.1 ps (SS, func) | `make layout-checks` |
-| projected B0 change | 3% of instances | 1 instance (1 hold endpoint under 10 ps), 0.00% | `make layout-checks` |
-| outline | 1.6:1, 53% | die 183.924 x 294.300 um (1.6001), 53.2% routed | outline check |
-| die area | at most 58,200 um2 (limit file) | 54,129 um2 | sign-off goals |
-| static IR drop | 2% per rail | VDD 1.76%, VSS 1.27% | sign-off ir |
-| throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 on the workload, 92 x 4 = 368 on the worst case | testbench runs workload and predictor |
-| size | about 50,000 placed cells (planned) | corrected: about 97,000 synthesized cells were planned from the first synthesis at four lanes; 90,594 after synthesis now, 116,016 instances in the routed layout with the SRAMs, taps and repair buffers | size check, `runs/lanes.rst` |
-| memories | 13 SRAM macros | 13 | macros check |
-| routing layers | M1 to M7 | signals on M2 to M7 | routing check |
-| SLVT share | at most 35% of cells | 6.7% of the logic cells | `make layout-checks` |
-| DRC | no class beyond a stock block's | passed (sampled windows) | sign-off drc |
-| B0 | hold 10 ps, slew 110 ps, 3% of instances, setup >= 0, hold buffers 10% | hold +5.1 ps, slew 104.2 ps (router), 0.003% touched, setup +95.5 ps, hold buffers 2.24% | B0 sign-off and ECO log, `runs/signoff-53.rst` |
+| target | limit | A0 | B0 | source |
+|---|---|---|---|---|
+| core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +35.3 ps (func) | +35.3 ps | sign-off slack |
+| AXI4-Lite clock | 445.5 MHz (2.2446 ns), synchronous | timed with core_clk, no failing path | same | sign-off slack, sdc |
+| hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +8.2 ps at FF, +19.9 ps at SS | +3.2 ps at FF with 10 ps | sign-off slack |
+| signal transition | 150 ps (A0), 110 ps (B0) | 107.1 ps at SS | 107.1 ps at SS | sign-off electrical |
+| clock transition | 80 ps at every pin of the trees | 68.8 ps (SS, func; SS, TT and FF read in both modes) | 68.8 ps | `make layout-checks`, B0 clock checks |
+| pixel input budget | 450 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
+| bitstream budget | 560 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
+| AXI4-Lite budget | 1.0 ns each way | constrained and met | same | sign-off sdc, constrained, slack |
+| port-register skew | the sign-off's bar | 7.4 ps in func, 11.7 ps in shift | same | sign-off clocks |
+| skew between the clocks | 30 ps at the crossing registers | 18.8 ps (SS, func) | 18.8 ps | `make layout-checks`, B0 clock checks |
+| outline | 1.6:1 and 53% routed | die 186.246 x 298.080 um (1.6005), 52.8% | same | outline check |
+| die area | at most 58,200 um2 | 55,516 um2 | same | sign-off goals |
+| pins | both AXI4-Stream interfaces south in the neighbor's order; AXI4-Lite, clocks, resets west; none north or east | as required | unchanged | floorplan check, B0 frozen pins |
+| routing layers | signals on M1 to M7 | M2 to M7 | same | sign-off routing |
+| SLVT share | at most 35% of cells | 9.5% of the logic cells | 2 buffers added | `make layout-checks` |
+| static IR drop | 2% per rail, with the macro powers of the requirements | VDD 1.80%, VSS 1.10% (e) | VDD 1.80%, VSS 1.10% (e) | sign-off ir |
+| throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (workload), 96 x 4 = 384 (constructed worst case) | same RTL | testbench runs workload and predictor |
+| modes | functional, and scan shift at 100 MHz | both signed off | both | sign-off slack |
+| scan | full scan, clock gates on pipeline enables | 16 chains, 19,228 flops shifted | unchanged | `make scan-shift` |
+| memories | 13 SRAM macros | 13 | 13 | sign-off macros |
+| size | about 50,000 placed cells (planned) | corrected, see below: 91,492 synthesized cells, 120,709 placed instances with taps and repair buffers | 120,711 | sign-off size |
+| DRC, LVS | no class beyond a stock block's | passed (DRC on 114 of 570 windows) | passed | sign-off drc, lvs |
+| ECO size | at most 3% of instances touched, moves up to 5 um | | 2 added (0.002%), none moved | ECO log, B0 frozen |
+| ECO setup | non-negative | | +35.3 ps | B0 sign-off slack |
+| hold buffers | under 10% of standard-cell area after the ECO | | 2.09% | ECO log |
+| frozen objects | flops, macros, pins and clock tree | | unchanged | B0 sign-off frozen |
+
+The planned size of about 50,000 cells was an estimate. Synthesis at four lanes gave about 97,000 cells: the string matcher alone holds about 41,000, the registers of the pipeline stages and tables dominate everywhere, and about 19,000 cells are inverters behind the QN-only flip-flops. Three lanes would save only 3.4% and drop the product to 45 Hz, so LANES stays at 4 and the planned size was corrected instead of cutting function (`runs/lanes.rst`). Since then the matcher's schedule took the netlist to 90,594 cells and the packer's row queue to 91,492. Figures marked (e) rest on the typical-only SRAM views and are estimates.
 
 ## Layout of the repository
 
