@@ -106,5 +106,6 @@ its survivors are 7, 100 and 107. By the check's numbers:
   inserts end at cycle 89, after every other unit, so that block's interval is 91 cycles. The mutant
   advances before the last access, and block 8 of the frame loses its match on string 60.
 
-Coverage passes its bars. The cycle at which the reconstruction's last word reaches the inserts was not
-measured, so the insert bound is given only as that cycle plus 29.
+Coverage passes its bars. The cycle at which the reconstruction's last word reaches the inserts was
+measured later for design review D-9: 65 at worst in the testbench, with the inserts' tail of at most
+30 cycles after it (the specification's interval section).
