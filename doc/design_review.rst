@@ -212,3 +212,34 @@ The change for D-3 (mirrored head banks, lookups by position parity, one insert 
      - high
      - The packer keeps four rows in flight and releases a literal row with its last field pair. A block now ends by cycle 86 when all its rows are literals, and by cycle 93 at worst over the grant patterns seen and every layout of matches, which leaves one cycle. An assertion in the packer fails when a block that met no full output queue has not ended by cycle 94. The change is timing only, and every expected bitstream stays as it was. Its two extra rows of 240 bits (about 900 cells) took the routed layout to 54.5%, so the outline was frozen again at 53% (a die of 186.246 x 298.080 um). Giving the reconstruction and the packer priority over the matcher's reads instead, which costs no area, delayed the lookups and failed the parse assertion.
      - testbench run ``predictor`` (last frame, interval figure 96; 98 before the change), packer assertion in every run
+
+Block buffer schedule and stage copies
+--------------------------------------
+
+The change for D-9 and D-10 (copies of the source block for stages 3 and 4, three block buffer clients in a fixed order, the advance waiting for the palette unit's seeds, history rows written into all four banks at once with a one-cycle hold on the parse) was reviewed before its RTL by a reviewer who had no part in it, with the requirements, the specification and the change. The reviewer built the change into a copy of the release RTL, with a copy of the block buffer that is always granted standing in for the stage copies, and ran the twelve testbench runs, three frames built for the change (worst parses behind a full predictor so that the holds fall inside the parse, the same blocks between burst blocks, and palette blocks with 32 escapes and 57 runs) and input pauses of 20 to 300 cycles. The schedule held in every case. No history row write met a compare read, every bitstream matched the model, the palette unit was done in cycle 87 in every interval and its reads fell in the same cycles, the holds cost the parse at most one cycle each, and a pause of 300 cycles gave one interval of 342 cycles. The findings are on what the change stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - S-1
+     - The copies add 2,400 registers after the row queues that they replace, and the history row register 360 more, which the change left out. At the outline of D-10 the routed utilization would rise from 52.8% to about 55%, outside 53% within one point. Keeping the rows in the block buffer below the matcher's stage 2 reads would cost less area, but would need its own derivation and review.
+     - medium
+     - The copies are kept, because they make the reconstruction's and the packer's ends independent of every other client. The layout reached 55.2% at the old outline, so the outline was frozen again at 53%: a die of 190.080 x 304.020 um (57,788 um2 against the limit of 58,200).
+     - outline check on the routed layout
+   * - S-2
+     - The change put the packer's end at about cycle 40, taking a block to be at most 64 literal or escape fields. A palette-coded block also has up to eight entries and 64 runs at two a cycle, and ended in cycle 54 with 32 escapes and 57 runs, and in cycle 60 in the ``random`` run.
+     - low
+     - The specification derives the end from a palette-coded block's header, four entry cycles, 32 run cycles and 32 escape cycles, three cycles between phases, the end field and three cycles to done: cycle 76. The bound is not tight, because runs and escapes cannot both reach 32 cycles.
+     - packer assertion in every testbench run
+   * - S-3
+     - With the advance waiting for the seeds, the first beat of a frame's third block came 75 cycles after the frame's first beat instead of 74, so the ``registers`` run's last write no longer fell after it and the run failed. The interface document still gave the old advance rule and block buffer order.
+     - low
+     - The testbench measures the cycle of the third block's first beat in a frame of its own and places the writes and resets around it. The interface document gives the new advance rule and order.
+     - testbench runs ``registers`` and ``cfg_reset``
+
