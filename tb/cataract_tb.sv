@@ -1441,7 +1441,8 @@ module cataract_tb;
 
   task automatic run_cfg_reset();
     int reset_frame;
-    int leads [$] = '{-1, 32, 33, 74};
+    int leads [$] = '{-1, 32, 33};
+    int third;
 
     load_case("mixed");
     start_up();
@@ -1509,6 +1510,8 @@ module cataract_tb;
     for (int delay = 1; delay <= 5; delay++) offers_through_cfg_reset(delay, 1'b0);
     offers_through_cfg_reset(2, 1'b1);
 
+    third_block_lead(2, third);
+    leads.push_back(third);
     check_cfg_reset_near_copy(leads);
 
     // written again after the reset, before the frame
@@ -1588,6 +1591,21 @@ module cataract_tb;
       if (at == beat_at) queue_frame(2);
       if (at < last) tick();
     end
+  endtask
+
+  // The cycle of a frame's third block, counted from its first beat, follows the pipeline's schedule, so
+  // it is measured on a plain run of the same frame before writes and resets are placed around it.
+  task automatic third_block_lead(int frame, output int lead);
+    int base = frame_in_start[frame] / 16;
+
+    write_frame_cfg(frame);
+    wait_input_open();
+    expect_output(frame, frame);
+    queue_frame(frame);
+    wait_input_drained();
+    wait_output_done();
+    lead = int'(block_cycle[base + 2] - block_cycle[base]);
+    $display("third block's first beat %0d cycles after the frame's first beat", lead);
   endtask
 
   task automatic check_cfg_reset_near_copy(int leads [$]);
@@ -1962,7 +1980,8 @@ module cataract_tb;
     logic [31:0] max = MAX_LINKS_RESET;
     int          same_cycle = 0;
     int          ids [$];
-    int          leads [$] = '{-1, 0, 32, 33, 73, 74};
+    int          leads [$] = '{-1, 0, 32, 33};
+    int          third;
 
     load_case("config");
     start_up();
@@ -2100,6 +2119,9 @@ module cataract_tb;
     join
     wait_output_done();
 
+    third_block_lead(0, third);
+    leads.push_back(third - 1);
+    leads.push_back(third);
     check_write_near_copy(leads);
 
     // status reads in the cycles around a change
