@@ -9,47 +9,46 @@ module cat_bbuf
   input  logic [BBUF_DATA_W-1:0] wr_data,
   output logic                   wr_gnt,
 
-  input  logic [3:0]             rd_req,
-  input  logic [3:0][5:0]        rd_addr,
-  output logic [3:0]             rd_gnt,
-  output logic [3:0]             rd_valid,
+  input  logic                   palette_req,
+  input  logic [5:0]             palette_addr,
+  output logic                   palette_gnt,
+  output logic                   palette_valid,
+
+  input  logic                   match_req,
+  input  logic                   match_ahead,
+  input  logic [5:0]             match_addr,
+  output logic                   match_gnt,
+  output logic                   match_valid,
+
   output logic [BBUF_DATA_W-1:0] rd_data
 );
 
-  // fixed priority: the palette unit, then the input's write, then the other readers, so the next
-  // block is complete in time for the palette unit's overlapped seeding
-  logic palette_req;
+  // The palette unit comes first and is never refused, so its reads keep their place in its pass
+  // schedule. The matcher's rows for the parse come next, ahead of the input's writes, so the compare
+  // source is complete at a fixed cycle whatever the input does. The hash rows come last.
+  logic match_first;
 
-  assign palette_req = rd_req[0];
-  assign wr_gnt = wr_req & ~palette_req;
+  assign match_first = match_req & match_ahead;
 
-  always_comb begin
-    rd_gnt[0] = rd_req[0];
-    rd_gnt[1] = rd_req[1] & ~rd_req[0] & ~wr_req;
-    rd_gnt[2] = rd_req[2] & ~|rd_req[1:0] & ~wr_req;
-    rd_gnt[3] = rd_req[3] & ~|rd_req[2:0] & ~wr_req;
-  end
+  assign palette_gnt = palette_req;
+  assign wr_gnt = wr_req & ~palette_req & ~match_first;
+  assign match_gnt = match_req & ~palette_req & (match_ahead | ~wr_req);
 
   // memory pins
   logic       ram_ce;
   logic       ram_we;
   logic [5:0] ram_addr;
 
-  assign ram_ce = wr_req | |rd_req;
+  assign ram_ce = palette_gnt | wr_gnt | match_gnt;
   assign ram_we = wr_gnt;
 
   always_comb begin
     ram_addr = wr_addr;
-    for (int client = 3; client >= 1; client--) begin
-      if (rd_req[client]) begin
-        ram_addr = rd_addr[client];
-      end
+    if (match_gnt) begin
+      ram_addr = match_addr;
     end
-    if (wr_req) begin
-      ram_addr = wr_addr;
-    end
-    if (rd_req[0]) begin
-      ram_addr = rd_addr[0];
+    if (palette_gnt) begin
+      ram_addr = palette_addr;
     end
   end
 
@@ -73,15 +72,20 @@ module cat_bbuf
   assign rd_data = ram_rdata[BBUF_DATA_W-1:0];
 
   // read word arrives two cycles after the grant
-  logic [3:0] granted;
+  logic palette_granted;
+  logic match_granted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      granted  <= '0;
-      rd_valid <= '0;
+      palette_granted <= 1'b0;
+      match_granted   <= 1'b0;
+      palette_valid   <= 1'b0;
+      match_valid     <= 1'b0;
     end else begin
-      granted  <= rd_gnt;
-      rd_valid <= granted;
+      palette_granted <= palette_gnt;
+      match_granted   <= match_gnt;
+      palette_valid   <= palette_granted;
+      match_valid     <= match_granted;
     end
   end
 

@@ -8,11 +8,11 @@ module cat_match_compare
   input  logic [5:0]             beat_source,
   input  logic [3:0]             beat_rotate,
   input  logic [3:0][127:0]      history_rdata,
-  output logic [7:0]             beat_equal
+  output logic [7:0]             beat_equal,
+  output logic [7:0][7:0][PIXEL_W-1:0] source
 );
 
-  // parse block rows
-  logic [7:0][7:0][PIXEL_W-1:0] source;
+  // parse block rows, taken on by stage 3 at the advance
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 8; row++) begin

@@ -7,6 +7,7 @@ module cat_match_fetch
   input  block_t                 blk_s1,
   input  block_t                 blk_s2,
   output logic                   rd_req,
+  output logic                   rd_ahead,
   output logic [5:0]             rd_addr,
   input  logic                   rd_gnt,
   input  logic                   rd_valid,
@@ -26,6 +27,7 @@ module cat_match_fetch
 
   assign request_valid = request[3] ? blk_s1.valid : blk_s2.valid;
   assign rd_req = ~request[4] & request_valid;
+  assign rd_ahead = ~request[3];
   assign rd_addr = request[3] ? {blk_s1.slot, request[2:0]} : {blk_s2.slot, request[2:0]};
 
   always_ff @(posedge clk) begin

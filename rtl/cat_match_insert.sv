@@ -7,16 +7,12 @@ module cat_match_insert
   input  block_t            blk,
   input  logic              lookup_done,
   input  logic              wb_valid,
-  output logic              wb_ready,
   input  logic [3:0]        wb_index,
   input  logic [119:0]      wb_pixels,
-  input  logic [3:0]        history_busy,
-  output logic              history_claim,
-  output logic [1:0]        history_claim_bank,
+  output logic              history_hold,
   output logic              history_write,
-  output logic [1:0]        history_write_bank,
   output logic [7:0]        history_write_addr,
-  output logic [127:0]      history_write_data,
+  output logic [3:0][127:0] history_write_data,
   output logic              head_ce,
   output logic              head_we,
   output logic [7:0]        head_addr,
@@ -31,17 +27,11 @@ module cat_match_insert
 
   localparam int GROUP_W = $clog2(INSERT_BUDGET + 2);
 
-  // write-back, refused while a compare reads the bank
+  // write-back, one word a cycle, never refused
   logic [4:0] received;
   logic       accept;
 
-  assign wb_ready = blk.valid & ~received[4] & ~history_busy[wb_index[1:0]];
-  assign accept = wb_valid & wb_ready;
-
-  assign history_write = accept;
-  assign history_write_bank = wb_index[1:0];
-  assign history_write_addr = {blk.base, wb_index[3:2]};
-  assign history_write_data = {8'd0, wb_pixels};
+  assign accept = wb_valid;
 
   always_ff @(posedge clk) begin
     if (rst | advance) begin
@@ -51,16 +41,53 @@ module cat_match_insert
     end
   end
 
-  // a refused word claims its bank from the cycle after next
+  // A history row of four words is written into all four banks in the cycle of its last word. The
+  // cycle before, the parse loads no compare beat, so no beat reads a bank while the row is written.
+  logic [2:0][119:0] row_words;
+
   always_ff @(posedge clk) begin
-    if (rst | advance) begin
-      history_claim <= 1'b0;
-    end else begin
-      history_claim <= blk.valid & ~received[4] & wb_valid & ~wb_ready;
+    for (int word = 0; word < 3; word++) begin
+      if (accept & (wb_index[1:0] == 2'(word))) begin
+        row_words[word] <= wb_pixels;
+      end
     end
   end
 
-  assign history_claim_bank = wb_index[1:0];
+  assign history_hold = accept & (wb_index[1:0] == 2'd2);
+  assign history_write = accept & (wb_index[1:0] == 2'd3);
+  assign history_write_addr = {blk.base, wb_index[3:2]};
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      history_write_data[bank] = {8'd0, row_words[bank]};
+    end
+    history_write_data[3] = {8'd0, wb_pixels};
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & wb_valid) begin
+      assert (blk.valid & ~received[4])
+      else $error("write-back word %0d without a stage 3 block", wb_index);
+    end
+  end
+
+  // the word after a hold is the row's last, in the next cycle
+  logic held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b0;
+    end else begin
+      held <= history_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & held) begin
+      assert (history_write)
+      else $error("history row of block %0d not written in the cycle after its hold", blk.number);
+    end
+  end
 
   // strings 4i - 3 to 4i of word i
   logic [2:0][PIXEL_W-1:0] carry;

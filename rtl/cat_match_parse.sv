@@ -21,8 +21,7 @@ module cat_match_parse
   output logic [5:0]        beat_source,
   output logic [3:0]        beat_rotate,
   input  logic [7:0]        beat_equal,
-  input  logic              history_claim,
-  input  logic [1:0]        history_claim_bank,
+  input  logic              history_hold,
   output tokens_t           tokens,
   output logic              done
 );
@@ -421,16 +420,17 @@ module cat_match_parse
   assign follow_addresses = beat_addresses(follow_word);
 
   // at most one beat past the last one found whole, so a short match wastes little port time
+  // no beat is loaded while the write-back holds the banks for the next cycle
   assign issue_more = issue_active
                     & (follow_beat <= allowed_beats)
                     & rows_ready(follow_source, source_rows)
-                    & ~(history_claim & follow_banks[history_claim_bank]);
+                    & ~history_hold;
 
   // ends and spent candidates pass without a beat
   assign pass = issue_idle & next_has & ~(next_candidate & beats_left);
   assign setup = issue_idle & next_has & next_candidate & beats_left
                & rows_ready(next_position, source_rows)
-               & ~(history_claim & next_banks[history_claim_bank]);
+               & ~history_hold;
 
   logic [9:0]        load_word;
   logic [1:0]        load_offset;

@@ -11,14 +11,15 @@ module cat_matcher
   input  logic                   clear_start,
   output logic                   clear_busy,
   output logic                   rd_req,
+  output logic                   rd_ahead,
   output logic [5:0]             rd_addr,
   input  logic                   rd_gnt,
   input  logic                   rd_valid,
   input  logic [BBUF_DATA_W-1:0] rd_data,
   input  logic                   wb_valid,
-  output logic                   wb_ready,
   input  logic [3:0]             wb_index,
   input  logic [119:0]           wb_pixels,
+  output logic [7:0][7:0][PIXEL_W-1:0] source_block,
   output tokens_t                tok_result,
   output logic                   done
 );
@@ -37,6 +38,7 @@ module cat_matcher
     .blk_s1         (blk_s1),
     .blk_s2         (blk_s2),
     .rd_req         (rd_req),
+    .rd_ahead       (rd_ahead),
     .rd_addr        (rd_addr),
     .rd_gnt         (rd_gnt),
     .rd_valid       (rd_valid),
@@ -104,8 +106,7 @@ module cat_matcher
   logic [5:0]        beat_source;
   logic [3:0]        beat_rotate;
   logic [7:0]        beat_equal;
-  logic              history_claim;
-  logic [1:0]        history_claim_bank;
+  logic              history_hold;
   logic              parse_done;
 
   cat_match_parse u_parse (
@@ -129,8 +130,7 @@ module cat_matcher
     .beat_source        (beat_source),
     .beat_rotate        (beat_rotate),
     .beat_equal         (beat_equal),
-    .history_claim      (history_claim),
-    .history_claim_bank (history_claim_bank),
+    .history_hold       (history_hold),
     .tokens             (tok_result),
     .done               (parse_done)
   );
@@ -143,14 +143,14 @@ module cat_matcher
     .beat_source   (beat_source),
     .beat_rotate   (beat_rotate),
     .history_rdata (history_rdata),
-    .beat_equal    (beat_equal)
+    .beat_equal    (beat_equal),
+    .source        (source_block)
   );
 
   // stage 3 write-back and inserts
   logic             history_write;
-  logic [1:0]       history_write_bank;
   logic [7:0]       history_write_addr;
-  logic [127:0]     history_write_data;
+  logic [3:0][127:0] history_write_data;
   logic             insert_ce;
   logic             insert_we;
   logic [7:0]       insert_addr;
@@ -167,14 +167,10 @@ module cat_matcher
     .blk                (blk_s3),
     .lookup_done        (lookup_done),
     .wb_valid           (wb_valid),
-    .wb_ready           (wb_ready),
     .wb_index           (wb_index),
     .wb_pixels          (wb_pixels),
-    .history_busy       (compare_ce),
-    .history_claim      (history_claim),
-    .history_claim_bank (history_claim_bank),
+    .history_hold       (history_hold),
     .history_write      (history_write),
-    .history_write_bank (history_write_bank),
     .history_write_addr (history_write_addr),
     .history_write_data (history_write_data),
     .head_ce            (insert_ce),
@@ -210,16 +206,23 @@ module cat_matcher
 
   assign clear_busy = clear_start | clear_active;
 
-  // history banks
+  // history banks, a whole row written at once
   logic [3:0]      history_ce;
   logic [3:0]      history_we;
   logic [3:0][7:0] history_addr;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      history_we[bank] = history_write & (history_write_bank == 2'(bank));
-      history_ce[bank] = compare_ce[bank] | history_we[bank];
-      history_addr[bank] = compare_ce[bank] ? compare_addr[bank] : history_write_addr;
+      history_we[bank] = history_write;
+      history_ce[bank] = compare_ce[bank] | history_write;
+      history_addr[bank] = history_write ? history_write_addr : compare_addr[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & history_write) begin
+      assert (compare_ce == 4'b0000)
+      else $error("history row of block %0d written while a compare reads banks %b", blk_s3.number, compare_ce);
     end
   end
 
@@ -228,7 +231,7 @@ module cat_matcher
     .ce    (history_ce[0]),
     .we    (history_we[0]),
     .addr  (history_addr[0]),
-    .wdata (history_write_data),
+    .wdata (history_write_data[0]),
     .rdata (history_rdata[0])
   );
 
@@ -237,7 +240,7 @@ module cat_matcher
     .ce    (history_ce[1]),
     .we    (history_we[1]),
     .addr  (history_addr[1]),
-    .wdata (history_write_data),
+    .wdata (history_write_data[1]),
     .rdata (history_rdata[1])
   );
 
@@ -246,7 +249,7 @@ module cat_matcher
     .ce    (history_ce[2]),
     .we    (history_we[2]),
     .addr  (history_addr[2]),
-    .wdata (history_write_data),
+    .wdata (history_write_data[2]),
     .rdata (history_rdata[2])
   );
 
@@ -255,7 +258,7 @@ module cat_matcher
     .ce    (history_ce[3]),
     .we    (history_we[3]),
     .addr  (history_addr[3]),
-    .wdata (history_write_data),
+    .wdata (history_write_data[3]),
     .rdata (history_rdata[3])
   );
 
@@ -357,22 +360,58 @@ module cat_matcher
     end
   end
 
-  // stage 2 and 3 work within the interval
-  // The done register and the advance each take a cycle, so the work must be done by two cycles
-  // before the interval ends for the next advance to come BLOCK_INTERVAL cycles after this one.
-  localparam int LAST_WORK_CYCLE = BLOCK_INTERVAL - 2;
+  // ends of stage 2 and 3 work, as derived in the specification
+  // The parse rows follow the palette unit's reads and come ahead of the input's writes. The
+  // write-back follows the decision by 16 cycles, the inserts end 30 cycles after it, and the parse
+  // loses at most one cycle to each of the four history row writes.
+  localparam int SOURCE_LAST = 17;
+  localparam int WRITE_BACK_LAST = 56;
+  localparam int FETCH_LAST = 74;
+  localparam int INSERT_LAST = 86;
+  localparam int PARSE_LAST = 92;
 
   always_ff @(posedge clk) begin
-    if (blk_s2.valid & (elapsed == ELAPSED_W'(LAST_WORK_CYCLE))) begin
-      assert (parse_done)
-      else $error("parse of block %0d not done %0d cycles after its advance", blk_s2.number, LAST_WORK_CYCLE);
+    if (blk_s2.valid & (elapsed == ELAPSED_W'(SOURCE_LAST))) begin
+      assert (source_rows[3])
+      else $error("source rows of block %0d not in %0d cycles after its advance", blk_s2.number, SOURCE_LAST);
+    end
+  end
+
+  logic written_back;
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
+      written_back <= 1'b0;
+    end else if (wb_valid & (wb_index == 4'd15)) begin
+      written_back <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (blk_s3.valid & (elapsed == ELAPSED_W'(LAST_WORK_CYCLE))) begin
+    if (blk_s3.valid & (elapsed == ELAPSED_W'(WRITE_BACK_LAST + 1))) begin
+      assert (written_back)
+      else $error("write-back of block %0d not done %0d cycles after its advance", blk_s3.number, WRITE_BACK_LAST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((blk_s1.valid | blk_s2.valid) & (elapsed == ELAPSED_W'(FETCH_LAST))) begin
+      assert (fetch_done)
+      else $error("block buffer reads of the matcher not done %0d cycles after the advance", FETCH_LAST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blk_s2.valid & (elapsed == ELAPSED_W'(PARSE_LAST))) begin
+      assert (parse_done)
+      else $error("parse of block %0d not done %0d cycles after its advance", blk_s2.number, PARSE_LAST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blk_s3.valid & (elapsed == ELAPSED_W'(INSERT_LAST))) begin
       assert (insert_done)
-      else $error("inserts of block %0d not done %0d cycles after its advance", blk_s3.number, LAST_WORK_CYCLE);
+      else $error("inserts of block %0d not done %0d cycles after its advance", blk_s3.number, INSERT_LAST);
     end
   end
 

@@ -9,11 +9,7 @@ module cat_packer
   input  runs_t                  runs,
   input  tokens_t                tok,
   input  decision_t              dec,
-  output logic                   rd_req,
-  output logic [5:0]             rd_addr,
-  input  logic                   rd_gnt,
-  input  logic                   rd_valid,
-  input  logic [BBUF_DATA_W-1:0] rd_data,
+  input  logic [7:0][7:0][PIXEL_W-1:0] source,
   output logic [63:0]            m_axis_tdata,
   output logic [7:0]             m_axis_tkeep,
   output logic                   m_axis_tvalid,
@@ -52,7 +48,7 @@ module cat_packer
 
   assign begin_block = start && blk.valid;
 
-  // a string block reads every row, a palette block only the rows with escapes
+  // a string block takes every row, a palette block only the rows with escapes
   always_comb begin
     for (int row = 0; row < 8; row++) begin
       row_need[row] = dec.string_mode || (pal.escape_mask[8*row +: 8] != '0);
@@ -62,20 +58,12 @@ module cat_packer
   // the whole packer waits while the queue is full
   assign stall = queue_full && align_valid;
 
-  // four entries, so the last rows are read before the palette unit's pass reads
-  cat_row_fetch #(
-    .DEPTH (4)
-  ) u_rows (
+  cat_row_select u_rows (
     .clk        (clk),
     .rst        (rst),
     .start      (begin_block),
-    .slot       (blk.slot),
     .need       (row_need),
-    .rd_req     (rd_req),
-    .rd_addr    (rd_addr),
-    .rd_gnt     (rd_gnt),
-    .rd_valid   (rd_valid),
-    .rd_data    (rd_data),
+    .rows       (source),
     .pop        (pop),
     .head_valid (head_valid),
     .head_row   (head_row),
@@ -159,10 +147,11 @@ module cat_packer
     end
   end
 
-  // work within the interval
-  // The done register and the advance each take a cycle, so a block must end by two cycles before
-  // the interval ends. Blocks that met a full output queue are left out.
-  localparam int LAST_WORK_CYCLE = BLOCK_INTERVAL - 2;
+  // end of the block as derived in the specification
+  // A palette block has its header, at most four entry cycles, 32 run and 32 escape cycles, three
+  // cycles between phases and the end field, and done follows three cycles later. Blocks that met a
+  // full output queue are left out.
+  localparam int PACK_LAST = 76;
   localparam int ELAPSED_W = $clog2(BLOCK_INTERVAL + 1);
 
   logic [ELAPSED_W-1:0] elapsed;
@@ -186,9 +175,9 @@ module cat_packer
   end
 
   always_ff @(posedge clk) begin
-    if (blk.valid & ~stalled & (elapsed == ELAPSED_W'(LAST_WORK_CYCLE))) begin
+    if (blk.valid & ~stalled & (elapsed == ELAPSED_W'(PACK_LAST))) begin
       assert (done | block_end)
-      else $error("packer block %0d not done %0d cycles after its advance", blk.number, LAST_WORK_CYCLE);
+      else $error("packer block %0d not done %0d cycles after its advance", blk.number, PACK_LAST);
     end
   end
 

@@ -6,21 +6,20 @@ module cat_palette
   input  logic                   advance,
   input  frame_cfg_t             frame_cfg,
   input  block_t                 in_blk,
-  input  block_t                 blk,
   output logic                   rd_req,
   output logic [5:0]             rd_addr,
   input  logic                   rd_gnt,
   input  logic                   rd_valid,
   input  logic [BBUF_DATA_W-1:0] rd_data,
   output palette_t               pal_result,
+  output logic                   seeds_ready,
   output logic                   done
 );
 
   localparam int LAST_BASE = BLOCK_PIXELS - LANES;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     BLOCK_IDLE,
-    BLOCK_WAIT,
     BLOCK_RUN
   } block_state_t;
 
@@ -236,9 +235,12 @@ module cat_palette
   end
 
   // seeds of the next block, read while the accumulators are free
+  // The pipeline advances only once the waiting block's seeds are in, so every block starts in the
+  // cycle of its advance and the pass reads keep fixed cycles.
   assign final_pass = (block_state == BLOCK_RUN) & (issue_pass == 2'd3);
-  assign seed_start = (seed_state == SEED_EMPTY) & ((block_state == BLOCK_WAIT) | (in_blk.valid & ((block_state == BLOCK_IDLE) | final_pass)));
-  assign start_block = (seed_state == SEED_READY) & ((advance & in_blk.valid) | (block_state == BLOCK_WAIT));
+  assign seed_start = (seed_state == SEED_EMPTY) & in_blk.valid & ((block_state == BLOCK_IDLE) | final_pass);
+  assign start_block = (seed_state == SEED_READY) & advance & in_blk.valid;
+  assign seeds_ready = seed_state == SEED_READY;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,7 +271,7 @@ module cat_palette
 
   always_ff @(posedge clk) begin
     if (seed_start) begin
-      seed_slot <= (block_state == BLOCK_WAIT) ? blk.slot : in_blk.slot;
+      seed_slot <= in_blk.slot;
     end
   end
 
@@ -285,18 +287,7 @@ module cat_palette
       block_state <= BLOCK_IDLE;
     end
     else if (advance) begin
-      if (!in_blk.valid) begin
-        block_state <= BLOCK_IDLE;
-      end
-      else if (start_block) begin
-        block_state <= BLOCK_RUN;
-      end
-      else begin
-        block_state <= BLOCK_WAIT;
-      end
-    end
-    else if (start_block) begin
-      block_state <= BLOCK_RUN;
+      block_state <= in_blk.valid ? BLOCK_RUN : BLOCK_IDLE;
     end
     else if (convert) begin
       block_state <= BLOCK_IDLE;
@@ -519,6 +510,36 @@ module cat_palette
           pal_result.escape_mask[p] <= lane_escape[p % LANES];
         end
       end
+    end
+  end
+
+  // four passes of 16 issue cycles, 22 cycles apart, then the pipeline and the conversion
+  localparam int PALETTE_LAST = 87;
+  localparam int ELAPSED_W = $clog2(BLOCK_INTERVAL + 1);
+
+  logic [ELAPSED_W-1:0] elapsed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elapsed <= '1;
+    end else if (advance) begin
+      elapsed <= ELAPSED_W'(1);
+    end else if (elapsed != '1) begin
+      elapsed <= elapsed + ELAPSED_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((block_state == BLOCK_RUN) & (elapsed == ELAPSED_W'(PALETTE_LAST))) begin
+      assert (done | convert)
+      else $error("palette unit not done %0d cycles after its advance", PALETTE_LAST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & advance & in_blk.valid) begin
+      assert (seeds_ready)
+      else $error("palette unit advanced without the seeds of block %0d", in_blk.number);
     end
   end
 

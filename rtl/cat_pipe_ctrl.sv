@@ -6,6 +6,7 @@ module cat_pipe_ctrl
 
   input  block_t      in_blk,
   input  logic        pal_done,
+  input  logic        seeds_ready,
   input  logic        idx_done,
   input  logic        match_done,
   input  logic        mode_done,
@@ -44,7 +45,8 @@ module cat_pipe_ctrl
                   | (blk_s4.valid & blk_s4.last);
 
   // the done flags fall only at the edge that ends an advance, so they are ignored in the advance cycle
-  assign fire = ~advance & all_done & (in_blk.valid | draining);
+  // a waiting block advances only with its seeds in the palette unit
+  assign fire = ~advance & all_done & (in_blk.valid ? seeds_ready : draining);
 
   always_ff @(posedge clk) begin
     if (rst) begin

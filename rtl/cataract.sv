@@ -109,6 +109,7 @@ module cataract
   logic   clear_start;
   logic   clear_busy;
   logic   pal_done;
+  logic   seeds_ready;
   logic   idx_done;
   logic   match_done;
   logic   mode_done;
@@ -122,6 +123,7 @@ module cataract
     .rst                   (core_rst),
     .in_blk                (in_blk),
     .pal_done              (pal_done),
+    .seeds_ready           (seeds_ready),
     .idx_done              (idx_done),
     .match_done            (match_done),
     .mode_done             (mode_done),
@@ -150,24 +152,34 @@ module cataract
   logic [5:0]             wr_addr;
   logic [BBUF_DATA_W-1:0] wr_data;
   logic                   wr_gnt;
-  logic [3:0]             rd_req;
-  logic [3:0][5:0]        rd_addr;
-  logic [3:0]             rd_gnt;
-  logic [3:0]             rd_valid;
+  logic                   palette_req;
+  logic [5:0]             palette_addr;
+  logic                   palette_gnt;
+  logic                   palette_valid;
+  logic                   match_req;
+  logic                   match_ahead;
+  logic [5:0]             match_addr;
+  logic                   match_gnt;
+  logic                   match_valid;
   logic [BBUF_DATA_W-1:0] rd_data;
 
   cat_bbuf u_bbuf (
-    .clk      (core_clk),
-    .rst      (core_rst),
-    .wr_req   (wr_req),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data),
-    .wr_gnt   (wr_gnt),
-    .rd_req   (rd_req),
-    .rd_addr  (rd_addr),
-    .rd_gnt   (rd_gnt),
-    .rd_valid (rd_valid),
-    .rd_data  (rd_data)
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .wr_req        (wr_req),
+    .wr_addr       (wr_addr),
+    .wr_data       (wr_data),
+    .wr_gnt        (wr_gnt),
+    .palette_req   (palette_req),
+    .palette_addr  (palette_addr),
+    .palette_gnt   (palette_gnt),
+    .palette_valid (palette_valid),
+    .match_req     (match_req),
+    .match_ahead   (match_ahead),
+    .match_addr    (match_addr),
+    .match_gnt     (match_gnt),
+    .match_valid   (match_valid),
+    .rd_data       (rd_data)
   );
 
   // stage 0
@@ -192,19 +204,19 @@ module cataract
   palette_t pal_result;
 
   cat_palette u_palette (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .advance    (advance),
-    .frame_cfg  (frame_cfg),
-    .in_blk     (in_blk),
-    .blk        (blk_s1),
-    .rd_req     (rd_req[0]),
-    .rd_addr    (rd_addr[0]),
-    .rd_gnt     (rd_gnt[0]),
-    .rd_valid   (rd_valid[0]),
-    .rd_data    (rd_data),
-    .pal_result (pal_result),
-    .done       (pal_done)
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .advance     (advance),
+    .frame_cfg   (frame_cfg),
+    .in_blk      (in_blk),
+    .rd_req      (palette_req),
+    .rd_addr     (palette_addr),
+    .rd_gnt      (palette_gnt),
+    .rd_valid    (palette_valid),
+    .rd_data     (rd_data),
+    .pal_result  (pal_result),
+    .seeds_ready (seeds_ready),
+    .done        (pal_done)
   );
 
   // stage registers behind one gate, loaded at each advance
@@ -220,6 +232,9 @@ module cataract
   tokens_t   tok_s4;
   decision_t dec_result;
   decision_t dec_s4;
+  logic [7:0][7:0][PIXEL_W-1:0] source_s2;
+  logic [7:0][7:0][PIXEL_W-1:0] source_s3;
+  logic [7:0][7:0][PIXEL_W-1:0] source_s4;
 
   cat_clock_gate u_stage_gate (
     .clk         (core_clk),
@@ -238,6 +253,10 @@ module cataract
     tok_s3  <= tok_result;
     tok_s4  <= tok_s3;
     dec_s4  <= dec_result;
+
+    // source block for the write-back and the packer, which then never read the block buffer
+    source_s3 <= source_s2;
+    source_s4 <= source_s3;
   end
 
   // stage 2: index-map coder
@@ -253,31 +272,31 @@ module cataract
 
   // stages 1 and 2: string matcher, with the history, head and chain banks
   logic         wb_valid;
-  logic         wb_ready;
   logic [3:0]   wb_index;
   logic [119:0] wb_pixels;
 
   cat_matcher u_matcher (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .advance     (advance),
-    .frame_cfg   (frame_cfg),
-    .blk_s1      (blk_s1),
-    .blk_s2      (blk_s2),
-    .blk_s3      (blk_s3),
-    .clear_start (clear_start),
-    .clear_busy  (clear_busy),
-    .rd_req      (rd_req[1]),
-    .rd_addr     (rd_addr[1]),
-    .rd_gnt      (rd_gnt[1]),
-    .rd_valid    (rd_valid[1]),
-    .rd_data     (rd_data),
-    .wb_valid    (wb_valid),
-    .wb_ready    (wb_ready),
-    .wb_index    (wb_index),
-    .wb_pixels   (wb_pixels),
-    .tok_result  (tok_result),
-    .done        (match_done)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .advance      (advance),
+    .frame_cfg    (frame_cfg),
+    .blk_s1       (blk_s1),
+    .blk_s2       (blk_s2),
+    .blk_s3       (blk_s3),
+    .clear_start  (clear_start),
+    .clear_busy   (clear_busy),
+    .rd_req       (match_req),
+    .rd_ahead     (match_ahead),
+    .rd_addr      (match_addr),
+    .rd_gnt       (match_gnt),
+    .rd_valid     (match_valid),
+    .rd_data      (rd_data),
+    .wb_valid     (wb_valid),
+    .wb_index     (wb_index),
+    .wb_pixels    (wb_pixels),
+    .source_block (source_s2),
+    .tok_result   (tok_result),
+    .done         (match_done)
   );
 
   // stage 3: mode decision, predictor and reconstruction
@@ -290,13 +309,8 @@ module cataract
     .pal          (pal_s3),
     .runs         (runs_s3),
     .tok          (tok_s3),
-    .rd_req       (rd_req[2]),
-    .rd_addr      (rd_addr[2]),
-    .rd_gnt       (rd_gnt[2]),
-    .rd_valid     (rd_valid[2]),
-    .rd_data      (rd_data),
+    .source       (source_s3),
     .wb_valid     (wb_valid),
-    .wb_ready     (wb_ready),
     .wb_index     (wb_index),
     .wb_pixels    (wb_pixels),
     .dec_result   (dec_result),
@@ -315,11 +329,7 @@ module cataract
     .runs          (runs_s4),
     .tok           (tok_s4),
     .dec           (dec_s4),
-    .rd_req        (rd_req[3]),
-    .rd_addr       (rd_addr[3]),
-    .rd_gnt        (rd_gnt[3]),
-    .rd_valid      (rd_valid[3]),
-    .rd_data       (rd_data),
+    .source        (source_s4),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tvalid (m_axis_tvalid),
