@@ -30,13 +30,13 @@ foreach inst [$block getInsts] {
 set growth 1.13
 set routed_area [expr {($cell_area + $scan_growth) * $growth}]
 
-# The outline was frozen again with the packer's four-row queue: 53% of the routed area of that netlist
-# (28,360 um2 of cells, taps and macros at the last outline), with the die at 1.6:1. 3,449 sites across
-# and 1,104 rows up give a die of 186.246 x 298.080 um, 0.03% off 1.6:1.
+# The outline was frozen again with the stage copies of the source block: 53% of the routed area of
+# that netlist (29,503 um2 of cells, taps and macros at the last outline), with the die at 1.6:1. 3,520
+# sites across and 1,126 rows up give a die of 190.080 x 304.020 um, 0.04% under 1.6:1.
 set row_height 0.270
 set site_width 0.054
-set die_width [expr {3449 * $site_width}]
-set die_height [expr {1104 * $row_height}]
+set die_width [expr {3520 * $site_width}]
+set die_height [expr {1126 * $row_height}]
 
 # 8 rows and 40 sites between core and die edge
 set margin_y [expr {8 * $row_height}]
