@@ -212,7 +212,7 @@ def predictor_frames():
     close = [paper] * 64
     close[7] = random_color(rng)
     return [((48, 3, 7), blocks), ((48, 480, 3), [[ink] * 64, [ink] * 64, [paper] * 64, [ink] * 64, close]),
-            slow_frame(rng), packer_frame(random.Random(PACKER_SEED))]
+            slow_frame(rng), packer_frame(random.Random(PACKER_SEED)), writeback_frame(random.Random(WRITEBACK_SEED))]
 
 
 def map_bits(block):
@@ -266,6 +266,7 @@ def predictor_check(results, frames):
 
     slow_check(results[2], frames[2][0])
     packer_check(results[3])
+    writeback_check(results[4], frames[4][0])
 
 
 # slowest parse
@@ -402,6 +403,72 @@ def packer_check(result):
         else:
             require(block.mode == "string" and sum(t.pixel is not None for t in block.tokens) >= 32,
                     "packer frame block %d is not a string block of at least 32 literals" % block.number)
+
+
+# late write-back
+
+WRITEBACK_SEED = 8
+WRITEBACK_FRAME_BLOCKS = 60
+LAST_REQUESTS = [0] + list(range(46, 61))
+
+
+# Pixels 0 to 48 are one color and strings 49 to 60 are steered onto head words of their own, so the
+# requests are strings 0 and 46 to 60, each a merged access on a word of its own. The last 15 wait for
+# the block's last reconstruction words. No request may touch a bucket in use.
+def last_request_block(rng, taken):
+    free = [bucket for bucket in range(model.BUCKETS) if bucket not in taken]
+    while True:
+        block = [random_color(rng)] * 49 + [random_color(rng) for _ in range(15)]
+        buckets = []
+        for bucket in rng.sample(free, len(free)):
+            if all(model.head_word(bucket) != model.head_word(other) for other in buckets):
+                buckets.append(bucket)
+            if len(buckets) == 12:
+                break
+        for q in reversed(range(49, model.STRINGS)):
+            steer(block, q, hash_in(rng, buckets[q - 49]))
+        hashes = [model.string_hash(block, q) for q in LAST_REQUESTS]
+        if (len({model.head_word(value) for value in hashes}) == len(hashes)
+                and not {model.head_bucket(value) for value in hashes} & taken):
+            return block
+
+
+# Every slow block follows a block whose inserts wait for its last reconstruction words, either one of
+# last requests or a burst block of the packer frame. The slow block's compare beats, which read
+# ahead of each match, then fall into the cycles of that block's write-back.
+def writeback_frame(rng):
+    targets, setups, reserved = slow_targets(rng)
+    blocks = []
+    inserted = []
+    for n in range(WRITEBACK_FRAME_BLOCKS):
+        taken = set().union(*inserted[:max(0, n - 1)])
+        if n < len(setups):
+            block = seeded_block(rng, setups[n], reserved)
+        elif n % 2 == 0:
+            block = slow_block(rng, targets, taken | reserved)
+        elif n % 4 == 1:
+            block = last_request_block(rng, taken | reserved)
+        else:
+            block = burst_block(rng, reserved)
+        inserted.append(inserted_buckets(block))
+        blocks.append(block)
+    return (0, 480, 1), blocks
+
+
+def writeback_check(result, config):
+    blocks = result.blocks
+    require(config[2] == 1 and len(blocks) >= 49, "write-back frame needs MAX_LINKS 1 and at least 49 blocks")
+    for block in blocks[5:]:
+        plan = model.Encoder().insert_plan(block.recon)
+        if block.number % 2 == 0:
+            require(slow_shape(block), "write-back frame block %d is not a slowest parse" % block.number)
+        elif block.number % 4 == 1:
+            require(block.recon == block.source and plan.accesses == [[q] for q in LAST_REQUESTS],
+                    "write-back frame block %d does not insert strings 0 and 46 to 60 on words of their own"
+                    % block.number)
+        else:
+            require(block.recon == block.source and len(plan.accesses) >= model.INSERT_BUDGET,
+                    "write-back frame block %d is not a burst block that fills the insert budget" % block.number)
 
 
 # matcher
