@@ -161,6 +161,10 @@ module cataract_tb;
   int     input_closed_out_end;
   longint first_accept_cycle;
   longint in_gap_cycles;
+
+  // one input pause before a chosen beat of the case
+  int     pause_beat;
+  int     pause_left;
   longint ready_rise_cycle;
   int     reset_accepted;
 
@@ -730,6 +734,13 @@ module cataract_tb;
     end
     if (s_axis_tvalid && !s_axis_tready) return;
 
+    if (pause_left > 0 && in_queue.size() > 0 && in_queue[0].index == pause_beat) begin
+      pause_left--;
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= random_pixels();
+      return;
+    end
+
     // an offer made in the first cycle after reset ignores the gap setting
     if (in_queue.size() > 0 && (release_edge || !chance(in_gap_percent))) begin
       beat = in_queue[0];
@@ -1218,7 +1229,23 @@ module cataract_tb;
     return worst;
   endfunction
 
+  function automatic longint frame_block_cycle(int frame, int block);
+    int base = frame_in_start[frame] / 16;
+
+    return block_cycle[base + block] - block_cycle[base];
+  endfunction
+
   // throughput figure, printed only by a run whose input never paused and whose output was always ready
+  task automatic report_worst_interval(int interval);
+    if (in_gap_cycles != 0 || out_stall_cycles != 0) begin
+      fail($sformatf("block interval asked for after %0d input gap cycles and %0d output stall cycles",
+                     in_gap_cycles, out_stall_cycles));
+      return;
+    end
+    $display("FIGURE block_interval_cycles %0d", interval);
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
   task automatic report_block_interval(int frame, output int interval);
     interval = 0;
     if (in_gap_cycles != 0 || out_stall_cycles != 0) begin
@@ -1775,15 +1802,93 @@ module cataract_tb;
     check_status_counters();
   endtask
 
-  // the last frame holds the matcher's slowest parse, so its interval is the worst case of the schedule
+  // Frames 2 to 4 are built as the worst case of the schedule: the slowest parse, the packer's burst
+  // blocks and the late write-back behind the slowest parse. The figure is the largest of the three.
+  localparam int WORST_FIRST_FRAME = 2;
+  localparam int PAUSED_FRAME = 4;
+  localparam int PAUSED_BLOCK = 24;
+
+  // Pause lengths in cycles, counted from when the first beat of PAUSED_BLOCK would be offered. With the
+  // unpaused frame as reference, the pauses of 40, 100 and 190 cycles end while the input still holds a
+  // block ahead, 212 ends as the palette unit starts the final pass of block 23, 240 ends after it has
+  // finished, and after 300 the pipeline waits for block 24.
+  localparam int PAUSE_COUNT = 6;
+  localparam int PAUSE_LENGTHS [PAUSE_COUNT] = '{40, 100, 190, 212, 240, 300};
+
+  // The advance takes a block two cycles after its last word is written, one for the input's block
+  // register and one for the advance itself.
+  localparam int ADVANCE_LATENCY = 2;
+
   task automatic run_predictor();
-    int interval;
+    int     interval;
+    int     worst = 0;
+    int     largest = 0;
+    int     blocks;
+    longint reference [FRAME_DEPTH];
+    string  seen;
 
     run_case("predictor", 0, 100);
-    report_block_interval(frame_count - 1, interval);
-    if (interval > INTERVAL_BOUND) begin
-      fail($sformatf("block interval %0d cycles on the slowest parse, bound %0d", interval, INTERVAL_BOUND));
+    for (int f = WORST_FIRST_FRAME; f < frame_count; f++) begin
+      interval = max_block_interval(f, 16, 48);
+      $display("predictor: frame %0d, largest block interval %0d cycles over blocks 16 to 48", f, interval);
+      if (interval > worst) worst = interval;
     end
+    if (frame_count <= PAUSED_FRAME || frame_in_beats[PAUSED_FRAME] < 16 * (PAUSED_BLOCK + 8)) begin
+      fail("predictor case has no frame long enough for the input pauses");
+    end
+    report_worst_interval(worst);
+    if (worst > INTERVAL_BOUND) begin
+      fail($sformatf("block interval %0d cycles on the constructed worst case, bound %0d", worst, INTERVAL_BOUND));
+    end
+
+    // first beats of the frame without a pause
+    blocks = frame_in_beats[PAUSED_FRAME] / 16;
+    for (int j = 0; j < blocks; j++) reference[j] = frame_block_cycle(PAUSED_FRAME, j);
+
+    for (int i = 0; i < PAUSE_COUNT; i++) begin
+      longint late;
+      longint allowed;
+      longint cost = 0;
+      int     after [4];
+
+      pause_beat = frame_in_start[PAUSED_FRAME] + 16 * PAUSED_BLOCK;
+      pause_left = PAUSE_LENGTHS[i];
+      expect_output(PAUSED_FRAME, PAUSED_FRAME);
+      code_frames(PAUSED_FRAME, PAUSED_FRAME);
+      wait_output_done();
+      if (pause_left != 0) fail("input pause was not taken");
+
+      // Block 24 is complete once block 25's first beat is taken, and the pipeline took it without a
+      // pause when block 26's first beat was taken, so the pause delays the pipeline by the difference.
+      late = frame_block_cycle(PAUSED_FRAME, PAUSED_BLOCK + 1) - reference[PAUSED_BLOCK + 2];
+      allowed = (late > 0 ? late : 0) + ADVANCE_LATENCY;
+
+      // from block 27 on the input waits for the pipeline again
+      for (int j = PAUSED_BLOCK + 3; j < blocks; j++) begin
+        longint shift = frame_block_cycle(PAUSED_FRAME, j) - reference[j];
+
+        if (shift > cost) cost = shift;
+      end
+
+      seen = "";
+      foreach (after[m]) begin
+        int j = PAUSED_BLOCK + m;
+
+        after[m] = int'(frame_block_cycle(PAUSED_FRAME, j + 1) - frame_block_cycle(PAUSED_FRAME, j));
+        if (after[m] > largest) largest = after[m];
+        seen = {seen, $sformatf(" %0d", after[m])};
+      end
+      $display("pause intervals:%s (pause %0d cycles, ending %0d cycles after block %0d was taken without it, block %0d complete %0d cycles after it was taken without it, later blocks %0d cycles later, allowed %0d)",
+               seen, PAUSE_LENGTHS[i], frame_block_cycle(PAUSED_FRAME, PAUSED_BLOCK) - reference[PAUSED_BLOCK + 1],
+               PAUSED_BLOCK - 1, PAUSED_BLOCK, late, cost, allowed);
+      if (cost > allowed) begin
+        fail($sformatf("a pause of %0d cycles before block %0d delays the later blocks by %0d cycles, allowed %0d",
+                       PAUSE_LENGTHS[i], PAUSED_BLOCK, cost, allowed));
+      end
+    end
+    pause_beat = -1;
+    $display("FIGURE pause_interval_cycles %0d", largest);
+    check_status_counters();
   endtask
 
   task automatic run_colors();
@@ -2143,6 +2248,8 @@ module cataract_tb;
     input_closed_out_end = 0;
     first_accept_cycle = -1;
     in_gap_cycles = 0;
+    pause_beat = -1;
+    pause_left = 0;
     out_stall_cycles = 0;
     out_active = 1'b0;
     out_index = 0;
