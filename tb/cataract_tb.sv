@@ -1824,18 +1824,25 @@ module cataract_tb;
   // blocks and the late write-back behind the slowest parse. The figure is the largest of the three.
   localparam int WORST_FIRST_FRAME = 2;
   localparam int PAUSED_FRAME = 4;
-  localparam int PAUSED_BLOCK = 24;
+  localparam int PAUSED_FIRST = 24;
 
-  // Pause lengths in cycles, counted from when the first beat of PAUSED_BLOCK would be offered. With the
-  // unpaused frame as reference, the pauses of 40, 100 and 190 cycles end while the input still holds a
-  // block ahead, 212 ends as the palette unit starts the final pass of block 23, 240 ends after it has
-  // finished, and after 300 the pipeline waits for block 24.
-  localparam int PAUSE_COUNT = 6;
-  localparam int PAUSE_LENGTHS [PAUSE_COUNT] = '{40, 100, 190, 212, 240, 300};
+  // Pauses in cycles, counted from when the first beat of the paused block would be offered. With the
+  // unpaused frame as reference, pauses of 40, 100 and 190 cycles before block 24 (a slowest parse) end
+  // while the input still holds a block ahead, 212 ends as the palette unit starts the final pass of
+  // block 23, 240 ends after it has finished, and after 300 the pipeline waits for block 24. The same
+  // long pauses before block 25 make the pipeline wait for the block behind a slowest parse, so that
+  // the seeds and the input's writes after the pause fall into that parse's interval.
+  localparam int PAUSE_COUNT = 9;
+  localparam int PAUSE_BLOCKS [PAUSE_COUNT] = '{24, 24, 24, 24, 24, 24, 25, 25, 25};
+  localparam int PAUSE_LENGTHS [PAUSE_COUNT] = '{40, 100, 190, 212, 240, 300, 212, 240, 300};
 
   // The advance takes a block two cycles after its last word is written, one for the input's block
-  // register and one for the advance itself.
+  // register and one for the advance itself, once the palette unit has its seeds. A block that completes
+  // after the palette unit has begun its final pass has its seeds read only then: two cycles to start, the
+  // eight seed reads behind at most six word reads of the final pass, two cycles to arrive and one to
+  // mark them ready.
   localparam int ADVANCE_LATENCY = 2;
+  localparam int SEED_LATENCY = 2 + 8 + 6 + 2 + 1;
 
   task automatic run_predictor();
     int     interval;
@@ -1851,7 +1858,7 @@ module cataract_tb;
       $display("predictor: frame %0d, largest block interval %0d cycles over blocks 16 to 48", f, interval);
       if (interval > worst) worst = interval;
     end
-    if (frame_count <= PAUSED_FRAME || frame_in_beats[PAUSED_FRAME] < 16 * (PAUSED_BLOCK + 8)) begin
+    if (frame_count <= PAUSED_FRAME || frame_in_beats[PAUSED_FRAME] < 16 * (PAUSED_FIRST + 9)) begin
       fail("predictor case has no frame long enough for the input pauses");
     end
     report_worst_interval(worst);
@@ -1864,25 +1871,28 @@ module cataract_tb;
     for (int j = 0; j < blocks; j++) reference[j] = frame_block_cycle(PAUSED_FRAME, j);
 
     for (int i = 0; i < PAUSE_COUNT; i++) begin
+      int     paused = PAUSE_BLOCKS[i];
       longint late;
       longint allowed;
       longint cost = 0;
       int     after [4];
 
-      pause_beat = frame_in_start[PAUSED_FRAME] + 16 * PAUSED_BLOCK;
+      pause_beat = frame_in_start[PAUSED_FRAME] + 16 * paused;
       pause_left = PAUSE_LENGTHS[i];
       expect_output(PAUSED_FRAME, PAUSED_FRAME);
       code_frames(PAUSED_FRAME, PAUSED_FRAME);
       wait_output_done();
       if (pause_left != 0) fail("input pause was not taken");
 
-      // Block 24 is complete once block 25's first beat is taken, and the pipeline took it without a
-      // pause when block 26's first beat was taken, so the pause delays the pipeline by the difference.
-      late = frame_block_cycle(PAUSED_FRAME, PAUSED_BLOCK + 1) - reference[PAUSED_BLOCK + 2];
-      allowed = (late > 0 ? late : 0) + ADVANCE_LATENCY;
+      // The paused block is complete once the next block's first beat is taken, and the pipeline took
+      // it without a pause when the first beat of the block after that was taken, so the pause delays
+      // the pipeline by the difference.
+      late = frame_block_cycle(PAUSED_FRAME, paused + 1) - reference[paused + 2];
+      allowed = late + SEED_LATENCY + ADVANCE_LATENCY;
+      if (allowed < ADVANCE_LATENCY) allowed = ADVANCE_LATENCY;
 
       // from block 27 on the input waits for the pipeline again
-      for (int j = PAUSED_BLOCK + 3; j < blocks; j++) begin
+      for (int j = paused + 3; j < blocks; j++) begin
         longint shift = frame_block_cycle(PAUSED_FRAME, j) - reference[j];
 
         if (shift > cost) cost = shift;
@@ -1890,18 +1900,18 @@ module cataract_tb;
 
       seen = "";
       foreach (after[m]) begin
-        int j = PAUSED_BLOCK + m;
+        int j = paused + m;
 
         after[m] = int'(frame_block_cycle(PAUSED_FRAME, j + 1) - frame_block_cycle(PAUSED_FRAME, j));
         if (after[m] > largest) largest = after[m];
         seen = {seen, $sformatf(" %0d", after[m])};
       end
       $display("pause intervals:%s (pause %0d cycles, ending %0d cycles after block %0d was taken without it, block %0d complete %0d cycles after it was taken without it, later blocks %0d cycles later, allowed %0d)",
-               seen, PAUSE_LENGTHS[i], frame_block_cycle(PAUSED_FRAME, PAUSED_BLOCK) - reference[PAUSED_BLOCK + 1],
-               PAUSED_BLOCK - 1, PAUSED_BLOCK, late, cost, allowed);
+               seen, PAUSE_LENGTHS[i], frame_block_cycle(PAUSED_FRAME, paused) - reference[paused + 1],
+               paused - 1, paused, late, cost, allowed);
       if (cost > allowed) begin
         fail($sformatf("a pause of %0d cycles before block %0d delays the later blocks by %0d cycles, allowed %0d",
-                       PAUSE_LENGTHS[i], PAUSED_BLOCK, cost, allowed));
+                       PAUSE_LENGTHS[i], paused, cost, allowed));
       end
     end
     pause_beat = -1;
