@@ -204,14 +204,14 @@ The change for D-3 (mirrored head banks, lookups by position parity, one insert 
    * - D-9
      - The inserts end by ``W + 30``, where ``W`` is the cycle of the last reconstruction word, and ``W`` is set by the mode decision, which reads the block buffer at the lowest priority and is refused while a compare reads the history bank. The testbench's worst ``W`` is 65 (inserts done by 95), but no run combines a late reconstruction with a block whose last strings need many accesses, and nothing in the matcher bounds ``W``. The stage 2 assertion checks the parse at cycle 96, while the interval ends two cycles after the parse.
      - medium
-     - Open. The assertions now check the parse and the inserts at cycle 94. With the input always valid and the output always ready, the block buffer grants ahead of the reconstruction do not depend on the content, so ``W = 63 + R``, where ``R`` is the cycles that the write-back loses to compare beats (at most two a word, and not bounded by the beat budget), and the inserts end by ``93 + R``. A block whose last 15 insert requests fall on separate head words, behind a worst-case parse, ends them in cycle 94 (``W`` = 65), an interval of exactly 96 with no margin. After an input stall the next interval takes 15 input writes, and the same content ended the inserts in cycle 108 (``W`` = 80), 8 cycles after the palette unit. A bound on ``R`` or an earlier reconstruction is still needed.
-     - assertions at cycle 94 in every testbench run, which pass. No testbench run holds the content above.
+     - Closed by the block buffer schedule and stage copies below. The reconstruction takes its rows from a stage copy of the source block, sends its 16 words in the 16 cycles after the decision (cycle 40 at the latest), and the inserts take each word as it comes, so ``W`` is 56 at most. A history row is written into all four banks in one cycle in which the parse loads no beat, so no write is refused and ``R`` is gone. The inserts end by cycle 86 for any content and input timing.
+     - assertions on the write-back (cycle 56) and the inserts (cycle 86) in every testbench run, and the ``predictor`` run's fifth frame, a slowest parse behind every block whose inserts wait for its last words (97 cycles and the insert assertion failing on release 1.0, 90 cycles now), with its pause replays
 
    * - D-10
      - The packer reads its rows at the lowest block buffer priority and kept two rows in flight, requesting row ``r`` only once row ``r - 2`` had left. On a frame of burst blocks (flat to pixel 44, the strings from 45 on steered onto separate head words) between worst-parse blocks, the last two rows of a string-coded block missed the free cycles before the palette unit's pass reads (68 to 84), and the block ended in cycle 96, an interval of 98 cycles against 96. Blocks 0 to 3 of the earlier worst-case frame already ended the packer in cycle 98, outside the blocks that the interval figure measures.
      - high
-     - The packer keeps four rows in flight and releases a literal row with its last field pair. A block now ends by cycle 86 when all its rows are literals, and by cycle 93 at worst over the grant patterns seen and every layout of matches, which leaves one cycle. An assertion in the packer fails when a block that met no full output queue has not ended by cycle 94. The change is timing only, and every expected bitstream stays as it was. Its two extra rows of 240 bits (about 900 cells) took the routed layout to 54.5%, so the outline was frozen again at 53% (a die of 186.246 x 298.080 um). Giving the reconstruction and the packer priority over the matcher's reads instead, which costs no area, delayed the lookups and failed the parse assertion.
-     - testbench run ``predictor`` (last frame, interval figure 96; 98 before the change), packer assertion in every run
+     - The packer first kept four rows in flight (a search over the grant patterns seen gave cycle 93, with one cycle left, and the outline was frozen again at a die of 186.246 x 298.080 um). It is now closed by the block buffer schedule and stage copies below: the packer takes its rows from the stage 4 copy of the source block, reads no memory, and is done by cycle 76 for any content, unless its output queue fills.
+     - packer assertion (cycle 76) in every testbench run, ``predictor`` (burst frame, interval figure 90; 98 before the four-row queue, 96 with it)
 
 Block buffer schedule and stage copies
 --------------------------------------

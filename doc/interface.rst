@@ -147,7 +147,7 @@ The core copies ESC_THRESHOLD, ROW_BLOCKS and MAX_LINKS when a frame's first blo
 Pipeline and interval
 ---------------------
 
-After the input, blocks move through stages 1 to 4 together. The pipeline advances when every stage has finished its block and either a complete block waits at the input or the frame's last block is still in stages 1 to 4, in which case empty slots advance behind it. Two advances are never in consecutive cycles. At the ports this has the following effects:
+After the input, blocks move through stages 1 to 4 together. The pipeline advances when every stage has finished its block and either a complete block waits at the input and the palette unit has read its seeds, or the frame's last block is still in stages 1 to 4, in which case empty slots advance behind it. Two advances are never in consecutive cycles. At the ports this has the following effects:
 
 - In steady state the input takes one block per interval. The interval is the work time of the slowest stage, 96 core cycles at LANES = 4 while m_axis_tready is high.
 - A block's bits leave m_axis while the block is in stage 4, which it reaches at the third advance after it entered stage 1. The last blocks of a frame advance without new input behind them.
@@ -158,7 +158,7 @@ Shared resources
 Several requests can meet on one memory or port inside the block. None of them changes the bitstream.
 
 Block buffer
-  The palette unit, the string matcher, the mode decision and the packer read the block buffer's single port, and the input writes it. In each cycle the palette unit's read goes first, then the input's write, and then the reads of the string matcher, the mode decision and the packer, in that order. The order is free, because a slot is written only while no stage holds a block in it. Of the eight slots, one takes the block being written, one the block that waits and four the blocks in stages 1 to 4. The palette unit's reads can delay the input's writes, which shows as s_axis_tready low for longer, and the writes can delay the other reads, which can lengthen an interval.
+  The palette unit and the string matcher read the block buffer's single port, and the input writes it. In each cycle the palette unit's read goes first, then the matcher's read of a row of its stage 2 block, then the input's write, and then the matcher's read of a row of its stage 1 block. The order is free, because a slot is written only while no stage holds a block in it. Of the eight slots, one takes the block being written, one the block that waits and four the blocks in stages 1 to 4. The reads can delay the input's writes, which shows as s_axis_tready low for longer, but no write can lengthen an interval, because every unit's end is fixed from the advance.
 
 Head, chain and history banks
   Lookups and chain walks of block ``n`` and the inserts and history write-back of block ``n - 1`` share these banks in one interval. Every lookup of block ``n`` is made before the first insert of block ``n - 1``. The parse of block ``n`` reads links and history only of positions ``64n - 4095`` to ``64n - 65``, while the write-back of block ``n - 1`` writes positions ``64n - 64`` to ``64n - 1`` (all modulo 4,096), so no word is both read and written in one interval. The budgets on lookups, inserts, links and compare beats are counts. The order of accesses inside an interval is therefore free, and stalls do not change the result. The head-table clear runs only while the input is closed and the pipeline is empty, so it meets no lookup or insert.

@@ -22,7 +22,7 @@ The configuration registers are copied once per frame, when the frame's first bl
 Pipeline
 --------
 
-Blocks move through five stages in lock step. Each stage finishes its block before the pipeline advances, and all stages advance together. The pipeline advances when every occupied stage is done and either a complete block waits at the input or the frame's last block is still in the pipeline, in which case empty slots advance behind it.
+Blocks move through five stages in lock step. Each stage finishes its block before the pipeline advances, and all stages advance together. The pipeline advances when every occupied stage is done and either a complete block waits at the input and the palette unit has read its seeds, or the frame's last block is still in the pipeline, in which case empty slots advance behind it.
 
 ===== ============================ ============================================================
 stage unit                         work on the block
@@ -183,47 +183,83 @@ Accesses in one interval, worst case at LANES = 4 (96 cycles):
 ================= ================================================================ ==========
 memory            accesses                                                         worst case
 ================= ================================================================ ==========
-block buffer      8 writes, 8 seeding reads, 32 pass reads, 16 matcher reads,      80
-                  8 reconstruction reads, 8 packer reads
+block buffer      8 writes (15 after an input pause), 8 seeding reads, 32 pass      71
+                  reads, 16 matcher reads
 head, bank 0      31 lookups, 16 merged inserts of one read and one write          63
-chain, each bank  4 word writes and one link read in each cycle of the parse        92
-history, each     4 word writes and one compare beat in each cycle of the parse     92
+chain, each bank  4 word writes and one link read in every second cycle of the      50
+                  parse
+history, each     4 row writes and one compare beat in each cycle of the parse      92
 bank
 predictor         32 reads and 32 writes                                           64
 ================= ================================================================ ==========
 
-The head table's insert budget is the binding one. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the budget, while a block whose strings all fall on different words loses its inserts after the 16th merged access. The budget and the four-request limit of a merged access are part of the coding rules, so the model applies them too. The inserts read the head word from bank 0 and write both banks, so bank 0 carries 31 lookups and 32 insert accesses and bank 1 30 lookups and 16 writes. The parse reads chains and history for positions ahead of a match too, and a match gives back the links that those positions spent, so the link and beat budgets bound the parse's time but not its reads. The reads take at most one port cycle of one bank each cycle, and they lengthen neither the parse nor the write-back.
+The head table's insert budget is the binding one. A flat or repeated block hashes many strings into one bucket, and the repeat-hash rule and the merged word access keep such a block far below the budget, while a block whose strings all fall on different words loses its inserts after the 16th merged access. The budget and the four-request limit of a merged access are part of the coding rules, so the model applies them too. The inserts read the head word from bank 0 and write both banks, so bank 0 carries 31 lookups and 32 insert accesses and bank 1 30 lookups and 16 writes. The parse reads chains and history for positions ahead of a match too, and a match gives back the links that those positions spent, so the link and beat budgets bound the parse's time but not its reads. A compare beat reads up to three history banks in a cycle. The write-back writes a history row into all four banks at once in a cycle in which no beat may read, so the reads cost the write-back nothing, and each of the four row writes costs the parse at most one cycle.
 
 Interval and throughput
 -----------------------
 
-The block interval is ``384 / LANES`` cycles: 96 at the planned LANES = 4. The palette unit sets it. A block has four dependent pixel passes of ``ceil(64 / LANES)`` cycles (16 at four lanes) and three pass boundaries of at most 10 cycles for drain, division and reload, which is 94 of 96 cycles. Seeding reads the next block's diagonal while the current block is still being clustered. LANES = 3 gives 22-cycle passes and 118 of 128 cycles. LANES = 5 or 6 would need two blocks interleaved in the palette unit and a new review, because four dependent passes no longer fit the interval and the block buffer has no read slots left.
+The block interval is ``384 / LANES`` cycles: 96 at the planned LANES = 4. A block has four dependent pixel passes of ``ceil(64 / LANES)`` cycles (16 at four lanes) and three pass boundaries of at most 10 cycles for drain, division and reload, which is 94 of 96 cycles. Seeding reads the next block's diagonal while the current block is still being clustered. LANES = 3 gives 22-cycle passes and 118 of 128 cycles. LANES = 5 or 6 would need two blocks interleaved in the palette unit and a new review, because four dependent passes no longer fit the interval and the block buffer has no read slots left.
 
 At 891 MHz and 96 cycles a block takes 107.7 ns, which is 594 Mpixel/s, the pixel rate of 3840x2160 at 60 Hz with blanking.
 
-The string matcher's stage 2 must also end within the interval for any content, and its bound follows from the budgets and the lookup schedule. Cycles count from the advance. The string at ``p`` is read from head bank ``p[0]`` in cycle ``floor(p / 2) + 1``, and its entry reaches the parse in cycle ``floor(p / 2) + 5``, so entries arrive two positions a cycle and the parse never waits on a bank. The parse is a chain of dependent steps, because the next position depends on the length of the last match. A match on a lookup entry takes 6 cycles from its start to the next start, a match reached through one link 9, each further link 2 more and each further beat 1 more. Positions without a usable entry are skipped in the scan. With 6 links and 8 beats a block holds at most eight compared matches, which take at most 8 x 6 + 6 x 3 = 66 cycles. Eight four-pixel matches fit only from ``p = 32`` on, whose entry is in the parse at cycle 21, so the worst parse has ``MAX_LINKS`` = 1, no usable entry below ``p = 32``, six matches through one link and two direct ones. Its last match is decided at cycle 85 and stage 2 is done at cycle 88. An earlier first match leaves the same work with less wait, and a later one fewer matches (``p = 36`` gives 83). Compares and walks that end without a match cost less per link or beat than matches do.
+Every unit must end its work within the interval for any content and any input timing, so each end below is a sum of fixed terms of the schedule. Cycles count from the advance, and the advance itself is cycle 0. The done registers and the advance take a cycle each, so a unit that is done in cycle 94 lets the next advance come in cycle 96.
 
-The inserts of block ``n - 1`` start once both banks have served the lookups of block ``n``, which is by cycle 31. Every merged access takes one read, one write and two cycles of the head update engine, so 16 accesses take 32 cycles, and with the engine's pipeline they end by cycle 69 if the reconstruction is in by then. Otherwise they end by ``W + 30``, where ``W`` is the cycle in which the last reconstruction word reaches the inserts. The 30 cycles hold the insert budget: string 0 always opens an access, the other 15 can all come with the last four words, and the tail is longest when those words arrive in consecutive cycles (29 cycles when they arrive in pairs). The chain walk can hold a chain write only while the parse runs, which is over by cycle 88.
+Block buffer schedule
+~~~~~~~~~~~~~~~~~~~~~
 
-``W`` follows from the reconstruction's eight block buffer reads, which wait for every client of higher priority, and from its history writes, which wait for compare beats:
+The block buffer has one port and three clients, served in this order:
 
-=============== ========================================================= =====================
-requester       accesses in one interval                                  effect on ``W``
-=============== ========================================================= =====================
-mode decision   up to 32 predictor reads, decision by cycle 40            none, row 1 is later
-palette unit    8 seeding and 32 pass reads, block buffer priority 1      part of the 63 below
-input           8 writes (15 after an input stall), priority 2            part of the 63 below
-matcher fetch   16 reads from cycle 1, priority 3                         part of the 63 below
-packer          block buffer priority 5, below the reconstruction         none
-compare beats   a word waits while a beat reads its history bank, and     ``R``, at most 2
-                claims the bank after its first refusal                   cycles a word
-=============== ========================================================= =====================
+===== ========================================= ================================ ===================
+order client                                    accesses in one interval         when
+===== ========================================= ================================ ===================
+1     palette unit, pass words and seeds        at most 40                       fixed cycles
+2     matcher, the stage 2 block's rows         8                                from cycle 1
+3     input, row writes                         at most 15                       as beats arrive
+4     matcher, the stage 1 block's rows         8                                after its stage 2 rows
+===== ========================================= ================================ ===================
 
-With the input always valid and the output always ready, the palette unit starts at the advance and is never refused, the input writes its rows at a fixed pace and the matcher's reads start in cycle 1, so their grants depend only on the cycle and not on the content. The reconstruction's rows are then granted in about cycles 38, 41, 43, 47, 49, 53, 55 and 58 (the seventh was seen at 57 too), and ``W = 63 + R``, where ``R`` counts the cycles that the write-back loses to compare beats on the path to the last word. The inserts end by cycle ``93 + R`` and must end by cycle 94. The beat budget does not bound ``R``, because beats for positions read ahead of a match are not counted in it. The testbench's worst ``W`` is 65 (``R`` = 2). A block whose last 15 insert requests fall on separate head words, behind a block built as the worst parse, ends its inserts in cycle 94 with ``W`` = 65, which is an interval of exactly 96 cycles. After an input stall, the next interval takes up to 15 input writes, and the palette unit, which reads its seeds only once the block is complete, ends in cycle 100 instead of 87. With the same content ``W`` was then 80 and the inserts ended in cycle 108, 8 cycles after the palette unit. The end of the inserts is therefore not bounded within the interval. This is an open finding of the design review (D-9).
+The reconstruction and the packer take the rows of their blocks from copies of the source block, not from the block buffer. The compare unit holds the 64 source pixels of the stage 2 block for the parse, and at each advance a stage 3 copy takes them, and a stage 4 copy takes the stage 3 copy. The matcher's stage 2 reads are all done before stage 2 is done, so the copy is always complete.
 
-The packer reads the rows that it needs (every row of a string-coded block, and the rows with escapes of a palette-coded one) at the lowest block buffer priority. With the input always valid, the palette unit, the input and the matcher's reads leave it and the reconstruction only some cycles up to 67, and the palette unit's pass reads then hold the block buffer in nearly every cycle from 68 to 84. A worst block is one header field, 64 literals or escapes at two fields a cycle and an end field. A literal row feeds four cycles of fields, and the packer ends a block five cycles after it releases the last row, whose data is usable three cycles after its grant. The packer therefore keeps four rows in flight, so that row ``r`` is requested as soon as row ``r - 4`` is released, and releases a literal row in the cycle of its last field pair. All its rows are then read before cycle 68 in the common grant pattern, and an all-literal block ends in cycle 86. A search over the grant patterns seen in the testbench, with the reconstruction's reads placed in any free cycles, and over the layouts of matches found cycle 93 at worst, one cycle inside the 94 that the interval allows. With only two rows in flight the last rows missed cycle 67 and waited for the pass reads, and a frame of burst blocks between worst-parse blocks ended the packer in cycle 96, an interval of 98 cycles (design review D-10).
+The pipeline advances only once the palette unit has read the seeds of the block that waits at the input. The palette unit therefore starts every block in the cycle of its advance, it is never refused, and its reads fall in fixed cycles. Pass ``k`` issues pixels in cycles ``22k + 1`` to ``22k + 16``, and the boundary after it takes 6 cycles (3 of pipeline, 3 of division, then the reload in the cycle of the next pass's first issue). A pass word is read two cycles before it is needed, so pass 0 reads its words 2 to 7 in the even cycles 2 to 12 (words 0 and 1 were read with the seeds), and each later pass reads its words 0 and 1 in the two cycles before its first issue and the rest in every second cycle. The next block's seeds and its first two words are read from cycle 68 on in the final pass, or once that block is complete if it completes later. The last pass issues its last pixels in cycle 82, the conversion follows in cycle 86, and the palette unit is done in cycle 87.
 
-The testbench measures 88 cycles on the workload and 96 cycles on the constructed worst case (``predictor`` run, last frame), against 96. That frame alternates blocks built as the worst parse with blocks whose last strings need 16 insert accesses, and its figure is set by the inserts' end in cycle 94 (D-9). The matcher's done register and the advance take a cycle each, so the parse and the inserts must be done in cycle 94 for the next advance to come in cycle 96. Assertions in the matcher fail when either is not done by then, and one in the packer fails when a block that met no full output queue has not ended by then. The coded result does not depend on any of these cycle counts, because every bound is a count.
+The input writes a row at most once in two cycles, because a row is two beats. It holds at most one complete block and seven rows of the next, so it writes at most 15 rows in an interval (8 with the input always valid).
+
+Ends of the stages
+~~~~~~~~~~~~~~~~~~
+
+================================ ================================================================ ======= ======
+end                              fixed terms                                                      cycle   margin
+================================ ================================================================ ======= ======
+palette unit done                ``22 x 3 + 16`` for the four passes, 4 to the conversion, 1      87      7
+source rows in the compare unit  granted in cycles 1, 3, ..., 13 and 14 between the palette      17      4
+                                 unit's reads, on the read port two cycles later, counted a
+                                 cycle after that
+parse done                       88 for the worst parse, plus 1 for each of the 4 history row     92      2
+                                 writes
+mode decision                    32 predictor reads from cycle 2, 3 cycles of read latency, 3     40
+                                 cycles to the choice
+write-back done (``W``)          ``D + 16``, one word a cycle                                     56
+inserts done                     ``max(31 + 32 + 6, W + 30)``                                     86      8
+matcher's block buffer reads     ``40 + 15 + 16`` grants, then 3 cycles to done                   74      20
+packer done                      2 + 4 entry + 32 run + 32 escape cycles, 3 between phases,       76      18
+                                 the end field, 3 cycles to done
+================================ ================================================================ ======= ======
+
+The parse. The string at ``p`` is read from head bank ``p[0]`` in cycle ``floor(p / 2) + 1``, and its entry reaches the parse in cycle ``floor(p / 2) + 5``, so entries arrive two positions a cycle and the parse never waits on a bank. The parse is a chain of dependent steps, because the next position depends on the length of the last match. A match on a lookup entry takes 6 cycles from its start to the next start, a match reached through one link 9, each further link 2 more and each further beat 1 more. Positions without a usable entry are skipped in the scan. With 6 links and 8 beats a block holds at most eight compared matches, which take at most 8 x 6 + 6 x 3 = 66 cycles. Eight four-pixel matches fit only from ``p = 32`` on, whose entry is in the parse at cycle 21, so the worst parse has ``MAX_LINKS`` = 1, no usable entry below ``p = 32``, six matches through one link and two direct ones. Its last match is decided at cycle 85 and stage 2 is done at cycle 88. An earlier first match leaves the same work with less wait, and a later one fewer matches (``p = 36`` gives 83). Compares and walks that end without a match cost less per link or beat than matches do. The source rows are all in the compare unit by cycle 17, before the worst parse's first compare, and an earlier compare waits only for rows that an earlier match would have needed anyway.
+
+The write-back. The mode decision reads up to 32 predictor entries from its own banks in cycles 2 to 33, and decides in cycle 40 at the latest (``D``). The reconstruction then sends its 16 history words to the inserts in 16 consecutive cycles, and the inserts take each in the cycle in which it comes, so ``W = D + 16``. The four words of a history row are written into all four history banks at once, in the cycle of the row's last word. In the cycle before, the parse loads no compare beat, so no beat reads a history bank while a row is written, and no write is ever refused. Each of the four row writes delays the parse by at most one cycle.
+
+The inserts. The inserts of block ``n - 1`` start once both head banks have served the lookups of block ``n``, which is by cycle 31. Every merged access takes one read, one write and two cycles of the head update engine, so 16 accesses take 32 cycles, and with the engine's pipeline they end by cycle 69 if the write-back is in by then. Otherwise they end by ``W + 30``. The 30 cycles hold the insert budget: string 0 always opens an access, the other 15 can all come with the last four words, and the tail is longest when those words arrive in consecutive cycles. A chain link write waits only in a cycle with a chain walk read, and walk reads never come in consecutive cycles.
+
+The matcher's reads. The matcher requests the block buffer in every cycle until its 16 reads are granted, so until then every cycle serves one of the clients. With at most 40 palette unit reads and 15 input writes, its 16th grant comes by cycle 71, and its fetch is done by cycle 74.
+
+The packer. It reads no memory. A string-coded block is a header field, then a match or up to two literals of one row a cycle, and a palette-coded block its header, the palette entries two a cycle, the runs two a cycle and the escapes up to two of one row a cycle. A palette-coded block therefore takes at most 1 + 4 + 32 + 32 + 1 field cycles from cycle 2, with at most three cycles between phases, and the packer is done three cycles after its end field. Runs and escapes cannot both reach 32 cycles, so the bound is not tight. A string-coded block takes fewer cycles. The packer stops only while its output queue is full.
+
+After an input pause the waiting block is complete later, and the advance waits for it and for its seeds, which the palette unit reads only from a complete block. When the block completes after the palette unit has begun its final pass, the seeds take two cycles to start, eight reads behind at most six word reads of the final pass, two cycles to arrive and one to be marked ready, and the advance follows two cycles later: at most 21 cycles. Every end above counts from the advance and none depends on the input's timing, so within the interval after a pause the matcher and the packer end at the same cycles as in any other interval, and a pause costs at most the cycles by which the block is late plus the palette unit's seed reads. The input runs up to a block ahead, so a pause shorter than about 190 cycles costs nothing, and no pause costs more cycles than it lasts.
+
+Assertions in the RTL fail when the palette unit, the source rows, the parse, the write-back, the inserts, the matcher's reads or the packer miss the cycles of this table, when a history row write meets a compare read, and when the pipeline advances without the seeds. The packer's is left out for blocks that met a full output queue. The coded result does not depend on any of these cycle counts, because every bound is a count.
+
+The testbench measures 88 cycles on the workload and 90 cycles on the constructed worst cases of the ``predictor`` run (the slowest parse, the packer's burst blocks, and late write-backs behind the slowest parse), against 96. The same run repeats its last frame with input pauses of 40 to 300 cycles before a slowest parse and before the block behind one, and prints the intervals that follow each pause (``pause_interval_cycles``, 90 at most). It fails when a pause delays the later blocks by more than the block was late plus the 21 cycles above.
 
 The frame-start sweep of the head table (256 cycles a bank, both banks together) falls in the vertical blanking.
 
@@ -255,7 +291,7 @@ Floorplan
 
 The outline is a rectangle whose height is 1.6 times its width, so the south edge is the short one, at 53% utilization (cells, taps and macros over the core) on the routed layout. The outline was first computed from the synthesized netlist: the synthesized cell area plus the growth of the scan swap, times 1.20 for the clock tree, hold and repair buffers, plus taps and the 11,524 um2 of macros, divided by 0.53. Since each freeze, ``flow/floorplan.tcl`` sets the frozen die and reports the utilization that the measured growth (1.13 now) predicts. The first synthesis at LANES = 4 gave 15,395 um2 of cells (108,000 cells, twice the plan's estimate of 50,000), which set a core of 195.4 x 312.7 um in a die of 199.7 x 317.0 um, against the plan's 156 x 250 um. The region table of the plan is scaled to the core.
 
-The string matcher's schedule changed after the first freeze, and the outline was frozen again on the new netlist at a die of 183.924 x 294.300 um. The packer's row queue (design review D-10) then added about 900 cells and 490 registers, which took that outline to 54.5% routed, so the outline was frozen once more: 53% of the routed area (about 28,360 um2 of cells, taps and macros) at 1.6:1 is a die of 186.246 x 298.080 um (55,516 um2, 3,449 sites by 1,104 rows, 0.03% off 1.6:1) around a core of 181.926 x 293.760 um. The die is set on the site and row grid, so the outline checks hold its ratio to 0.1% (one row of its height) and its utilization to 53% within one point. A floorplan that stood the ten matcher banks in two full-height columns around one channel met setup at the earlier, larger die, but a column of two history banks and three tables is 294 um tall and does not fit the 290 um core that 53% gives the smaller netlist (``runs/outline-53.rst``). The region table below is scaled to the core.
+The string matcher's schedule changed after the first freeze, and the outline was frozen again on the new netlist at a die of 183.924 x 294.300 um. The packer's row queue (design review D-10) then added about 900 cells and 490 registers, which took that outline to 54.5% routed, and it was frozen again at a die of 186.246 x 298.080 um. The stage copies of the source block (design review S-1) added about 2,700 registers and took that outline to 55.2%, so the outline was frozen once more: 53% of the routed area (about 29,500 um2 of cells, taps and macros) at 1.6:1 is a die of 190.080 x 304.020 um (57,788 um2 against the limit of 58,200, 3,520 sites by 1,126 rows, 0.04% under 1.6:1) around a core of 185.760 x 299.700 um. The die is set on the site and row grid, so the outline checks hold its ratio to 0.1% (one row of its height) and its utilization to 53% within one point. A floorplan that stood the ten matcher banks in two full-height columns around one channel met setup at the earlier, larger die, but a column of two history banks and three tables is 294 um tall and does not fit the 290 um core that 53% gives the smaller netlist (``runs/outline-53.rst``). The region table below is scaled to the core.
 
 ============= ============================ ====================================================
 region        place                        contents
