@@ -87,6 +87,9 @@ sources.VDD = [
   ["M9", 140.76, 23.0], ["M9", 140.76, 30.0], ["M9", 140.76, 37.0], ["M9", 140.76, 73.0], ["M9", 140.76, 80.0], ["M9", 140.76, 87.0],
   ["M9", 140.76, 123.0], ["M9", 140.76, 130.0], ["M9", 140.76, 137.0], ["M9", 140.76, 173.0], ["M9", 140.76, 180.0], ["M9", 140.76, 187.0],
   ["M9", 140.76, 223.0], ["M9", 140.76, 230.0], ["M9", 140.76, 237.0], ["M9", 140.76, 273.0], ["M9", 140.76, 280.0], ["M9", 140.76, 287.0],
+  ["M9", 183.96, 23.0], ["M9", 183.96, 30.0], ["M9", 183.96, 37.0], ["M9", 183.96, 73.0], ["M9", 183.96, 80.0], ["M9", 183.96, 87.0],
+  ["M9", 183.96, 123.0], ["M9", 183.96, 130.0], ["M9", 183.96, 137.0], ["M9", 183.96, 173.0], ["M9", 183.96, 180.0], ["M9", 183.96, 187.0],
+  ["M9", 183.96, 223.0], ["M9", 183.96, 230.0], ["M9", 183.96, 237.0], ["M9", 183.96, 273.0], ["M9", 183.96, 280.0], ["M9", 183.96, 287.0],
 ]
 sources.VSS = [
   ["M9", 7.56, 48.0], ["M9", 7.56, 55.0], ["M9", 7.56, 62.0], ["M9", 7.56, 98.0], ["M9", 7.56, 105.0], ["M9", 7.56, 112.0],
