@@ -57,6 +57,11 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``packer-queue``, new, draw 2       GDS             +30.5 ps   0           +10.3 ps  0         n/a    16,456 um2
 ``packer-queue``, whole run         sign-off        +35.3 ps   0           +8.2 ps   0         0      16,456 um2
 ``packer-queue``, B0 ECO on A0      sign-off        +35.3 ps   0           +3.2 ps   0         0      16,456 um2
+``schedule-1.1``, old outline       GDS             +20.7 ps   0           not kept  not kept  n/a    17,749 um2
+``schedule-1.1``, new, draw 2       GDS             +24.0 ps   0           +8.7 ps   0         n/a    17,787 um2
+``schedule-1.1``, new, draw 1       GDS             +23.5 ps   0           +7.3 ps   0         n/a    17,610 um2
+``schedule-1.1``, whole run         sign-off        +30.3 ps   0           +9.3 ps   0         0      17,787 um2
+``schedule-1.1``, B0 ECO on A0      sign-off        +30.3 ps   0           +4.3 ps   0         0      17,787 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -78,3 +83,6 @@ the first global route's overflow of each is in its record.
 ``release-1.0`` records the clean-checkout ``make signoff`` runs: the row is the first, on commit
 defb373, at the outline of the matcher's schedule. The release itself is commit b23050f, whose run
 rebuilt the ``packer-queue`` layout of draw 2 byte for byte and gave the figures of its whole-run rows.
+``schedule-1.1`` holds the stage copies and fixed block buffer schedule of commit 92da5f0: its first
+row at the die of release 1.0 (186.246 x 298.080 um), the others at the die frozen again for it
+(190.080 x 304.020 um). Its B0 hold is judged with B0's 10 ps of uncertainty.
