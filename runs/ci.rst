@@ -108,6 +108,29 @@ again), CI ran on a fresh clone beside the release's ``make signoff`` and passed
 15 minutes 37 seconds: cases 3 s, signoff 434 s, flow 89 s, check-placed 3 s, equiv 27 s, early 373 s,
 check-floorplan 5 s and xcheck 0 s.
 
+For release 1.1, CI ran on a fresh clone of commit b3e8065 (the stage copies and the fixed block
+buffer schedule) with an empty ``HOME`` and ``CI=true``, beside the release's ``make signoff`` on
+eight threads, and passed all eight steps in 29 minutes 41 seconds:
+
+================  ============================  ======  ======
+Step              Target                        Time    Result
+================  ============================  ======  ======
+cases             ``check-cases``               8 s     PASS
+signoff           ``signoff-ci``                656 s   PASS
+flow              ``synth floorplan place``     183 s   PASS
+check-placed      ``check-placed``              8 s     PASS
+equiv             ``equiv``                     49 s    PASS
+early             ``early``                     863 s   PASS
+check-floorplan   ``check-floorplan``           9 s     PASS
+xcheck            ``xcheck``                    1 s     PASS
+================  ============================  ======  ======
+
+This is over the 20 minutes that CI aims at, though well inside its 180. Against the run on commit
+9d6615a, also made beside a ``make signoff``, the sign-off steps took 1.5 and 2.3 times as long and
+the flow 2.1 times. The netlist grew by 5%, so most of the difference is the load of the release run
+beside it, which was then in its whole sign-off on eight threads, but no CI run alone was made on this
+commit, so the share of each cause is not measured.
+
 Not run
 -------
 
