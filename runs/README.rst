@@ -62,6 +62,7 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``schedule-1.1``, new, draw 1       GDS             +23.5 ps   0           +7.3 ps   0         n/a    17,610 um2
 ``schedule-1.1``, whole run         sign-off        +30.3 ps   0           +9.3 ps   0         0      17,787 um2
 ``schedule-1.1``, B0 ECO on A0      sign-off        +30.3 ps   0           +4.3 ps   0         0      17,787 um2
+``release-1.1``, commit b3e8065     sign-off        +30.3 ps   0           +9.3 ps   0         0      17,787 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -86,3 +87,5 @@ rebuilt the ``packer-queue`` layout of draw 2 byte for byte and gave the figures
 ``schedule-1.1`` holds the stage copies and fixed block buffer schedule of commit 92da5f0: its first
 row at the die of release 1.0 (186.246 x 298.080 um), the others at the die frozen again for it
 (190.080 x 304.020 um). Its B0 hold is judged with B0's 10 ps of uncertainty.
+``release-1.1`` records the clean-checkout ``make signoff`` of release 1.1 on commit b3e8065, which
+rebuilt the ``schedule-1.1`` layout of draw 2 byte for byte and gave the figures of its whole-run rows.

@@ -6,16 +6,16 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.1 is being prepared: the RTL now bounds every block inside the 96-cycle interval by construction (issue 13). Release 1.0 is commit b23050f (`runs/release-1.0.rst`). The figures below come from the whole sign-off runs of A0 and B0 in the working copies of commit db45609 (A0) and commit b7f0ab4 (B0, with the VDD feed column that its configuration lacked), on the layout of the RTL, constraints and flow of commit 2e7f84e (`runs/schedule-1.1.rst`), and from the project's checks on the same layouts.
+Release 1.1 is commit b3e8065: the RTL now bounds every block inside the 96-cycle interval by construction (issue 13). `make signoff` ran on a clean checkout of it, with an empty build folder and eight threads, and rebuilt both revisions from the RTL to the GDS, and exited with 0 after 2 hours 32 minutes. The whole sign-offs of A0 and B0 both ended in SIGNOFF PASS (28 and 29 checks, the record matched), and the layout checks, the scan shift through all 16 chains and the four-state reset check passed (`runs/release-1.1.rst`). The figures below come from the whole sign-off runs of A0 and B0 in the working copies of commit db45609 (A0) and commit b7f0ab4 (B0, with the VDD feed column that its configuration lacked), on the layout of the RTL, constraints and flow of commit 2e7f84e (`runs/schedule-1.1.rst`); the release run rebuilt the same final DEF, byte for byte, and gave the same figures. The project's checks ran on the same layouts. Release 1.0 is commit b23050f (`runs/release-1.0.rst`).
 
 In release 1.0 the interval held on every testbench run, but the ends of the inserts and of the packer rested on content and on the block buffer grant patterns seen (design review D-9 and D-10), and a frame built for it reached 97 cycles. In 1.1 the reconstruction and the packer take their rows from stage copies of the source block and read no memory, the block buffer serves the palette unit, the matcher and the input in a fixed order, the pipeline advances only once the palette unit has read the next block's seeds, and a history row is written into all four banks in one cycle that no compare beat can take. The specification's interval section derives every end as a sum of fixed terms (palette unit 87, parse 92, write-back 56, inserts 86, matcher fetch 74, packer 76), and an assertion in every testbench run checks each. The constructed worst case now gives 90 cycles, and after an input pause a block costs at most its lateness plus 21 cycles of seed reads. The coded bitstream did not change. The copies took synthesis from 91,492 to 95,754 cells, so the outline was frozen again at 53% on a die of 190.080 x 304.020 um (57,788 um2 against 58,200).
 
 The picture above shows the units by colour (palette blue, mode decision orange, packer purple, index map brown, input teal, configuration yellow, matcher insert red, compare dark green, parse light green, lookup salmon, fetch and hashing violet, the rest grey, among it the stage copies of the source block and the clock tree), the macros in white with their pin edge in red, and the pins in yellow. It was drawn from the final layout of the same run.
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, both whole sign-offs (SIGNOFF PASS), the hand-off views with timing and drop summaries (`make handoff`, tables in the integration notes), and the project's own checks. Design review D-9 and D-10 are closed by the new schedule. CI last passed from a fresh clone of commit 9d6615a (`runs/ci.rst`).
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, both whole sign-offs (SIGNOFF PASS), the hand-off views with timing and drop summaries (`make handoff`, tables in the integration notes), and the project's own checks. Design review D-9 and D-10 are closed by the new schedule. CI passed all eight steps from a fresh clone of commit b3e8065 (`runs/ci.rst`).
 
 Open, with nothing in `signoff/pending`:
-- The clean-checkout `make signoff` of release 1.1 and CI on its commit have not run yet.
+- CI took 29.7 minutes on commit b3e8065, over the 20 that it aims at (inside its 180). It ran beside the release's `make signoff`, and no run alone was made, so the share of the load and of the 5% larger netlist is not measured.
 - The parse's assertion (cycle 92) was not seen to fire on the schedule of release 1.0, whose parse ended by cycle 88 in every run: its bound is reached only through the four history row writes of the new schedule. It fired on a copy of the new RTL with the bound lowered to 87. The assertions on the inserts, write-back, source rows, packer and palette unit fired on release 1.0.
 - Four mutants survive the testbench, which passes the mutants check's bars (28 of 30, 18 of 20 in control logic). Three are equivalent by a reading of the RTL, and the fourth (109, the inserts' done term) no longer decides an advance while stage 1 holds a block; no run shows it at a frame's drain (`runs/schedule-1.1.rst`).
 - The skew between the clocks at the crossing registers passes with 0.1 ps to spare (29.9 ps against 30 in shift mode, 26.5 ps in func; 18.8 ps in release 1.0). The delay chain at the cfg_clk port is sized from placement estimates, and after routing the cfg_clk registers are clocked 28.6 ps after the core_clk ones at SS.
