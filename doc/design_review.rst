@@ -243,3 +243,58 @@ The change for D-9 and D-10 (copies of the source block for stages 3 and 4, thre
      - The testbench measures the cycle of the third block's first beat in a frame of its own and places the writes and resets around it. The interface document gives the new advance rule and order.
      - testbench runs ``registers`` and ``cfg_reset``
 
+
+Clock gates and register polarity
+---------------------------------
+
+The change for release 1.2 (a clock gate for each macro, enabled by its access request, a gate for the read-data register of each memory wrapper, gates in place of the hold multiplexers of register groups that load on a condition, and copies held in complemented form) was reviewed before its RTL by a reviewer who had no part in it, with the requirements, the specification, the change, the RTL and the clock-tree scripts. The reviewer worked the cases from these and the Liberty tables and ran no tool. The findings below were taken into the specification before the register groups' gates were written. The memory wrappers' gates were drafted while the review ran, and take no reset, as CG-5 asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - CG-1
+     - The clock-tree scripts took every macro's clock pin off its net before the tree was built and hung it on a new buffer beside the nearest leaf. With the gates, that net is the gated clock, so the layout would have left all 13 gates driving nothing and clocked every macro in every cycle, different from the RTL and with no power saved. CI's equivalence check runs before the tree and would not see it.
+     - high
+     - The scripts now take the gate's clock input off the net instead, and hang the gate itself beside the nearest leaf, at the macro's pin. The tree step stops unless all 13 gates are hung.
+     - sign-off equivalence and RTL checks on the routed netlist, and the tree step's own count
+   * - CG-2
+     - The wrapper's ICGx1 driving a macro's 25 fF clock pin gives 329 ps of slew and 170 ps of delay at SS, four times the 80 ps clock-pin limit, and the tree builder buffers no net of one sink. The late macro clock would also take hold margin from every macro input.
+     - high
+     - The layout swaps each macro gate for ICGx8DC (46 ps at 23 fF at SS) at the pin, in parallel with a leaf buffer. Register-group gates are raised through the ICG sizes until their output slew is within 50 ps.
+     - clock-pin slew check at SS, TT and FF in both modes, and sign-off hold at FF on the macro inputs
+   * - CG-3
+     - The macro gate's enable is the macro's ``ce``, whose path loses the ICG's setup (57 to 75 ps at SS) and the gate's delay, about 40 ps, against the macro pin. The chain walk's speculative read decides ``ce`` late in its two-cycle loop.
+     - medium
+     - Measured on release 1.1's sign-off parasitics at SS: every macro ``ce`` path had at least 191.7 ps of setup slack (chain bank 1), so the enable comes straight from ``ce``.
+     - sign-off setup at SS in both modes, which times every gate's enable
+   * - CG-4
+     - The rule of 8 bits under one condition also took in registers on paths between the clocks: the pipeline control's configuration copy and the status counters. A gate on them moves their clock against the other domain's, and the one already gated (the mode decision's stage register) was the worst pair at 29.9 ps.
+     - medium
+     - Crossing registers are never gated, as port registers are not. The stage register stays behind the stage gate, and the cfg_clk delay at the port is now sized at the crossing registers themselves.
+     - clock skew check between the clocks at SS and FF in both modes (held to 20 ps)
+   * - CG-5
+     - Because the wrapper ORs the reset into the enable, a gated register without a reset would load in every reset cycle, where it used to hold. The memory wrappers' read-data registers would take unknown data at each reset edge.
+     - low
+     - A gate takes the reset only where its registers have a synchronous reset. The memory wrappers' gates take none.
+     - testbench runs ``core_reset`` and ``cfg_reset``, and the four-state reset check
+   * - CG-6
+     - With the macro gated, the model's unknown output after a cycle without a read is no longer seen, so a wrapper that took the macro's output in the wrong cycle would pass where it failed before.
+     - medium
+     - The macro's output is read only by the wrapper's read-data register, behind a gate opened by the read flag, so no other reader can take it late. The layout's netlist is simulated from random start states as well.
+     - sign-off gate-level simulation of the synthesized and the routed netlists, and the mutants check
+   * - CG-7
+     - Along a chain of copies (the stage copies of the source block, the palette result, the runs and tokens) a complemented copy's copy stores the true value again, so a rule of complemented copies either misnames it or puts 1,920 inverters back. Copies with a synchronous reset have logic in front of their data pins.
+     - low
+     - The stored form alternates along a chain and each name follows its own stored value. Copies with a reset or a choice are not complemented.
+     - sign-off RTL check (register pairing) and the scan shift through every chain
+   * - CG-8
+     - The gates change the clock tree and the cells in front of the flops, and the B0 ECO runs on the routed A0 database with flops and tree fixed, so neither revision's sign-off carries over.
+     - low
+     - Release 1.2 is a new A0 layout, and both revisions are signed off again.
+     - whole sign-offs of A0 and B0, and ``make signoff`` from a clean checkout

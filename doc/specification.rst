@@ -286,6 +286,26 @@ shift    both at 10 ns      scan chain load and unload (scan_en and scan_mode)
 
 Full scan uses the ASAP7 scan flop (SDFH, QN output only, so chains invert). There are 16 chains, stitched by location after placement and split by clock domain: chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In scan mode the output of the reset synchronizers is bypassed and the resets are held inactive, because the synchronizer flops shift test data like every other flop. With scan_en high every clock gate is open.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an instance of the clock-gate wrapper, which holds one ASAP7 ICG cell. The cell's latch is open while the clock is low, so the enable must settle before the rising edge at the gate's clock pin, like a register's data. A gate whose registers have a synchronous reset takes its domain's synchronized reset as well, which the wrapper ORs into the enable, so those registers reset behind a closed gate. A gate whose registers have no reset takes none, so they load in exactly the cycles in which they loaded before. scan_en opens every gate in shift mode.
+
+Each macro has a gate of its own in its memory wrapper, enabled by the wrapper's access request (``ce``) of the cycle, so a macro sees a clock edge only in a cycle in which it reads or writes. The read-data register in the wrapper loads only in the cycle after a read, behind a second gate enabled by the read flag. A macro without an edge keeps its last read data. The macro's output is read only by that register, which takes it in exactly the cycle after each read, so nothing depends on the output between reads. In the layout the macro's gate is the strongest ICG (ICGx8DC, 46 ps of output slew at SS into 23 fF) and stands at the macro's clock pin, fed in parallel with the nearest leaf buffer of the register tree, so the macro is clocked with the registers around it. The gate's enable path loses the gate's setup and its delay against the macro's own ``ce`` pin, about 40 ps at SS. In release 1.1 every macro's ``ce`` path had at least 191 ps of setup slack at SS (chain bank 1), so the gate's enable comes straight from ``ce``.
+
+A group of registers that loads on a condition and otherwise holds its value sits behind a gate enabled by that condition, in place of the hold multiplexer in front of each bit. This is done where a group has 8 bits or more under one condition: the rows of the source block in the compare, the fields and row words of the inserts, the lookup's fields and check bits, the fetch's hashes, the parse's match queue, the palette lanes' centroid copies, the centroid sums, the palette result and word buffer, the reuse table of the mode decision, the write-back pixels, the index-map result, the packer's fields, bit accumulator and row queue, and the input's word register. The stage registers between stages 2 and 4 were gated already. A register that the RTL loads under several conditions keeps its multiplexer for the choice between values, and the gate's enable is the OR of the conditions.
+
+Port registers and crossing registers are never gated: every output register, every register that an input feeds, and every register on a path between core_clk and cfg_clk (the configuration copy of the pipeline control, the status counters and the configuration registers) stays on an ungated branch, so the port budgets and the skew between the two clocks do not depend on a gate. The stage register of the mode decision's result, which feeds the status counters, was behind the stage gate already and stays there.
+
+A gate sits between the clock tree and its registers or macro, and the tree builder balances the registers behind it with the ungated registers, so the 80 ps clock-pin slew and the insertion-delay targets hold for them as for the others. The macros stay on the register tree, each behind its gate. A gate's enable path ends at the gate's clock pin, one gate delay ahead of its registers, and is timed at SS in both modes. In shift mode scan_en holds every gate open.
+
+The gates change no value that the RTL stores: a gated register loads exactly in the cycles in which the enable register that it replaces loaded, so the bitstream, the throughput and every expected output stay as they were. The layout's sign-off compares the routed netlist with the RTL, clock gates included, so a gate that the layout lost or bypassed fails there.
+
+Register polarity
+~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every register's stored value as the RTL writes it, so that the RTL check pairs registers one to one. The ASAP7 flip-flops have only an inverted output, so a register that stores a value presents its complement, and a reader that needs the true value would need an inverter. Where a register only copies another register's value (no logic between them, so neither a reset nor a choice), the RTL holds the copy in complemented form (names ending in ``_n``): its data pin takes the source's inverted output directly, and its own inverted output is the true value for its readers. Along a chain of copies the stored form alternates, and each name follows its own stored value: a copy of a complemented register stores the true value again and keeps a plain name. A reader with logic takes the inverted output where the cells allow it. The complemented registers are part of the RTL, so their stored values are checked like every other.
+
 Floorplan
 ---------
 
