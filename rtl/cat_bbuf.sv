@@ -3,6 +3,7 @@ module cat_bbuf
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   wr_req,
   input  logic [5:0]             wr_addr,
@@ -61,12 +62,13 @@ module cat_bbuf
   assign ram_wdata = {{(256 - BBUF_DATA_W){1'b0}}, wr_data};
 
   cat_sram_bbuf u_block_buffer (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata)
   );
 
   assign rd_data = ram_rdata[BBUF_DATA_W-1:0];

@@ -2,6 +2,7 @@ module cat_centroid_acc
   import cataract_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    clear,
   input  logic                    accumulate,
   input  logic [LANES-1:0]        member,
@@ -20,6 +21,8 @@ module cat_centroid_acc
   logic [2:0][16:0] sum;
   logic [6:0]       count;
   logic [7:0]       triple;
+  logic             sum_clk;
+  logic             count_clk;
 
   logic [2:0][16:0] addend;
   logic [2:0]       member_count;
@@ -69,7 +72,16 @@ module cat_centroid_acc
     );
   end
 
-  always_ff @(posedge clk) begin
+  // sums
+  cat_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (clear | seed_load | accumulate | divide_double | divide_single),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     for (int c = 0; c < 3; c++) begin
       if (clear) begin
         sum[c] <= '0;
@@ -83,18 +95,27 @@ module cat_centroid_acc
       else if (divide_double) begin
         sum[c][16:1] <= {second_remainder[c], sum[c][6:1], first_quotient[c], second_quotient[c]};
       end
-      else if (divide_single) begin
+      else begin
         sum[c][16:1] <= {first_remainder[c], sum[c][8:1], first_quotient[c]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // member count and its triple
+  cat_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear | accumulate),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (clear) begin
       count <= '0;
       triple <= '0;
     end
-    else if (accumulate) begin
+    else begin
       count <= count + 7'(member_count);
       triple <= triple + 8'(member_count) + {4'b0000, member_count, 1'b0};
     end

@@ -3,6 +3,7 @@ module cat_indexmap
 (
   input  logic     clk,
   input  logic     rst,
+  input  logic     scan_en,
   input  logic     advance,
   input  block_t   blk,
   input  palette_t pal,
@@ -17,6 +18,7 @@ module cat_indexmap
   logic [63:1] same_above;
   logic [63:0] left_queue;
   logic [63:0] above_queue;
+  logic        queue_clk;
 
   logic        starting;
   logic        scanning;
@@ -27,9 +29,10 @@ module cat_indexmap
   logic [6:0]  index_length;
   logic [6:0]  copy_length;
 
+  logic        run_clk;
   logic        run_valid;
   logic        run_last;
-  logic [5:0]  run_start_position;
+  logic [5:0]  run_start_position_n;
   logic        run_is_copy;
   logic [6:0]  run_length;
   logic        run_mode_bit;
@@ -67,15 +70,28 @@ module cat_indexmap
   end
 
   // both vectors shift by one position per cycle, so bit 0 belongs to the current position
-  always_ff @(posedge clk) begin
+  cat_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (starting | scanning),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (starting) begin
       left_queue <= {1'b0, same_left[63:1]};
       above_queue <= {1'b0, same_above[63:1]};
-      index_bits <= alphabet_bits;
     end
-    else if (scanning) begin
+    else begin
       left_queue <= {1'b0, left_queue[63:1]};
       above_queue <= {1'b0, above_queue[63:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      index_bits <= alphabet_bits;
     end
   end
 
@@ -156,13 +172,19 @@ module cat_indexmap
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run_ends) begin
-      run_start_position <= run_position;
-      run_is_copy <= choose_copy;
-      run_length <= choose_copy ? copy_length : index_length;
-      run_mode_bit <= run_position >= 6'd8;
-    end
+  cat_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_ends),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_start_position_n <= ~run_position;
+    run_is_copy <= choose_copy;
+    run_length <= choose_copy ? copy_length : index_length;
+    run_mode_bit <= run_position >= 6'd8;
   end
 
   logic [2:0] length_log;
@@ -194,20 +216,52 @@ module cat_indexmap
     run_cost <= run_bits;
   end
 
-  always_ff @(posedge clk) begin
+  // run map and its bit count
+  logic [63:0]       run_start;
+  logic [63:0]       run_copy;
+  logic [BITS_W-1:0] map_bits;
+  logic              run_map_clk;
+  logic              map_bits_clk;
+
+  cat_clock_gate u_run_map_gate (
+    .clk         (clk),
+    .enable      (starting | run_valid),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (run_map_clk)
+  );
+
+  always_ff @(posedge run_map_clk) begin
     if (starting) begin
-      runs_result <= '0;
+      run_start <= '0;
+      run_copy <= '0;
     end
     else begin
-      if (run_valid) begin
-        runs_result.run_start[run_start_position] <= 1'b1;
-        runs_result.run_copy[run_start_position] <= run_is_copy;
-      end
-      if (cost_valid) begin
-        runs_result.map_bits <= runs_result.map_bits + BITS_W'(run_cost);
-      end
+      run_start[~run_start_position_n] <= 1'b1;
+      run_copy[~run_start_position_n] <= run_is_copy;
     end
   end
+
+  cat_clock_gate u_map_bits_gate (
+    .clk         (clk),
+    .enable      (starting | cost_valid),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (map_bits_clk)
+  );
+
+  always_ff @(posedge map_bits_clk) begin
+    if (starting) begin
+      map_bits <= '0;
+    end
+    else begin
+      map_bits <= map_bits + BITS_W'(run_cost);
+    end
+  end
+
+  assign runs_result.run_start = run_start;
+  assign runs_result.run_copy = run_copy;
+  assign runs_result.map_bits = map_bits;
 
   // done comes with the last run's cost, or in the first cycle when there is nothing to code
   always_ff @(posedge clk) begin

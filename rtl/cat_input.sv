@@ -3,6 +3,7 @@ module cat_input
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic [119:0]           s_axis_tdata,
   input  logic                   s_axis_tvalid,
@@ -109,7 +110,10 @@ module cat_input
   end
 
   // row assembly, two beats a word
+  logic [119:0]           word_low_n;
+  logic [119:0]           word_high_n;
   logic [BBUF_DATA_W-1:0] word_data;
+  logic [2:0]             word_row_n;
   logic [2:0]             word_row;
   logic                   low_held;
   logic                   word_full;
@@ -126,15 +130,37 @@ module cat_input
 
   assign row_written = wr_req & wr_gnt;
 
-  always_ff @(posedge clk) begin
-    if (store & ~beat_count[0]) begin
-      word_data[119:0] <= land_data;
-    end
-    if (store & beat_count[0]) begin
-      word_data[239:120] <= land_data;
-      word_row           <= beat_count[3:1];
-    end
+  // word halves stored complemented, one gate each
+  logic word_low_clk;
+  logic word_high_clk;
+
+  cat_clock_gate u_word_low_gate (
+    .clk         (clk),
+    .enable      (store & ~beat_count[0]),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (word_low_clk)
+  );
+
+  cat_clock_gate u_word_high_gate (
+    .clk         (clk),
+    .enable      (store & beat_count[0]),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (word_high_clk)
+  );
+
+  always_ff @(posedge word_low_clk) begin
+    word_low_n <= ~land_data;
   end
+
+  always_ff @(posedge word_high_clk) begin
+    word_high_n <= ~land_data;
+    word_row_n  <= ~beat_count[3:1];
+  end
+
+  assign word_data = ~{word_high_n, word_low_n};
+  assign word_row  = ~word_row_n;
 
   logic low_held_next;
   logic word_full_next;
@@ -215,24 +241,48 @@ module cat_input
     end
   end
 
+  logic       in_valid;
+  logic [2:0] in_slot;
+  logic       in_first;
+  logic       in_last;
+  logic [6:0] in_number;
+  logic [5:0] in_base;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_blk.valid <= 1'b0;
+      in_valid <= 1'b0;
     end else if (block_done) begin
-      in_blk.valid <= 1'b1;
+      in_valid <= 1'b1;
     end else if (advance) begin
-      in_blk.valid <= 1'b0;
+      in_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_done) begin
-      in_blk.slot   <= slot;
-      in_blk.first  <= first_held;
-      in_blk.last   <= last_held;
-      in_blk.number <= past_64 ? 7'd64 : {1'b0, base};
-      in_blk.base   <= base;
-    end
+  logic descriptor_clk;
+
+  cat_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    in_slot   <= slot;
+    in_first  <= first_held;
+    in_last   <= last_held;
+    in_number <= past_64 ? 7'd64 : {1'b0, base};
+    in_base   <= base;
+  end
+
+  always_comb begin
+    in_blk.valid  = in_valid;
+    in_blk.slot   = in_slot;
+    in_blk.first  = in_first;
+    in_blk.last   = in_last;
+    in_blk.number = in_number;
+    in_blk.base   = in_base;
   end
 
 endmodule

@@ -2,6 +2,7 @@ module cat_match_compare
   import cataract_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   source_load,
   input  logic [2:0]             source_row,
   input  logic [BBUF_DATA_W-1:0] source_data,
@@ -13,29 +14,45 @@ module cat_match_compare
 );
 
   // parse block rows, taken on by stage 3 at the advance
+  logic [7:0][7:0][PIXEL_W-1:0] source_n;
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 8; row++) begin
-      if (source_load & (source_row == 3'(row))) begin
-        source[row] <= source_data;
-      end
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    logic source_clk;
+
+    cat_clock_gate u_source_gate (
+      .clk         (clk),
+      .enable      (source_load & (source_row == 3'(row))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (source_clk)
+    );
+
+    always_ff @(posedge source_clk) begin
+      source_n[row] <= ~source_data;
     end
   end
 
+  assign source = ~source_n;
+
   // source window, one stage behind the issue
+  logic [2:0]              window_row_n;
+  logic [2:0]              window_shift_n;
+  logic [3:0]              window_rotate_n;
   logic [2:0]              window_row;
   logic [2:0]              window_shift;
-  logic [3:0]              window_rotate;
   logic [3:0]              lane_rotate;
   logic [7:0][PIXEL_W-1:0] column_pick;
   logic [7:0][PIXEL_W-1:0] lane_source;
 
   always_ff @(posedge clk) begin
-    window_row <= beat_source[5:3];
-    window_shift <= beat_source[2:0];
-    window_rotate <= beat_rotate;
-    lane_rotate <= window_rotate;
+    window_row_n <= ~beat_source[5:3];
+    window_shift_n <= ~beat_source[2:0];
+    window_rotate_n <= ~beat_rotate;
+    lane_rotate <= ~window_rotate_n;
   end
+
+  assign window_row = ~window_row_n;
+  assign window_shift = ~window_shift_n;
 
   // columns below the shift from the next row
   always_comb begin

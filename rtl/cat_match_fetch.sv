@@ -3,6 +3,7 @@ module cat_match_fetch
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  block_t                 blk_s1,
   input  block_t                 blk_s2,
@@ -43,12 +44,12 @@ module cat_match_fetch
   end
 
   // stage and row of each read
-  logic [3:0] flight_tag;
+  logic [3:0] flight_tag_n;
   logic [3:0] arrive_tag;
 
   always_ff @(posedge clk) begin
-    flight_tag <= request[3:0];
-    arrive_tag <= flight_tag;
+    flight_tag_n <= ~request[3:0];
+    arrive_tag <= ~flight_tag_n;
   end
 
   assign source_load = rd_valid & ~arrive_tag[3];
@@ -71,7 +72,7 @@ module cat_match_fetch
   assign done = (~blk_s1.valid | hashed[3]) & (~blk_s2.valid | received[3]);
 
   // strings ending in this row
-  logic [2:0][PIXEL_W-1:0]  carry;
+  logic [2:0][PIXEL_W-1:0]  carry_n;
   logic [10:0][PIXEL_W-1:0] window;
   logic [7:0][14:0]         row_hash;
   logic                     hash_load;
@@ -80,7 +81,7 @@ module cat_match_fetch
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      window[i] = carry[i];
+      window[i] = ~carry_n[i];
     end
     for (int i = 0; i < 8; i++) begin
       window[3+i] = rd_data[PIXEL_W*i +: PIXEL_W];
@@ -94,17 +95,39 @@ module cat_match_fetch
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (hash_load) begin
-      for (int i = 0; i < 3; i++) begin
-        carry[i] <= rd_data[PIXEL_W*(5+i) +: PIXEL_W];
-      end
+  logic carry_clk;
+
+  cat_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (hash_load),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      carry_n[i] <= ~rd_data[PIXEL_W*(5+i) +: PIXEL_W];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 61; p++) begin
-      if (hash_load & (arrive_tag[2:0] == 3'((p + 3) / 8))) begin
+  // hashes by the row of their last pixel
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    localparam int FIRST = (row == 0) ? 0 : 8*row - 3;
+    localparam int LAST = (row == 7) ? 60 : 8*row + 4;
+
+    logic hashes_clk;
+
+    cat_clock_gate u_hashes_gate (
+      .clk         (clk),
+      .enable      (hash_load & (arrive_tag[2:0] == 3'(row))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (hashes_clk)
+    );
+
+    always_ff @(posedge hashes_clk) begin
+      for (int p = FIRST; p <= LAST; p++) begin
         hashes[p] <= row_hash[(p + 3) % 8];
       end
     end

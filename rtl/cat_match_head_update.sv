@@ -3,6 +3,7 @@ module cat_match_head_update
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              advance,
   input  logic              enable,
   input  logic [5:0]        base,
@@ -57,12 +58,22 @@ module cat_match_head_update
   assign find_run = |(find_grant & group_start);
 
   // read, wait and apply stages
-  logic [2:0]      stage_valid;
-  logic [2:0][5:0] stage_position;
-  logic [2:0][7:0] stage_word;
-  logic [2:0][1:0] stage_slot;
-  logic [2:0][3:0] stage_check;
-  logic [2:0]      stage_run;
+  logic [2:0] stage_valid;
+  logic [5:0] read_position;
+  logic [7:0] read_word;
+  logic [1:0] read_slot;
+  logic [3:0] read_check;
+  logic       read_run;
+  logic [5:0] wait_position_n;
+  logic [7:0] wait_word_n;
+  logic [1:0] wait_slot_n;
+  logic [3:0] wait_check_n;
+  logic       wait_run_n;
+  logic [5:0] apply_position;
+  logic [7:0] apply_word;
+  logic [1:0] apply_slot;
+  logic [3:0] apply_check;
+  logic       apply_run;
 
   // The partner is looked for in the cycle after the take, off the pick's loop, where the
   // remaining mask holds the positions above the request just taken.
@@ -73,10 +84,18 @@ module cat_match_head_update
   logic [5:0]      partner_position;
   logic [1:0]      partner_slot;
   logic [3:0]      partner_check;
-  logic [2:1]      stage_pair;
-  logic [2:1][5:0] stage_pair_position;
-  logic [2:1][1:0] stage_pair_slot;
-  logic [2:1][3:0] stage_pair_check;
+  logic            wait_pair;
+  logic [5:0]      wait_pair_position;
+  logic [1:0]      wait_pair_slot;
+  logic [3:0]      wait_pair_check;
+  logic            apply_pair_n;
+  logic [5:0]      apply_pair_position_n;
+  logic [1:0]      apply_pair_slot_n;
+  logic [3:0]      apply_pair_check_n;
+  logic            apply_pair;
+  logic [5:0]      apply_pair_position;
+  logic [1:0]      apply_pair_slot;
+  logic [3:0]      apply_pair_check;
 
   assign following = requests & remaining;
 
@@ -104,13 +123,16 @@ module cat_match_head_update
   end
 
   logic        open;
+  logic [7:0]  open_word_n;
   logic [7:0]  open_word;
   logic [63:0] work;
 
   // runs closed last, whose writes a read may have missed
-  logic [1:0]       recent_valid;
-  logic [1:0][7:0]  recent_word;
-  logic [1:0][63:0] recent_data;
+  logic [1:0]  recent_valid;
+  logic [7:0]  recent_word;
+  logic [63:0] recent_data;
+  logic [7:0]  older_word_n;
+  logic [63:0] older_data_n;
 
   logic read_request;
   logic write_request;
@@ -124,7 +146,7 @@ module cat_match_head_update
   logic take;
 
   // close on the next run or at the end
-  assign closing = stage_valid[2] & stage_run[2] & open;
+  assign closing = stage_valid[2] & apply_run & open;
   assign drained = stage_valid == 3'd0;
   assign no_more = complete & (pending == '0);
   assign last_apply = stage_valid[2] & (stage_valid[1:0] == 2'd0) & no_more & ~closing;
@@ -133,18 +155,32 @@ module cat_match_head_update
   assign take = enable & find_any & ~(find_run & closing);
   assign finished = no_more & drained & ~open;
 
-  always_ff @(posedge clk) begin
+  logic remaining_clk;
+
+  cat_clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (advance | take),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .gated_clk   (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
     if (rst | advance) begin
       remaining <= '1;
+    end else begin
+      remaining <= find_above;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | advance) begin
       stage_valid <= '0;
       open <= 1'b0;
       read_request <= 1'b0;
       write_request <= 1'b0;
       recent_valid <= '0;
     end else begin
-      if (take) begin
-        remaining <= find_above;
-      end
       stage_valid <= {stage_valid[1:0], take};
       read_request <= take & find_run;
       write_request <= close;
@@ -160,27 +196,35 @@ module cat_match_head_update
   end
 
   always_ff @(posedge clk) begin
-    stage_position[0] <= find_position;
-    stage_word[0] <= find_hash[9:2];
-    stage_slot[0] <= find_hash[1:0];
-    stage_check[0] <= find_hash[13:10];
-    stage_run[0] <= find_run;
-    for (int s = 1; s < 3; s++) begin
-      stage_position[s] <= stage_position[s-1];
-      stage_word[s] <= stage_word[s-1];
-      stage_slot[s] <= stage_slot[s-1];
-      stage_check[s] <= stage_check[s-1];
-      stage_run[s] <= stage_run[s-1];
-    end
-    stage_pair[1] <= partner_pair;
-    stage_pair_position[1] <= partner_position;
-    stage_pair_slot[1] <= partner_slot;
-    stage_pair_check[1] <= partner_check;
-    stage_pair[2] <= stage_pair[1];
-    stage_pair_position[2] <= stage_pair_position[1];
-    stage_pair_slot[2] <= stage_pair_slot[1];
-    stage_pair_check[2] <= stage_pair_check[1];
+    read_position <= find_position;
+    read_word <= find_hash[9:2];
+    read_slot <= find_hash[1:0];
+    read_check <= find_hash[13:10];
+    read_run <= find_run;
+    wait_position_n <= ~read_position;
+    wait_word_n <= ~read_word;
+    wait_slot_n <= ~read_slot;
+    wait_check_n <= ~read_check;
+    wait_run_n <= ~read_run;
+    apply_position <= ~wait_position_n;
+    apply_word <= ~wait_word_n;
+    apply_slot <= ~wait_slot_n;
+    apply_check <= ~wait_check_n;
+    apply_run <= ~wait_run_n;
+    wait_pair <= partner_pair;
+    wait_pair_position <= partner_position;
+    wait_pair_slot <= partner_slot;
+    wait_pair_check <= partner_check;
+    apply_pair_n <= ~wait_pair;
+    apply_pair_position_n <= ~wait_pair_position;
+    apply_pair_slot_n <= ~wait_pair_slot;
+    apply_pair_check_n <= ~wait_pair_check;
   end
+
+  assign apply_pair = ~apply_pair_n;
+  assign apply_pair_position = ~apply_pair_position_n;
+  assign apply_pair_slot = ~apply_pair_slot_n;
+  assign apply_pair_check = ~apply_pair_check_n;
 
   // apply one or two requests to the open run
   logic             follows_open;
@@ -189,53 +233,90 @@ module cat_match_head_update
   logic [3:0][15:0] updated;
 
   // an access cut at MERGE_LIMIT is followed by one on the same word, whose read is older than the open run
-  assign follows_open = open & (open_word == stage_word[2]);
+  assign follows_open = open & (open_word == apply_word);
 
   always_comb begin
-    if (~stage_run[2] | follows_open) begin
+    if (~apply_run | follows_open) begin
       base_word = work;
-    end else if (recent_valid[0] & (recent_word[0] == stage_word[2])) begin
-      base_word = recent_data[0];
-    end else if (recent_valid[1] & (recent_word[1] == stage_word[2])) begin
-      base_word = recent_data[1];
+    end else if (recent_valid[0] & (recent_word == apply_word)) begin
+      base_word = recent_data;
+    end else if (recent_valid[1] & (~older_word_n == apply_word)) begin
+      base_word = ~older_data_n;
     end else begin
       base_word = head_rdata;
     end
     middle = base_word;
-    middle[stage_slot[2]] = {stage_check[2], base, stage_position[2]};
+    middle[apply_slot] = {apply_check, base, apply_position};
     updated = middle;
-    if (stage_pair[2]) begin
-      updated[stage_pair_slot[2]] = {stage_pair_check[2], base, stage_pair_position[2]};
+    if (apply_pair) begin
+      updated[apply_pair_slot] = {apply_pair_check, base, apply_pair_position};
     end
   end
 
   // links of both requests
   assign link_valid[0] = stage_valid[2];
-  assign link_valid[1] = stage_valid[2] & stage_pair[2];
-  assign link_position[0] = stage_position[2];
-  assign link_position[1] = stage_pair_position[2];
-  assign link_value[0] = base_word[stage_slot[2]];
-  assign link_value[1] = middle[stage_pair_slot[2]];
+  assign link_valid[1] = stage_valid[2] & apply_pair;
+  assign link_position[0] = apply_position;
+  assign link_position[1] = apply_pair_position;
+  assign link_value[0] = base_word[apply_slot];
+  assign link_value[1] = middle[apply_pair_slot];
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      work <= updated;
-      if (stage_run[2]) begin
-        open_word <= stage_word[2];
-      end
-    end
+  // open run
+  logic work_clk;
+  logic open_word_clk;
+
+  cat_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  cat_clock_gate u_open_word_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2] & apply_run),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (open_word_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work <= updated;
+  end
+
+  always_ff @(posedge open_word_clk) begin
+    open_word_n <= ~apply_word;
+  end
+
+  assign open_word = ~open_word_n;
+
+  // closed runs
+  logic recent_clk;
+
+  cat_clock_gate u_recent_gate (
+    .clk         (clk),
+    .enable      (close),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk) begin
+    older_word_n <= ~recent_word;
+    older_data_n <= ~recent_data;
     if (closing | final_close) begin
-      recent_word <= {recent_word[0], open_word};
-      recent_data <= {recent_data[0], work};
-    end else if (last_apply) begin
-      recent_word <= {recent_word[0], stage_run[2] ? stage_word[2] : open_word};
-      recent_data <= {recent_data[0], updated};
+      recent_word <= open_word;
+      recent_data <= work;
+    end else begin
+      recent_word <= apply_run ? apply_word : open_word;
+      recent_data <= updated;
     end
   end
 
   assign head_ce = read_request | write_request;
   assign head_we = write_request;
-  assign head_addr = write_request ? recent_word[0] : stage_word[0];
-  assign head_wdata = recent_data[0];
+  assign head_addr = write_request ? recent_word : read_word;
+  assign head_wdata = recent_data;
 
 endmodule

@@ -3,6 +3,7 @@ module cat_match_insert
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              advance,
   input  block_t            blk,
   input  logic              lookup_done,
@@ -43,13 +44,21 @@ module cat_match_insert
 
   // A history row of four words is written into all four banks in the cycle of its last word. The
   // cycle before, the parse loads no compare beat, so no beat reads a bank while the row is written.
-  logic [2:0][119:0] row_words;
+  logic [2:0][119:0] row_words_n;
 
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 3; word++) begin
-      if (accept & (wb_index[1:0] == 2'(word))) begin
-        row_words[word] <= wb_pixels;
-      end
+  for (genvar word = 0; word < 3; word++) begin : g_word
+    logic row_words_clk;
+
+    cat_clock_gate u_row_words_gate (
+      .clk         (clk),
+      .enable      (accept & (wb_index[1:0] == 2'(word))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (row_words_clk)
+    );
+
+    always_ff @(posedge row_words_clk) begin
+      row_words_n[word] <= ~wb_pixels;
     end
   end
 
@@ -59,7 +68,7 @@ module cat_match_insert
 
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
-      history_write_data[bank] = {8'd0, row_words[bank]};
+      history_write_data[bank] = {8'd0, ~row_words_n[bank]};
     end
     history_write_data[3] = {8'd0, wb_pixels};
   end
@@ -90,14 +99,14 @@ module cat_match_insert
   end
 
   // strings 4i - 3 to 4i of word i
-  logic [2:0][PIXEL_W-1:0] carry;
+  logic [2:0][PIXEL_W-1:0] carry_n;
   logic [6:0][PIXEL_W-1:0] window;
   logic [3:0][14:0]        word_hash;
   logic [14:0]             last_hash;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      window[i] = carry[i];
+      window[i] = ~carry_n[i];
     end
     for (int i = 0; i < 4; i++) begin
       window[3+i] = wb_pixels[PIXEL_W*i +: PIXEL_W];
@@ -111,12 +120,21 @@ module cat_match_insert
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      last_hash <= word_hash[3];
-      for (int i = 0; i < 3; i++) begin
-        carry[i] <= wb_pixels[PIXEL_W*(i+1) +: PIXEL_W];
-      end
+  // registers taken with each word
+  logic word_clk;
+
+  cat_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    last_hash <= word_hash[3];
+    for (int i = 0; i < 3; i++) begin
+      carry_n[i] <= ~wb_pixels[PIXEL_W*(i+1) +: PIXEL_W];
     end
   end
 
@@ -222,10 +240,8 @@ module cat_match_insert
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      waiting_position <= waiting_position_next;
-    end
+  always_ff @(posedge word_clk) begin
+    waiting_position <= waiting_position_next;
   end
 
   // request table, field holds hash then link
@@ -285,6 +301,7 @@ module cat_match_insert
   cat_match_head_update u_update (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .advance       (advance),
     .enable        (lookup_done & blk.valid),
     .base          (blk.base),
@@ -323,13 +340,26 @@ module cat_match_insert
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 61; q++) begin
-      if (accept & (wb_index == 4'((q + 3) / 4))) begin
+  for (genvar q = 0; q < 61; q++) begin : g_field
+    logic hash_arrived;
+    logic field_clk;
+
+    assign hash_arrived = accept & (wb_index == 4'((q + 3) / 4));
+
+    cat_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (hash_arrived | first_lane[q] | pair_lane[q]),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      if (hash_arrived) begin
         field[q] <= {1'b0, word_hash[(q + 3) % 4]};
       end else if (first_lane[q]) begin
         field[q] <= link_value[0];
-      end else if (pair_lane[q]) begin
+      end else begin
         field[q] <= link_value[1];
       end
     end

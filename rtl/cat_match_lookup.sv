@@ -5,6 +5,7 @@ module cat_match_lookup
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 advance,
   input  block_t               blk,
   input  logic                 next_valid,
@@ -23,11 +24,13 @@ module cat_match_lookup
 
   // field holds the bucket until the entry returns
   logic [60:0][11:0] field;
+  logic [60:0][3:0]  check_n;
   logic [60:0][3:0]  check;
   logic [60:0]       usable;
   logic [60:0]       equal;
   logic [60:0]       known;
 
+  assign check = ~check_n;
   assign entry_position = field;
   assign string_check = check;
   assign entry_usable = usable;
@@ -47,9 +50,9 @@ module cat_match_lookup
   logic [1:0][1:0]  read_slot;
   logic [1:0][3:0]  read_check;
   logic [1:0]       wait_valid;
-  logic [1:0][4:0]  wait_index;
-  logic [1:0][1:0]  wait_slot;
-  logic [1:0][3:0]  wait_check;
+  logic [1:0][4:0]  wait_index_n;
+  logic [1:0][1:0]  wait_slot_n;
+  logic [1:0][3:0]  wait_check_n;
   logic [1:0]       data_valid;
   logic [1:0][4:0]  data_index;
   logic [1:0][1:0]  data_slot;
@@ -117,12 +120,12 @@ module cat_match_lookup
     end
 
     always_ff @(posedge clk) begin
-      wait_index[bank] <= read_index[bank];
-      wait_slot[bank] <= read_slot[bank];
-      wait_check[bank] <= read_check[bank];
-      data_index[bank] <= wait_index[bank];
-      data_slot[bank] <= wait_slot[bank];
-      data_check[bank] <= wait_check[bank];
+      wait_index_n[bank] <= ~read_index[bank];
+      wait_slot_n[bank] <= ~read_slot[bank];
+      wait_check_n[bank] <= ~read_check[bank];
+      data_index[bank] <= ~wait_index_n[bank];
+      data_slot[bank] <= ~wait_slot_n[bank];
+      data_check[bank] <= ~wait_check_n[bank];
     end
 
     assign result_entry[bank] = head_rdata[bank][16*data_slot[bank] +: 16];
@@ -159,12 +162,42 @@ module cat_match_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  // check bits, taken at the advance
+  logic check_clk;
+
+  cat_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     for (int p = 0; p < 61; p++) begin
+      check_n[p] <= ~hashes[p][13:10];
+    end
+  end
+
+  // bucket at the advance, then the entry
+  for (genvar p = 0; p < 61; p++) begin : g_field
+    logic returned;
+    logic field_clk;
+
+    assign returned = data_valid[p%2] & (data_index[p%2] == 5'(p / 2));
+
+    cat_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (advance | returned),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
       if (advance) begin
         field[p] <= {2'b0, hashes[p][9:0]};
-        check[p] <= hashes[p][13:10];
-      end else if (data_valid[p%2] & (data_index[p%2] == 5'(p / 2))) begin
+      end else begin
         field[p] <= result_entry[p%2][11:0];
       end
     end

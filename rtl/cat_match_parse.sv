@@ -3,6 +3,7 @@ module cat_match_parse
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              advance,
   input  block_t            blk,
   input  logic [2:0]        max_links,
@@ -79,7 +80,7 @@ module cat_match_parse
   logic [QUEUE-1:0][5:0]        queue_position;
   logic [QUEUE-1:0][11:0]       queue_entry;
   logic [QUEUE-1:0][6:0]        queue_limit;
-  logic [QUEUE-1:0][LINK_W-1:0] queue_links;
+  logic [QUEUE-1:0][LINK_W-1:0] queue_links_n;
   logic [QUEUE-1:0]             queue_candidate;
   logic [QUEUE-1:0]             queue_end;
   logic [QUEUE-1:0]             queue_issued;
@@ -141,7 +142,7 @@ module cat_match_parse
 
   logic        upcoming_valid;
   logic        upcoming_none;
-  logic [6:0]  upcoming_scan;
+  logic [6:0]  upcoming_scan_n;
   logic [5:0]  upcoming_position;
   logic [11:0] upcoming_entry;
   logic [3:0]  upcoming_check;
@@ -161,18 +162,20 @@ module cat_match_parse
   end
 
   always_ff @(posedge clk) begin
-    upcoming_scan <= scan;
+    upcoming_scan_n <= ~scan;
     upcoming_position <= scan_position;
     upcoming_entry <= scan_entry;
     upcoming_check <= scan_check;
     upcoming_equal <= scan_equal;
   end
 
-  assign upcoming_go = upcoming_valid & (upcoming_scan == scan);
-  assign upcoming_end = upcoming_none & (upcoming_scan == scan);
+  assign upcoming_go = upcoming_valid & (~upcoming_scan_n == scan);
+  assign upcoming_end = upcoming_none & (~upcoming_scan_n == scan);
 
   // walk
   logic        walk_active;
+  logic [5:0]  walk_position_n;
+  logic [3:0]  walk_check_n;
   logic [5:0]  walk_position;
   logic [3:0]  walk_check;
   logic [11:0] last_distance;
@@ -185,6 +188,7 @@ module cat_match_parse
   logic        walk_evaluate;
   logic [1:0]  walk_read_bank;
   logic [1:0]  walk_read_slot;
+  logic [15:0] walk_link_n;
   logic [15:0] walk_link;
   logic [15:0] link_arrived;
   logic        walk_continue;
@@ -194,6 +198,9 @@ module cat_match_parse
   logic        head_follow;
   logic        head_push;
 
+  assign walk_position = ~walk_position_n;
+  assign walk_check = ~walk_check_n;
+  assign walk_link = ~walk_link_n;
   assign head_follow = links_left;
   assign start = upcoming_go & ~walk_active & room_two & ~squash;
   assign walk_continue = (walk_followed < max_links) & (links != '0);
@@ -250,7 +257,7 @@ module cat_match_parse
   always_ff @(posedge clk) begin
     if (rst | advance | squash) begin
       // a match restores the links of its position
-      links <= (rst | advance) ? LINK_W'(LINK_BUDGET) : queue_links[resolve_index];
+      links <= (rst | advance) ? LINK_W'(LINK_BUDGET) : ~queue_links_n[resolve_index];
       walk_active <= 1'b0;
       walk_request <= 1'b0;
       walk_sent <= 1'b0;
@@ -282,17 +289,65 @@ module cat_match_parse
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic walk_clk;
+  logic last_distance_clk;
+  logic walk_request_link_clk;
+  logic walk_link_clk;
+
+  cat_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (start),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  cat_clock_gate u_last_distance_gate (
+    .clk         (clk),
+    .enable      (start | follow),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (last_distance_clk)
+  );
+
+  cat_clock_gate u_walk_request_link_gate (
+    .clk         (clk),
+    .enable      (follow),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (walk_request_link_clk)
+  );
+
+  cat_clock_gate u_walk_link_gate (
+    .clk         (clk),
+    .enable      (walk_arrive),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (walk_link_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_position_n <= ~upcoming_position;
+    walk_check_n <= ~upcoming_check;
+  end
+
+  always_ff @(posedge last_distance_clk) begin
     if (start) begin
-      walk_position <= upcoming_position;
-      walk_check <= upcoming_check;
       last_distance <= {blk.base, upcoming_position} - upcoming_entry;
-    end else if (follow) begin
+    end else begin
       last_distance <= evaluate_distance;
     end
-    if (follow) begin
-      walk_request_link <= evaluate_position;
-    end
+  end
+
+  always_ff @(posedge walk_request_link_clk) begin
+    walk_request_link <= ~walk_link_n[11:0];
+  end
+
+  always_ff @(posedge walk_link_clk) begin
+    walk_link_n <= ~link_arrived;
+  end
+
+  always_ff @(posedge clk) begin
     if (start_read) begin
       walk_read_bank <= upcoming_entry[3:2];
       walk_read_slot <= upcoming_entry[1:0];
@@ -302,9 +357,6 @@ module cat_match_parse
     end else if (speculate) begin
       walk_read_bank <= link_arrived[3:2];
       walk_read_slot <= link_arrived[1:0];
-    end
-    if (walk_arrive) begin
-      walk_link <= link_arrived;
     end
   end
 
@@ -335,14 +387,24 @@ module cat_match_parse
     push_limit = candidate_limit(blk.base, push_position, push_entry);
   end
 
-  always_ff @(posedge clk) begin
-    if (push & ~squash) begin
-      queue_position[write_index] <= push_position;
-      queue_entry[write_index] <= push_entry;
-      queue_limit[write_index] <= push_limit;
-      queue_links[write_index] <= links;
-      queue_candidate[write_index] <= push_candidate;
-      queue_end[write_index] <= push_end;
+  for (genvar index = 0; index < QUEUE; index++) begin : g_queue
+    logic queue_clk;
+
+    cat_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (push & ~squash & (write_index == INDEX_W'(index))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_position[index] <= push_position;
+      queue_entry[index] <= push_entry;
+      queue_limit[index] <= push_limit;
+      queue_links_n[index] <= ~links;
+      queue_candidate[index] <= push_candidate;
+      queue_end[index] <= push_end;
     end
   end
 
@@ -503,15 +565,27 @@ module cat_match_parse
     issue_beat <= load_beat;
     issue_tag <= load_tag;
     issue_limit <= load_limit;
-    if (issue_load) begin
-      current_limit <= load_limit;
-      current_allowance <= load_allowance;
-      follow_beat <= load_next;
-      follow_word <= load_word + 10'd2;
-      follow_offset <= load_offset;
-      follow_source <= load_source + 6'd8;
-      follow_rotate <= load_rotate ^ 4'd8;
-    end
+  end
+
+  // next beat of the candidate
+  logic follow_clk;
+
+  cat_clock_gate u_follow_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (follow_clk)
+  );
+
+  always_ff @(posedge follow_clk) begin
+    current_limit <= load_limit;
+    current_allowance <= load_allowance;
+    follow_beat <= load_next;
+    follow_word <= load_word + 10'd2;
+    follow_offset <= load_offset;
+    follow_source <= load_source + 6'd8;
+    follow_rotate <= load_rotate ^ 4'd8;
   end
 
   always_ff @(posedge clk) begin
@@ -527,6 +601,9 @@ module cat_match_parse
 
   // result tags follow the compare datapath
   logic             result1_valid;
+  logic [2:0]       result1_beat_n;
+  logic [INDEX_W:0] result1_tag_n;
+  logic [6:0]       result1_limit_n;
   logic [2:0]       result1_beat;
   logic [INDEX_W:0] result1_tag;
   logic [6:0]       result1_limit;
@@ -539,10 +616,22 @@ module cat_match_parse
   logic [7:0]       result2_mask;
   logic             result2_further;
   logic             result3_valid;
+  logic [2:0]       result3_beat_n;
+  logic [INDEX_W:0] result3_tag_n;
+  logic [7:0]       result3_mask_n;
+  logic             result3_further_n;
   logic [2:0]       result3_beat;
   logic [INDEX_W:0] result3_tag;
   logic [7:0]       result3_mask;
   logic             result3_further;
+
+  assign result1_beat = ~result1_beat_n;
+  assign result1_tag = ~result1_tag_n;
+  assign result1_limit = ~result1_limit_n;
+  assign result3_beat = ~result3_beat_n;
+  assign result3_tag = ~result3_tag_n;
+  assign result3_mask = ~result3_mask_n;
+  assign result3_further = ~result3_further_n;
 
   assign result1_room = result1_limit - {1'b0, result1_beat, 3'd0};
 
@@ -567,17 +656,17 @@ module cat_match_parse
   end
 
   always_ff @(posedge clk) begin
-    result1_beat <= issue_beat;
-    result1_tag <= issue_tag;
-    result1_limit <= issue_limit;
-    result2_beat <= result1_beat;
-    result2_tag <= result1_tag;
+    result1_beat_n <= ~issue_beat;
+    result1_tag_n <= ~issue_tag;
+    result1_limit_n <= ~issue_limit;
+    result2_beat <= ~result1_beat_n;
+    result2_tag <= ~result1_tag_n;
     result2_mask <= result1_mask;
     result2_further <= result1_further;
-    result3_beat <= result2_beat;
-    result3_tag <= result2_tag;
-    result3_mask <= result2_mask;
-    result3_further <= result2_further;
+    result3_beat_n <= ~result2_beat;
+    result3_tag_n <= ~result2_tag;
+    result3_mask_n <= ~result2_mask;
+    result3_further_n <= ~result2_further;
   end
 
   // resolution in walk order
@@ -675,11 +764,21 @@ module cat_match_parse
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic best_clk;
+
+  cat_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (advance | decide | improve),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     if (rst | advance | decide) begin
       best_length <= '0;
       best_distance <= '0;
-    end else if (improve) begin
+    end else begin
       best_length <= result_length;
       best_distance <= head_distance;
     end
@@ -698,7 +797,7 @@ module cat_match_parse
 
   // match list
   logic [4:0]                   match_count;
-  logic [MAX_MATCHES-1:0][5:0]  match_position;
+  logic [MAX_MATCHES-1:0][5:0]  match_position_n;
   logic [MAX_MATCHES-1:0][11:0] match_distance;
   logic [MAX_MATCHES-1:0][5:0]  match_length;
   logic [BITS_W-1:0]            string_bits;
@@ -719,24 +818,47 @@ module cat_match_parse
 
   always_ff @(posedge clk) begin
     commit_length <= final_length;
-    if (position_match) begin
-      match_position[match_count[3:0]] <= head_position;
-      match_distance[match_count[3:0]] <= final_distance;
-      match_length[match_count[3:0]] <= final_length[5:0];
+  end
+
+  for (genvar index = 0; index < MAX_MATCHES; index++) begin : g_match
+    logic match_clk;
+
+    cat_clock_gate u_match_gate (
+      .clk         (clk),
+      .enable      (position_match & (match_count[3:0] == 4'(index))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (match_clk)
+    );
+
+    always_ff @(posedge match_clk) begin
+      match_position_n[index] <= ~head_position;
+      match_distance[index] <= final_distance;
+      match_length[index] <= final_length[5:0];
     end
   end
 
   // string bits, 31 L - 19 less per match
-  always_ff @(posedge clk) begin
+  logic string_bits_clk;
+
+  cat_clock_gate u_string_bits_gate (
+    .clk         (clk),
+    .enable      (advance | commit),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .gated_clk   (string_bits_clk)
+  );
+
+  always_ff @(posedge string_bits_clk) begin
     if (rst | advance) begin
       string_bits <= 12'd1985;
-    end else if (commit) begin
+    end else begin
       string_bits <= string_bits - ({commit_length, 5'd0} - {5'd0, commit_length} - 12'd19);
     end
   end
 
   assign tokens.match_count = match_count;
-  assign tokens.match_pos = match_position;
+  assign tokens.match_pos = ~match_position_n;
   assign tokens.match_dist = match_distance;
   assign tokens.match_len = match_length;
   assign tokens.string_bits = string_bits;

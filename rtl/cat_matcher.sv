@@ -3,6 +3,7 @@ module cat_matcher
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  frame_cfg_t             frame_cfg,
   input  block_t                 blk_s1,
@@ -34,6 +35,7 @@ module cat_matcher
   cat_match_fetch u_fetch (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .advance        (advance),
     .blk_s1         (blk_s1),
     .blk_s2         (blk_s2),
@@ -79,6 +81,7 @@ module cat_matcher
   cat_match_lookup #(.ELAPSED_W(ELAPSED_W)) u_lookup (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .advance        (advance),
     .blk            (blk_s2),
     .next_valid     (blk_s1.valid),
@@ -112,6 +115,7 @@ module cat_matcher
   cat_match_parse u_parse (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .advance            (advance),
     .blk                (blk_s2),
     .max_links          (frame_cfg.max_links),
@@ -137,6 +141,7 @@ module cat_matcher
 
   cat_match_compare u_compare (
     .clk           (clk),
+    .scan_en       (scan_en),
     .source_load   (source_load),
     .source_row    (source_row),
     .source_data   (rd_data),
@@ -163,6 +168,7 @@ module cat_matcher
   cat_match_insert u_insert (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .advance            (advance),
     .blk                (blk_s3),
     .lookup_done        (lookup_done),
@@ -227,39 +233,43 @@ module cat_matcher
   end
 
   cat_sram_history u_history0 (
-    .clk   (clk),
-    .ce    (history_ce[0]),
-    .we    (history_we[0]),
-    .addr  (history_addr[0]),
-    .wdata (history_write_data[0]),
-    .rdata (history_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (history_ce[0]),
+    .we      (history_we[0]),
+    .addr    (history_addr[0]),
+    .wdata   (history_write_data[0]),
+    .rdata   (history_rdata[0])
   );
 
   cat_sram_history u_history1 (
-    .clk   (clk),
-    .ce    (history_ce[1]),
-    .we    (history_we[1]),
-    .addr  (history_addr[1]),
-    .wdata (history_write_data[1]),
-    .rdata (history_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (history_ce[1]),
+    .we      (history_we[1]),
+    .addr    (history_addr[1]),
+    .wdata   (history_write_data[1]),
+    .rdata   (history_rdata[1])
   );
 
   cat_sram_history u_history2 (
-    .clk   (clk),
-    .ce    (history_ce[2]),
-    .we    (history_we[2]),
-    .addr  (history_addr[2]),
-    .wdata (history_write_data[2]),
-    .rdata (history_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (history_ce[2]),
+    .we      (history_we[2]),
+    .addr    (history_addr[2]),
+    .wdata   (history_write_data[2]),
+    .rdata   (history_rdata[2])
   );
 
   cat_sram_history u_history3 (
-    .clk   (clk),
-    .ce    (history_ce[3]),
-    .we    (history_we[3]),
-    .addr  (history_addr[3]),
-    .wdata (history_write_data[3]),
-    .rdata (history_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (history_ce[3]),
+    .we      (history_we[3]),
+    .addr    (history_addr[3]),
+    .wdata   (history_write_data[3]),
+    .rdata   (history_rdata[3])
   );
 
   // head banks, sweep or lookups or inserts, with insert reads from bank 0 and writes to both
@@ -283,21 +293,23 @@ module cat_matcher
   end
 
   cat_sram_table u_head0 (
-    .clk   (clk),
-    .ce    (head_ce[0]),
-    .we    (head_we[0]),
-    .addr  (head_addr[0]),
-    .wdata (head_wdata[0]),
-    .rdata (head_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (head_ce[0]),
+    .we      (head_we[0]),
+    .addr    (head_addr[0]),
+    .wdata   (head_wdata[0]),
+    .rdata   (head_rdata[0])
   );
 
   cat_sram_table u_head1 (
-    .clk   (clk),
-    .ce    (head_ce[1]),
-    .we    (head_we[1]),
-    .addr  (head_addr[1]),
-    .wdata (head_wdata[1]),
-    .rdata (head_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (head_ce[1]),
+    .we      (head_we[1]),
+    .addr    (head_addr[1]),
+    .wdata   (head_wdata[1]),
+    .rdata   (head_rdata[1])
   );
 
   // chain banks, walk reads ahead of chain words
@@ -314,39 +326,43 @@ module cat_matcher
   end
 
   cat_sram_table u_chain0 (
-    .clk   (clk),
-    .ce    (chain_ce[0]),
-    .we    (chain_we[0]),
-    .addr  (chain_addr[0]),
-    .wdata (link_wdata[0]),
-    .rdata (chain_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (chain_ce[0]),
+    .we      (chain_we[0]),
+    .addr    (chain_addr[0]),
+    .wdata   (link_wdata[0]),
+    .rdata   (chain_rdata[0])
   );
 
   cat_sram_table u_chain1 (
-    .clk   (clk),
-    .ce    (chain_ce[1]),
-    .we    (chain_we[1]),
-    .addr  (chain_addr[1]),
-    .wdata (link_wdata[1]),
-    .rdata (chain_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (chain_ce[1]),
+    .we      (chain_we[1]),
+    .addr    (chain_addr[1]),
+    .wdata   (link_wdata[1]),
+    .rdata   (chain_rdata[1])
   );
 
   cat_sram_table u_chain2 (
-    .clk   (clk),
-    .ce    (chain_ce[2]),
-    .we    (chain_we[2]),
-    .addr  (chain_addr[2]),
-    .wdata (link_wdata[2]),
-    .rdata (chain_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (chain_ce[2]),
+    .we      (chain_we[2]),
+    .addr    (chain_addr[2]),
+    .wdata   (link_wdata[2]),
+    .rdata   (chain_rdata[2])
   );
 
   cat_sram_table u_chain3 (
-    .clk   (clk),
-    .ce    (chain_ce[3]),
-    .we    (chain_we[3]),
-    .addr  (chain_addr[3]),
-    .wdata (link_wdata[3]),
-    .rdata (chain_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (chain_ce[3]),
+    .we      (chain_we[3]),
+    .addr    (chain_addr[3]),
+    .wdata   (link_wdata[3]),
+    .rdata   (chain_rdata[3])
   );
 
   // interval done

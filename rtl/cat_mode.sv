@@ -3,6 +3,7 @@ module cat_mode
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  frame_cfg_t             frame_cfg,
   input  block_t                 blk,
@@ -50,6 +51,7 @@ module cat_mode
   logic        pred_ce_row_start;
   logic        pred_we;
   logic [4:0]  pred_addr;
+  logic [45:0] pred_wdata_n;
   logic [45:0] pred_wdata;
   logic [45:0] rdata_current;
   logic [45:0] rdata_row_start;
@@ -60,7 +62,7 @@ module cat_mode
   logic               read_now;
   logic               read_pending1;
   logic               read_pending2;
-  logic [4:0]         read_index1;
+  logic [4:0]         read_index1_n;
   logic [4:0]         read_index2;
   logic [PIXEL_W-1:0] entry_color;
 
@@ -100,21 +102,23 @@ module cat_mode
   end
 
   cat_sram_pred u_pred_current (
-    .clk   (clk),
-    .ce    (pred_ce_current),
-    .we    (pred_we),
-    .addr  (pred_addr),
-    .wdata (pred_wdata),
-    .rdata (rdata_current)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pred_ce_current),
+    .we      (pred_we),
+    .addr    (pred_addr),
+    .wdata   (pred_wdata),
+    .rdata   (rdata_current)
   );
 
   cat_sram_pred u_pred_row_start (
-    .clk   (clk),
-    .ce    (pred_ce_row_start),
-    .we    (pred_we),
-    .addr  (pred_addr),
-    .wdata (pred_wdata),
-    .rdata (rdata_row_start)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pred_ce_row_start),
+    .we      (pred_we),
+    .addr    (pred_addr),
+    .wdata   (pred_wdata),
+    .rdata   (rdata_row_start)
   );
 
   // read data returns two cycles after the request
@@ -132,13 +136,14 @@ module cat_mode
   end
 
   always_ff @(posedge clk) begin
-    read_index1 <= pred_addr;
-    read_index2 <= read_index1;
+    read_index1_n <= ~pred_addr;
+    read_index2   <= ~read_index1_n;
   end
 
   cat_mode_reuse u_reuse (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .clear       (begin_block),
     .used_count  (pal.used_count),
     .colors      (pal.colors),
@@ -289,31 +294,70 @@ module cat_mode
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_WRITE) begin
-      pred_wdata <= {16'b0, write_color};
-    end
+  // write data, bit counts and choice, one gate for each state
+  logic write_clk;
+  logic count_clk;
+  logic subtract_clk;
+  logic choose_clk;
 
-    if (state == S_COUNT) begin
-      palette_base <= 12'd6 + runs.map_bits
-                    + ({3'b0, pal.used_count, 5'b0} - {8'b0, pal.used_count})
-                    + ({escape_count, 5'b0} - {4'b0, escape_count, 1'b0});
-      reuse_saving <= {reuse_count, 4'b0} + {1'b0, reuse_count, 3'b0} + {4'b0, reuse_count};
-    end
+  cat_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (state == S_WRITE),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
-    if (state == S_SUBTRACT) begin
-      palette_bits <= palette_base - {4'b0, reuse_saving};
-    end
+  cat_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (state == S_COUNT),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
 
-    if (state == S_CHOOSE) begin
-      string_mode <= choose_string;
-      block_bits  <= choose_string ? tok.string_bits : palette_bits;
-    end
+  cat_clock_gate u_subtract_gate (
+    .clk         (clk),
+    .enable      (state == S_SUBTRACT),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (subtract_clk)
+  );
+
+  cat_clock_gate u_choose_gate (
+    .clk         (clk),
+    .enable      (state == S_CHOOSE),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (choose_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    pred_wdata_n <= ~{16'b0, write_color};
+  end
+
+  assign pred_wdata = ~pred_wdata_n;
+
+  always_ff @(posedge count_clk) begin
+    palette_base <= 12'd6 + runs.map_bits
+                  + ({3'b0, pal.used_count, 5'b0} - {8'b0, pal.used_count})
+                  + ({escape_count, 5'b0} - {4'b0, escape_count, 1'b0});
+    reuse_saving <= {reuse_count, 4'b0} + {1'b0, reuse_count, 3'b0} + {4'b0, reuse_count};
+  end
+
+  always_ff @(posedge subtract_clk) begin
+    palette_bits <= palette_base - {4'b0, reuse_saving};
+  end
+
+  always_ff @(posedge choose_clk) begin
+    string_mode <= choose_string;
+    block_bits  <= choose_string ? tok.string_bits : palette_bits;
   end
 
   cat_mode_recon u_recon (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .start       (begin_block),
     .decided     (decided),
     .string_mode (string_mode),

@@ -3,6 +3,7 @@ module cat_mode_recon
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
   input  logic                                 start,
   input  logic                                 decided,
   input  logic                                 string_mode,
@@ -62,11 +63,23 @@ module cat_mode_recon
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      wb_index  <= word[3:0];
-      wb_pixels <= rebuilt;
-    end
+  // write-back word, the index stored complemented
+  logic       word_clk;
+  logic [3:0] wb_index_n;
+
+  cat_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    wb_index_n <= ~word[3:0];
+    wb_pixels  <= rebuilt;
   end
+
+  assign wb_index = ~wb_index_n;
 
 endmodule

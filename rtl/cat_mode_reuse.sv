@@ -3,6 +3,7 @@ module cat_mode_reuse
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
   input  logic                                 clear,
   input  logic [3:0]                           used_count,
   input  logic [PALETTE_SIZE-1:0][PIXEL_W-1:0] colors,
@@ -18,6 +19,7 @@ module cat_mode_reuse
 
   logic [PALETTE_SIZE-1:0]              match;
   logic                                 in_palette;
+  logic                                 reuse_clk;
   logic [PRED_SIZE-1:0][PIXEL_W-1:0]    kept;
 
   // compare one predictor entry with every palette entry
@@ -30,18 +32,31 @@ module cat_mode_reuse
   assign in_palette = |match;
   assign kept_color = kept[kept_index];
 
+  cat_clock_gate u_reuse_gate (
+    .clk         (clk),
+    .enable      (clear | entry_valid),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .gated_clk   (reuse_clk)
+  );
+
+  always_ff @(posedge reuse_clk) begin
+    if (rst) begin
+      reuse <= '0;
+    end else if (clear) begin
+      reuse <= '0;
+    end else begin
+      reuse <= reuse | match;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      reuse      <= '0;
       kept_count <= '0;
     end else if (clear) begin
-      reuse      <= '0;
       kept_count <= '0;
-    end else if (entry_valid) begin
-      reuse <= reuse | match;
-      if (!in_palette) begin
-        kept_count <= kept_count + 6'd1;
-      end
+    end else if (entry_valid && !in_palette) begin
+      kept_count <= kept_count + 6'd1;
     end
   end
 
@@ -53,10 +68,27 @@ module cat_mode_reuse
           reuse_ref[j] <= entry_index;
         end
       end
-      if (!in_palette) begin
-        kept[kept_count[4:0]] <= entry_color;
-      end
     end
+  end
+
+  // kept entries, stored complemented, one gate each
+  for (genvar k = 0; k < PRED_SIZE; k++) begin : g_kept
+    logic               kept_clk;
+    logic [PIXEL_W-1:0] kept_n;
+
+    cat_clock_gate u_kept_gate (
+      .clk         (clk),
+      .enable      (entry_valid && !in_palette && (kept_count[4:0] == 5'(k))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+      kept_n <= ~entry_color;
+    end
+
+    assign kept[k] = ~kept_n;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module cat_pack_bits (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        stall,
   input  logic        pair_valid,
@@ -28,6 +29,7 @@ module cat_pack_bits (
 
   // chunk moved to the top of a 64-bit word
   logic [63:0] align_chunk;
+  logic [5:0]  align_width_n;
   logic [5:0]  align_width;
   logic        align_end;
   logic        align_flush;
@@ -59,15 +61,25 @@ module cat_pack_bits (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      join_chunk  <= ({31'b0, first_value} << second_width) | {31'b0, second_value};
-      join_width  <= first_width + second_width;
-      join_shift  <= 6'd0 - (first_width + second_width);
-      align_chunk <= {2'b0, join_chunk} << join_shift;
-      align_width <= join_width;
-    end
+  logic chunk_clk;
+
+  cat_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (!stall),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    join_chunk    <= ({31'b0, first_value} << second_width) | {31'b0, second_value};
+    join_width    <= first_width + second_width;
+    join_shift    <= 6'd0 - (first_width + second_width);
+    align_chunk   <= {2'b0, join_chunk} << join_shift;
+    align_width_n <= ~join_width;
   end
+
+  assign align_width = ~align_width_n;
 
   always_comb begin
     merged      = accumulator | ({align_chunk, 64'b0} >> fill);
@@ -101,15 +113,23 @@ module cat_pack_bits (
   end
 
   // cleared at each frame start, so padding bits are zero
-  always_ff @(posedge clk) begin
+  logic accumulator_clk;
+
+  cat_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (clear | (align_valid & !stall)),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (clear) begin
       accumulator <= '0;
-    end else if (align_valid && !stall) begin
-      if (overflow) begin
-        accumulator <= {merged[63:0], 64'b0};
-      end else begin
-        accumulator <= merged;
-      end
+    end else if (overflow) begin
+      accumulator <= {merged[63:0], 64'b0};
+    end else begin
+      accumulator <= merged;
     end
   end
 

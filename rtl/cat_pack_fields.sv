@@ -3,6 +3,7 @@ module cat_pack_fields
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   start,
   input  logic                   stall,
   input  logic                   last_block,
@@ -55,6 +56,8 @@ module cat_pack_fields
   logic [6:0]  run_position;
   logic        run_walk_done;
   logic        run_ready;
+  logic        run_step;
+  logic [6:0]  run_start_a_n;
   logic [6:0]  run_start_a;
   logic [6:0]  run_start_b;
   logic [6:0]  run_end_b;
@@ -67,6 +70,7 @@ module cat_pack_fields
   logic [4:0]  run_width_b;
 
   // escapes
+  logic               escape_step;
   logic [63:0]        escapes_left;
   logic [7:0]         row_escapes;
   logic [7:0]         escape_first;
@@ -283,38 +287,12 @@ module cat_pack_fields
     if (start) begin
       index_bits     <= bits_for(symbol_count);
       entry          <= '0;
-      pending        <= {1'b1, runs.run_start[63:1]};
-      run_position   <= '0;
-      run_walk_done  <= 1'b0;
-      escapes_left   <= pal.escape_mask;
       token_position <= '0;
       token_match    <= '0;
     end else if (!stall) begin
       case (phase)
         P_ENTRY: begin
           entry <= entry_pair_end;
-        end
-
-        P_RUNS: begin
-          if (!run_walk_done) begin
-            run_start_a   <= run_position;
-            run_start_b   <= run_next1;
-            run_end_b     <= run_next2;
-            run_two       <= run_next1 != 7'd64;
-            pending       <= pending & ~(run_first | run_second);
-            run_position  <= run_next2;
-            run_walk_done <= (run_next1 == 7'd64) || (run_next2 == 7'd64);
-          end
-        end
-
-        P_ESCAPE: begin
-          if (head_valid) begin
-            for (int q = 0; q < 64; q++) begin
-              if ((3'(q / 8) == head_row) && (escape_first[q % 8] || escape_second[q % 8])) begin
-                escapes_left[q] <= 1'b0;
-              end
-            end
-          end
         end
 
         P_TOKEN: begin
@@ -332,71 +310,148 @@ module cat_pack_fields
     end
   end
 
-  // field values, right-aligned with zeros above their width
-  always_ff @(posedge clk) begin
-    if (start || !stall) begin
-      first_value  <= '0;
-      first_width  <= '0;
-      second_value <= '0;
-      second_width <= '0;
+  // run walk
+  logic walk_clk;
+  logic bounds_clk;
 
+  assign run_step = !stall && (phase == P_RUNS) && !run_walk_done;
+
+  cat_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (start | run_step),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (start) begin
+      pending       <= {1'b1, runs.run_start[63:1]};
+      run_position  <= '0;
+      run_walk_done <= 1'b0;
+    end else begin
+      pending       <= pending & ~(run_first | run_second);
+      run_position  <= run_next2;
+      run_walk_done <= (run_next1 == 7'd64) || (run_next2 == 7'd64);
+    end
+  end
+
+  cat_clock_gate u_bounds_gate (
+    .clk         (clk),
+    .enable      (!start & run_step),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
+    run_start_a_n <= ~run_position;
+    run_start_b   <= run_next1;
+    run_end_b     <= run_next2;
+    run_two       <= run_next1 != 7'd64;
+  end
+
+  assign run_start_a = ~run_start_a_n;
+
+  // escapes left, one gate for each row
+  assign escape_step = !stall && (phase == P_ESCAPE) && head_valid;
+
+  for (genvar row = 0; row < 8; row++) begin : g_escape_row
+    logic       escapes_clk;
+    logic [7:0] escapes;
+
+    cat_clock_gate u_escapes_gate (
+      .clk         (clk),
+      .enable      (start | (escape_step && (head_row == 3'(row)))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (escapes_clk)
+    );
+
+    always_ff @(posedge escapes_clk) begin
       if (start) begin
-        if (dec.string_mode) begin
-          first_value <= 31'd1;
-          first_width <= 6'd1;
-        end else begin
-          first_value <= {26'b0, pal.used_count, pal.escape_any};
-          first_width <= 6'd6;
-        end
+        escapes <= pal.escape_mask[8*row +: 8];
       end else begin
-        case (phase)
-          P_ENTRY: begin
-            first_value <= entry_value[0];
-            first_width <= entry_width[0];
-            if (entry_second) begin
-              second_value <= entry_value[1];
-              second_width <= entry_width[1];
-            end
-          end
-
-          P_RUNS: begin
-            first_value <= {13'b0, run_value_a};
-            first_width <= {1'b0, run_width_a};
-            if (run_two) begin
-              second_value <= {13'b0, run_value_b};
-              second_width <= {1'b0, run_width_b};
-            end
-          end
-
-          P_ESCAPE: begin
-            if (head_valid && (escape_first != '0)) begin
-              first_value <= {1'b0, escape_pixel1};
-              first_width <= 6'd30;
-            end
-            if (head_valid && (escape_second != '0)) begin
-              second_value <= {1'b0, escape_pixel2};
-              second_width <= 6'd30;
-            end
-          end
-
-          P_TOKEN: begin
-            if (at_match) begin
-              first_value <= {12'b0, 1'b1, tok.match_dist[token_match[3:0]], match_code};
-              first_width <= 6'd19;
-            end else if (row_ready) begin
-              first_value <= {1'b0, literal_pixel1};
-              first_width <= 6'd31;
-              if (two_literals) begin
-                second_value <= {1'b0, literal_pixel2};
-                second_width <= 6'd31;
-              end
-            end
-          end
-
-          default: begin
-          end
-        endcase
+        escapes <= escapes & ~(escape_first | escape_second);
       end
+    end
+
+    assign escapes_left[8*row +: 8] = escapes;
+  end
+
+  // field values, right-aligned with zeros above their width
+  logic field_clk;
+
+  cat_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (start | !stall),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    first_value  <= '0;
+    first_width  <= '0;
+    second_value <= '0;
+    second_width <= '0;
+
+    if (start) begin
+      if (dec.string_mode) begin
+        first_value <= 31'd1;
+        first_width <= 6'd1;
+      end else begin
+        first_value <= {26'b0, pal.used_count, pal.escape_any};
+        first_width <= 6'd6;
+      end
+    end else begin
+      case (phase)
+        P_ENTRY: begin
+          first_value <= entry_value[0];
+          first_width <= entry_width[0];
+          if (entry_second) begin
+            second_value <= entry_value[1];
+            second_width <= entry_width[1];
+          end
+        end
+
+        P_RUNS: begin
+          first_value <= {13'b0, run_value_a};
+          first_width <= {1'b0, run_width_a};
+          if (run_two) begin
+            second_value <= {13'b0, run_value_b};
+            second_width <= {1'b0, run_width_b};
+          end
+        end
+
+        P_ESCAPE: begin
+          if (head_valid && (escape_first != '0)) begin
+            first_value <= {1'b0, escape_pixel1};
+            first_width <= 6'd30;
+          end
+          if (head_valid && (escape_second != '0)) begin
+            second_value <= {1'b0, escape_pixel2};
+            second_width <= 6'd30;
+          end
+        end
+
+        P_TOKEN: begin
+          if (at_match) begin
+            first_value <= {12'b0, 1'b1, tok.match_dist[token_match[3:0]], match_code};
+            first_width <= 6'd19;
+          end else if (row_ready) begin
+            first_value <= {1'b0, literal_pixel1};
+            first_width <= 6'd31;
+            if (two_literals) begin
+              second_value <= {1'b0, literal_pixel2};
+              second_width <= 6'd31;
+            end
+          end
+        end
+
+        default: begin
+        end
+      endcase
     end
   end
 

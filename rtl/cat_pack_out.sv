@@ -1,6 +1,7 @@
 module cat_pack_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] push_word,
   input  logic [7:0]  push_keep,
@@ -25,6 +26,7 @@ module cat_pack_out (
   logic                   available;
   logic                   load;
   logic [63:0]            byte_order;
+  logic [63:0]            m_axis_tdata_n;
   logic                   sent_last;
   logic                   sent_parity;
 
@@ -48,12 +50,30 @@ module cat_pack_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[write_pointer[1:0]] <= byte_order;
-      queue_keep[write_pointer[1:0]] <= push_keep;
-      queue_last[write_pointer[1:0]] <= push_last;
+  // one gate for each queue entry
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+
+    cat_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer[1:0] == 2'(k))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= byte_order;
+      keep <= push_keep;
+      last <= push_last;
     end
+
+    assign queue_data[k] = data;
+    assign queue_keep[k] = keep;
+    assign queue_last[k] = last;
   end
 
   // m_axis_tready only enables the output registers
@@ -75,11 +95,14 @@ module cat_pack_out (
     end
   end
 
+  // port register on the ungated clock, stored complemented
   always_ff @(posedge clk) begin
     if (load && available) begin
-      m_axis_tdata <= queue_data[read_pointer[1:0]];
+      m_axis_tdata_n <= ~queue_data[read_pointer[1:0]];
     end
   end
+
+  assign m_axis_tdata = ~m_axis_tdata_n;
 
   // a last beat was taken when the output registers moved on from it
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module cat_packer
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  block_t                 blk,
   input  palette_t               pal,
@@ -74,6 +75,7 @@ module cat_packer
   cat_pack_fields u_fields (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .start        (begin_block),
     .stall        (stall),
     .last_block   (blk.last),
@@ -98,6 +100,7 @@ module cat_packer
   cat_pack_bits u_bits (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .clear        (begin_block && blk.first),
     .stall        (stall),
     .pair_valid   (pair_valid),
@@ -118,6 +121,7 @@ module cat_packer
   cat_pack_out u_out (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .push          (push),
     .push_word     (push_word),
     .push_keep     (push_keep),

@@ -3,6 +3,7 @@ module cat_palette
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  frame_cfg_t             frame_cfg,
   input  block_t                 in_blk,
@@ -54,23 +55,24 @@ module cat_palette
 
   logic         request_seed;
   logic [2:0]   request_word;
+  logic         request_clk;
   logic         flight_seed;
   logic [2:0]   flight_word;
-  logic         arrived_seed;
-  logic [2:0]   arrived_word;
+  logic         arrived_seed_n;
+  logic [2:0]   arrived_word_n;
   logic         pass_arrival;
   logic         seed_arrival;
 
   logic         fetched_valid;
-  logic [6:0]   fetched_pixel;
+  logic [6:0]   fetched_pixel_n;
   logic         fetched_final;
   logic         fetched_last;
   logic         measured_valid;
   logic [6:0]   measured_pixel;
-  logic         measured_final;
-  logic         measured_last;
+  logic         measured_final_n;
+  logic         measured_last_n;
   logic         assigned_valid;
-  logic [6:0]   assigned_pixel;
+  logic [6:0]   assigned_pixel_n;
   logic         assigned_final;
   logic         assigned_last;
 
@@ -96,6 +98,7 @@ module cat_palette
   logic [7:0]                   seed_load;
   logic                         store;
 
+  logic                         used_clk;
   logic [7:0]                   used;
   logic [7:0]                   used_next;
   logic [7:0][2:0]              rank;
@@ -159,13 +162,21 @@ module cat_palette
     end
   end
 
-  always_ff @(posedge clk) begin
+  cat_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take_stream | take_seed),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (take_stream) begin
       rd_addr <= {stream_slot, stream_word};
       request_seed <= 1'b0;
       request_word <= stream_word;
     end
-    else if (take_seed) begin
+    else begin
       rd_addr <= {seed_slot, seed_requested[2:0]};
       request_seed <= 1'b1;
       request_word <= seed_requested[2:0];
@@ -178,17 +189,31 @@ module cat_palette
       flight_seed <= request_seed;
       flight_word <= request_word;
     end
-    arrived_seed <= flight_seed;
-    arrived_word <= flight_word;
+    arrived_seed_n <= ~flight_seed;
+    arrived_word_n <= ~flight_word;
   end
 
-  assign pass_arrival = rd_valid & ~arrived_seed;
-  assign seed_arrival = rd_valid & arrived_seed;
+  assign pass_arrival = rd_valid & arrived_seed_n;
+  assign seed_arrival = rd_valid & ~arrived_seed_n;
 
-  always_ff @(posedge clk) begin
-    if (pass_arrival) begin
-      word_buffer[arrived_word[0]] <= rd_data;
+  // the two halves of the word buffer take alternate pass words
+  for (genvar h = 0; h < 2; h++) begin : g_word_buffer
+    logic                    word_buffer_clk;
+    logic [7:0][PIXEL_W-1:0] words_n;
+
+    cat_clock_gate u_word_buffer_gate (
+      .clk         (clk),
+      .enable      (pass_arrival & (~arrived_word_n[0] == 1'(h))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (word_buffer_clk)
+    );
+
+    always_ff @(posedge word_buffer_clk) begin
+      words_n <= ~rd_data;
     end
+
+    assign word_buffer[h] = ~words_n;
   end
 
   // pass word stream, taken up for a block once its seeds are being read
@@ -277,7 +302,7 @@ module cat_palette
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      seed_load[k] = seed_arrival & (arrived_word == 3'(k));
+      seed_load[k] = seed_arrival & (~arrived_word_n == 3'(k));
     end
   end
 
@@ -342,20 +367,20 @@ module cat_palette
       fetched_valid <= issue_now;
       measured_valid <= fetched_valid;
       assigned_valid <= measured_valid;
-      accumulating <= measured_valid & ~measured_final;
+      accumulating <= measured_valid & measured_final_n;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetched_pixel <= issue_pixel;
+    fetched_pixel_n <= ~issue_pixel;
     fetched_final <= issue_pass == 2'd3;
     fetched_last <= issue_last;
-    measured_pixel <= fetched_pixel;
-    measured_final <= fetched_final;
-    measured_last <= fetched_last;
-    assigned_pixel <= measured_pixel;
-    assigned_final <= measured_final;
-    assigned_last <= measured_last;
+    measured_pixel <= ~fetched_pixel_n;
+    measured_final_n <= ~fetched_final;
+    measured_last_n <= ~fetched_last;
+    assigned_pixel_n <= ~measured_pixel;
+    assigned_final <= ~measured_final_n;
+    assigned_last <= ~measured_last_n;
   end
 
   // pass boundary of three division cycles and a reload
@@ -390,6 +415,7 @@ module cat_palette
 
     cat_palette_lane u_lane (
       .clk           (clk),
+      .scan_en       (scan_en),
       .issue         (issue_now),
       .active        (lane_active[l]),
       .pixel_in      (lane_pixel[l]),
@@ -427,6 +453,7 @@ module cat_palette
 
     cat_centroid_acc u_acc (
       .clk           (clk),
+      .scan_en       (scan_en),
       .clear         (seeded | reload),
       .accumulate    (accumulating),
       .member        (member),
@@ -450,11 +477,19 @@ module cat_palette
     end
   end
 
-  always_ff @(posedge clk) begin
+  cat_clock_gate u_used_gate (
+    .clk         (clk),
+    .enable      (reload | store),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (used_clk)
+  );
+
+  always_ff @(posedge used_clk) begin
     if (reload) begin
       used <= '0;
     end
-    else if (store) begin
+    else begin
       used <= used_next;
     end
   end
@@ -489,29 +524,74 @@ module cat_palette
 
   // the final pass writes centroid indices into the symbols, which the
   // conversion then turns into palette positions in place
-  always_ff @(posedge clk) begin
-    if (convert) begin
-      pal_result.used_count <= used_count;
-      pal_result.escape_any <= |pal_result.escape_mask;
-      pal_result.colors <= palette_color;
-      for (int p = 0; p < BLOCK_PIXELS; p++) begin
-        if (pal_result.escape_mask[p]) begin
-          pal_result.symbols[p] <= used_count;
+  logic [3:0]              result_used_count;
+  logic                    result_escape_any;
+  logic [7:0][PIXEL_W-1:0] result_colors;
+  logic [63:0][3:0]        symbols;
+  logic [63:0]             escape_mask;
+  logic                    colors_clk;
+
+  cat_clock_gate u_colors_gate (
+    .clk         (clk),
+    .enable      (convert),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (colors_clk)
+  );
+
+  always_ff @(posedge colors_clk) begin
+    result_used_count <= used_count;
+    result_escape_any <= |escape_mask;
+    result_colors <= palette_color;
+  end
+
+  // symbols by groups of one pixel per lane, as the final pass stores them
+  for (genvar g = 0; g < BLOCK_PIXELS / LANES; g++) begin : g_symbols
+    logic                  symbols_clk;
+    logic [LANES-1:0][3:0] group_symbols;
+
+    cat_clock_gate u_symbols_gate (
+      .clk         (clk),
+      .enable      (convert | (store & (~assigned_pixel_n == 7'(LANES * g)))),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (symbols_clk)
+    );
+
+    always_ff @(posedge symbols_clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (convert) begin
+          if (escape_mask[LANES * g + l]) begin
+            group_symbols[l] <= used_count;
+          end
+          else begin
+            group_symbols[l] <= {1'b0, rank[group_symbols[l][2:0]]};
+          end
         end
         else begin
-          pal_result.symbols[p] <= {1'b0, rank[pal_result.symbols[p][2:0]]};
+          group_symbols[l] <= {1'b0, encode(lane_nearest[l])};
         end
       end
     end
-    else if (store) begin
+
+    assign symbols[LANES * g +: LANES] = group_symbols;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store && !convert) begin
       for (int p = 0; p < BLOCK_PIXELS; p++) begin
-        if (assigned_pixel == 7'(p - p % LANES)) begin
-          pal_result.symbols[p] <= {1'b0, encode(lane_nearest[p % LANES])};
-          pal_result.escape_mask[p] <= lane_escape[p % LANES];
+        if (~assigned_pixel_n == 7'(p - p % LANES)) begin
+          escape_mask[p] <= lane_escape[p % LANES];
         end
       end
     end
   end
+
+  assign pal_result.used_count = result_used_count;
+  assign pal_result.escape_any = result_escape_any;
+  assign pal_result.colors = result_colors;
+  assign pal_result.symbols = symbols;
+  assign pal_result.escape_mask = escape_mask;
 
   // four passes of 16 issue cycles, 22 cycles apart, then the pipeline and the conversion
   localparam int PALETTE_LAST = 87;

@@ -2,6 +2,7 @@ module cat_palette_lane
   import cataract_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             issue,
   input  logic             active,
   input  pixel_t           pixel_in,
@@ -14,25 +15,43 @@ module cat_palette_lane
   output pixel_t           pixel
 );
 
+  logic             pixel_issued_clk;
   pixel_t           pixel_issued;
-  pixel_t           pixel_measured;
+  pixel_t           pixel_measured_n;
   logic [7:0][11:0] distance;
   logic [7:0]       nearest_next;
   logic             escape_next;
 
   // local centroid copies, so the fan-out from the accumulators is one register stage
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (centroid_load[k]) begin
-        centroids[k] <= centroid_next[k];
-      end
+  for (genvar k = 0; k < 8; k++) begin : g_centroid
+    logic        centroid_clk;
+    logic [29:0] centroid_n;
+
+    cat_clock_gate u_centroid_gate (
+      .clk         (clk),
+      .enable      (centroid_load[k]),
+      .rst         (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (centroid_clk)
+    );
+
+    always_ff @(posedge centroid_clk) begin
+      centroid_n <= ~centroid_next[k];
     end
+
+    assign centroids[k] = ~centroid_n;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      pixel_issued <= pixel_in;
-    end
+  cat_clock_gate u_pixel_issued_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_issued_clk)
+  );
+
+  always_ff @(posedge pixel_issued_clk) begin
+    pixel_issued <= pixel_in;
   end
 
   // distances
@@ -46,7 +65,7 @@ module cat_palette_lane
   end
 
   always_ff @(posedge clk) begin
-    pixel_measured <= pixel_issued;
+    pixel_measured_n <= ~pixel_issued;
   end
 
   // nearest centroid and escape test
@@ -61,7 +80,7 @@ module cat_palette_lane
   always_ff @(posedge clk) begin
     nearest <= active ? nearest_next : '0;
     escape <= escape_next;
-    pixel <= pixel_measured;
+    pixel <= ~pixel_measured_n;
   end
 
 endmodule

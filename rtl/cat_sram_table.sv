@@ -1,5 +1,6 @@
 module cat_sram_table (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,11 +8,22 @@ module cat_sram_table (
   output logic [63:0] rdata
 );
 
+  logic         ram_clk;
+  logic         read_clk;
   logic [63:0] rd_out;
   logic         read_pending;
 
+  // the macro sees a clock edge only in a cycle with an access
+  cat_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
@@ -24,10 +36,16 @@ module cat_sram_table (
     read_pending <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= rd_out;
-    end
+  cat_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .rst         (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= rd_out;
   end
 
 endmodule

@@ -166,6 +166,7 @@ module cataract
   cat_bbuf u_bbuf (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .wr_req        (wr_req),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
@@ -186,6 +187,7 @@ module cataract
   cat_input u_input (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -206,6 +208,7 @@ module cataract
   cat_palette u_palette (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .advance     (advance),
     .frame_cfg   (frame_cfg),
     .in_blk      (in_blk),
@@ -220,20 +223,26 @@ module cataract
   );
 
   // stage registers behind one gate, loaded at each advance
+  // copies alternate between complemented and true storage
   logic      stage_clk;
+  palette_t  pal_s2_n;
   palette_t  pal_s2;
   palette_t  pal_s3;
+  palette_t  pal_s4_n;
   palette_t  pal_s4;
   runs_t     runs_result;
+  runs_t     runs_s3_n;
   runs_t     runs_s3;
   runs_t     runs_s4;
   tokens_t   tok_result;
+  tokens_t   tok_s3_n;
   tokens_t   tok_s3;
   tokens_t   tok_s4;
   decision_t dec_result;
   decision_t dec_s4;
   logic [7:0][7:0][PIXEL_W-1:0] source_s2;
   logic [7:0][7:0][PIXEL_W-1:0] source_s3;
+  logic [7:0][7:0][PIXEL_W-1:0] source_s4_n;
   logic [7:0][7:0][PIXEL_W-1:0] source_s4;
 
   cat_clock_gate u_stage_gate (
@@ -244,25 +253,33 @@ module cataract
     .gated_clk   (stage_clk)
   );
 
+  // the copies alternate between complemented and true storage, so that no inverter stands between them
   always_ff @(posedge stage_clk) begin
-    pal_s2  <= pal_result;
-    pal_s3  <= pal_s2;
-    pal_s4  <= pal_s3;
-    runs_s3 <= runs_result;
-    runs_s4 <= runs_s3;
-    tok_s3  <= tok_result;
-    tok_s4  <= tok_s3;
-    dec_s4  <= dec_result;
+    pal_s2_n  <= ~pal_result;
+    pal_s3    <= ~pal_s2_n;
+    pal_s4_n  <= ~pal_s3;
+    runs_s3_n <= ~runs_result;
+    runs_s4   <= ~runs_s3_n;
+    tok_s3_n  <= ~tok_result;
+    tok_s4    <= ~tok_s3_n;
+    dec_s4    <= dec_result;
 
     // source block for the write-back and the packer, which then never read the block buffer
-    source_s3 <= source_s2;
-    source_s4 <= source_s3;
+    source_s3   <= source_s2;
+    source_s4_n <= ~source_s3;
   end
+
+  assign pal_s2    = ~pal_s2_n;
+  assign pal_s4    = ~pal_s4_n;
+  assign runs_s3   = ~runs_s3_n;
+  assign tok_s3    = ~tok_s3_n;
+  assign source_s4 = ~source_s4_n;
 
   // stage 2: index-map coder
   cat_indexmap u_indexmap (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .advance     (advance),
     .blk         (blk_s2),
     .pal         (pal_s2),
@@ -278,6 +295,7 @@ module cataract
   cat_matcher u_matcher (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .advance      (advance),
     .frame_cfg    (frame_cfg),
     .blk_s1       (blk_s1),
@@ -303,6 +321,7 @@ module cataract
   cat_mode u_mode (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .advance      (advance),
     .frame_cfg    (frame_cfg),
     .blk          (blk_s3),
@@ -323,6 +342,7 @@ module cataract
   cat_packer u_packer (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .advance       (advance),
     .blk           (blk_s4),
     .pal           (pal_s4),
