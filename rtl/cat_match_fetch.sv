@@ -116,7 +116,8 @@ module cat_match_fetch
     localparam int FIRST = (row == 0) ? 0 : 8*row - 3;
     localparam int LAST = (row == 7) ? 60 : 8*row + 4;
 
-    logic hashes_clk;
+    logic                        hashes_clk;
+    logic [LAST-FIRST:0][14:0] row_hashes;
 
     cat_clock_gate u_hashes_gate (
       .clk         (clk),
@@ -128,9 +129,11 @@ module cat_match_fetch
 
     always_ff @(posedge hashes_clk) begin
       for (int p = FIRST; p <= LAST; p++) begin
-        hashes[p] <= row_hash[(p + 3) % 8];
+        row_hashes[p - FIRST] <= row_hash[(p + 3) % 8];
       end
     end
+
+    assign hashes[LAST:FIRST] = row_hashes;
   end
 
 endmodule

@@ -248,7 +248,7 @@ module cataract
   cat_clock_gate u_stage_gate (
     .clk         (core_clk),
     .enable      (advance),
-    .rst         (core_rst),
+    .rst         (1'b0),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
