@@ -94,6 +94,11 @@ doc/layout.png: $(OUT)/final.def flow/unit_extents.tcl flow/floorplan_image.py
 	UNITS_FILE=$(OUT)/units.txt DB_FILE=$(OUT)/final.odb $(OPENROAD_EXE) -exit flow/unit_extents.tcl > $(OUT)/unit_extents.txt
 	python3 flow/floorplan_image.py $(OUT)/units.txt $@ --scale 2
 
+# the drop analysis' feed points on the final layout's M9 straps, written into both sign-off configurations
+.PHONY: feed-points
+feed-points: $(OUT)/final.def
+	python3 flow/feed_points.py $(OUT)/final.def signoff/cataract.toml signoff/cataract_b0.toml
+
 timing: $(OUT)/placed.def
 	DB_FILE=$(OUT)/placed.odb $(OPENROAD_EXE) -exit flow/report_timing.tcl > $(OUT)/placed_timing.txt
 

@@ -3,7 +3,7 @@ CHECK_DB ?= $(OUT)/final.odb
 CHECK_PARASITICS ?= $(BUILD)/signoff/parasitics
 CHECK_LOGS ?= $(BUILD)/checks
 
-.PHONY: layout-checks check-clock-slew check-vt-share check-outline check-clock-skew check-b0-projection
+.PHONY: layout-checks check-clock-slew check-vt-share check-outline check-clock-skew check-b0-projection check-polarity
 
 # timing sessions, named CHECK/CORNER_MODE
 # A session that fails leaves no results file, and the verdict reports that, so make goes on.
@@ -30,6 +30,7 @@ clock_skew = $(call check_command,clock_skew,verdict,CHECK=clock_skew RESULT_FIL
 b0_projection = $(call check_command,b0_projection,verdict,CHECK=b0_projection RESULT_FILES="$(b0_sessions)")
 vt_share = $(call check_command,vt_share,vt_share,DB_FILE=$(CHECK_DB))
 outline = $(call check_command,outline,outline,DB_FILE=$(CHECK_DB))
+polarity = $(call check_command,polarity,polarity,DB_FILE=$(CHECK_DB))
 
 check-clock-slew: $(clock_slew_sessions)
 	@$(clock_slew)
@@ -46,12 +47,16 @@ check-vt-share:
 check-outline:
 	@$(outline)
 
+check-polarity:
+	@$(polarity)
+
 # every check runs, and the target fails if one of them did
 layout-checks: $(clock_slew_sessions) $(clock_skew_sessions) $(b0_sessions)
 	@failed=0; \
 	  $(clock_slew) || failed=1; \
 	  $(vt_share) || failed=1; \
 	  $(outline) || failed=1; \
+	  $(polarity) || failed=1; \
 	  $(clock_skew) || failed=1; \
 	  $(b0_projection) || failed=1; \
 	  exit $$failed

@@ -293,7 +293,7 @@ Every clock gate is an instance of the clock-gate wrapper, which holds one ASAP7
 
 Each macro has a gate of its own in its memory wrapper, enabled by the wrapper's access request (``ce``) of the cycle, so a macro sees a clock edge only in a cycle in which it reads or writes. The read-data register in the wrapper loads only in the cycle after a read, behind a second gate enabled by the read flag. A macro without an edge keeps its last read data. The macro's output is read only by that register, which takes it in exactly the cycle after each read, so nothing depends on the output between reads. In the layout the macro's gate is the strongest ICG (ICGx8DC, 46 ps of output slew at SS into 23 fF) and stands at the macro's clock pin, fed in parallel with the nearest leaf buffer of the register tree, so the macro is clocked with the registers around it. The gate's enable path loses the gate's setup and its delay against the macro's own ``ce`` pin, about 40 ps at SS. In release 1.1 every macro's ``ce`` path had at least 191 ps of setup slack at SS (chain bank 1), so the gate's enable comes straight from ``ce``.
 
-A group of registers that loads on a condition and otherwise holds its value sits behind a gate enabled by that condition, in place of the hold multiplexer in front of each bit. This is done where a group has 8 bits or more under one condition: the rows of the source block in the compare, the fields and row words of the inserts, the lookup's fields and check bits, the fetch's hashes, the parse's match queue, the palette lanes' centroid copies, the centroid sums, the palette result and word buffer, the reuse table of the mode decision, the write-back pixels, the index-map result, the packer's fields, bit accumulator and row queue, and the input's word register. The stage registers between stages 2 and 4 were gated already. A register that the RTL loads under several conditions keeps its multiplexer for the choice between values, and the gate's enable is the OR of the conditions.
+A group of registers that loads on a condition and otherwise holds its value sits behind a gate enabled by that condition, in place of the hold multiplexer in front of each bit. This is done wherever a group has 8 bits or more under one condition, with 314 gates in all. The largest groups are the rows of the source block in the compare, the inserts' fields and row words, the lookup's fields and check bits, the fetch's hashes, the parse's match queue and match list, the palette lanes' centroid copies, the centroid sums, the palette result and word buffer, the reuse table of the mode decision, the write-back pixels, the index-map queues and run map, the packer's fields, bit accumulator and row queue, and the input's word registers. The stage registers between stages 2 and 4 were gated already. A register that the RTL loads under several conditions keeps its multiplexer for the choice between values, and the gate's enable is the OR of the conditions.
 
 Port registers and crossing registers are never gated: every output register, every register that an input feeds, and every register on a path between core_clk and cfg_clk (the configuration copy of the pipeline control, the status counters and the configuration registers) stays on an ungated branch, so the port budgets and the skew between the two clocks do not depend on a gate. The stage register of the mode decision's result, which feeds the status counters, was behind the stage gate already and stays there.
 

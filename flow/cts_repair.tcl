@@ -1,102 +1,41 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# tree cells of core_clk, gates and their branches aside
-set leaves {}
-set nets [list [[$block findBTerm core_clk] getNet]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set drives_registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-      lappend nets [[output_of $inst] getNet]
-    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-      set drives_registers 1
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$drives_registers && $driver ne "NULL"} {
-    lappend leaves [$driver getInst]
-  }
-}
-puts "core_clk: [llength $leaves] leaf drivers"
-
-# Each SRAM clock gets a buffer at its pin, fed from the input net of the nearest leaf driver, so the
-# macro is clocked with the registers around it and its 25 fF load stays off the register nets.
-# The buffer is the leaf's cell, but at least BUFx10, since a BUFx5 left 85 ps of slew at a history bank.
-set count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$inst findITerm clk]
-  if {[$clock_pin getNet] ne "NULL"} {
-    continue
-  }
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-
-  set nearest ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best_distance} {
-      set nearest $leaf
-      set best_distance $distance
-    }
-  }
-
-  set master [$nearest getMaster]
-  if {[regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} [$master getName] -> drive vt] && $drive < 10} {
-    set master [[ord::get_db] findMaster BUFx10_ASAP7_75t_$vt]
-  }
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
-  set net [odb::dbNet_create $block sram_clock_$count]
-  $net setSigType CLOCK
-  [input_of $buffer] connect [[input_of $nearest] getNet]
-  [output_of $buffer] connect $net
-  $clock_pin connect $net
-
-  # just outside the macro edge that carries the pin, legalized below
-  set macro_box [$inst getBBox]
-  set gap [expr {2 * $dbu}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $gap}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "sram clock: %s by a %s in parallel with %s, %.1f um away" [$inst getName] [$master getName] \
-    [$nearest getName] [expr {double($best_distance) / $dbu}]]
-  incr count
-}
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# The RTL's clock gates are the smallest ICG. Where the tree builder left a gate to drive its registers
+# or its macro alone, each is raised through the ICG sizes until its output slew at SS is within 50 ps,
+# which keeps the pins behind it under the 80 ps of the clock pins. A macro's 25 fF clock pin takes the
+# largest, ICGx8DC, with 46 ps at 23 fF.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx5 ICGx8DC}
+set raised 0
+for {set round 1} {$round < [llength $gate_sizes]} {incr round} {
+  set steps 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICG\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} {
+      continue
+    }
+    set index [lsearch $gate_sizes $size]
+    if {$index < 0 || $index == [llength $gate_sizes] - 1} {
+      continue
+    }
+    if {[get_property [get_pins [string map {\[ \\\[ \] \\\]} [$inst getName]]/GCLK] slew_max] > 50} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$index + 1}]]_ASAP7_75t_R]
+      incr steps
+    }
+  }
+  if {$steps == 0} {
+    break
+  }
+  incr raised $steps
+  estimate_parasitics -placement
+}
+puts "clock gates: $raised size steps"
+detailed_placement
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # mean clock arrival at a clock's registers, late at SS or early at FF
@@ -114,30 +53,31 @@ proc mean_arrival {clock side} {
 }
 
 # The configuration tree is far shallower than the core tree, so a chain of the core tree's root buffer
-# at the cfg_clk port brings it to the same insertion delay. The chain tracks the core tree from SS to FF.
+# at the cfg_clk port brings it to the core tree's delay. The chain is sized at the register pairs of the
+# crossings, whose skew the specification bounds, and tracks the core tree from SS to FF.
+source [file join [file dirname [info script]] clock_offset.tcl]
 set_propagated_clock [all_clocks]
-set core_late [mean_arrival core_clk max]
-set core_early [mean_arrival core_clk min]
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   set root_master [[$iterm getInst] getMaster]
 }
-set gap [expr {$core_late - [mean_arrival cfg_clk max]}]
+set centre [crossing_centre]
 set step 0.0
-while {$gap > $step / 2} {
+while {-$centre > $step / 2} {
   insert_buffer -net [get_nets cfg_clk] -buffer_cell [$root_master getName] -buffer_name cfg_clk_delay \
     -net_name cfg_clk_delay
   estimate_parasitics -placement
-  set next_gap [expr {$core_late - [mean_arrival cfg_clk max]}]
-  set step [expr {$gap - $next_gap}]
-  set gap $next_gap
+  set next_centre [crossing_centre]
+  set step [expr {$next_centre - $centre}]
+  set centre $next_centre
   if {$step <= 0} {
     error "a buffer at the cfg_clk port added no delay"
   }
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "clock arrival at SS: core_clk %.1f, cfg_clk %.1f" $core_late [mean_arrival cfg_clk max]]
-puts [format "clock arrival at FF: core_clk %.1f, cfg_clk %.1f" $core_early [mean_arrival cfg_clk min]]
+puts [format "crossings centred at %+.1f ps after the cfg_clk chain" [crossing_centre]]
+puts [format "clock arrival at SS: core_clk %.1f, cfg_clk %.1f" [mean_arrival core_clk max] [mean_arrival cfg_clk max]]
+puts [format "clock arrival at FF: core_clk %.1f, cfg_clk %.1f" [mean_arrival core_clk min] [mean_arrival cfg_clk min]]
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -26,17 +26,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock tree, hold and repair buffers, as measured from the scan netlist to the routed layout
-set growth 1.13
+# clock tree, hold and repair buffers, as measured from the scan netlist to the routed layout (release 1.2)
+set growth 1.17
 set routed_area [expr {($cell_area + $scan_growth) * $growth}]
 
-# The outline was frozen again with the stage copies of the source block: 53% of the routed area of
-# that netlist (29,503 um2 of cells, taps and macros at the last outline), with the die at 1.6:1. 3,520
-# sites across and 1,126 rows up give a die of 190.080 x 304.020 um, 0.04% under 1.6:1.
+# The outline was frozen again for the clock gates and complemented copies of release 1.2: 53% of the
+# routed area of that netlist (27,721 um2 of cells, taps and macros on a first layout at a die of
+# 180.900 x 289.440 um, 55% there), with the die at 1.6:1. 3,414 sites across and 1,092 rows up give a
+# die of 184.356 x 294.840 um, 0.044% under 1.6:1.
 set row_height 0.270
 set site_width 0.054
-set die_width [expr {3520 * $site_width}]
-set die_height [expr {1126 * $row_height}]
+set die_width [expr {3414 * $site_width}]
+set die_height [expr {1092 * $row_height}]
 
 # 8 rows and 40 sites between core and die edge
 set margin_y [expr {8 * $row_height}]

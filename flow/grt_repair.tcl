@@ -22,6 +22,31 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_max_transition $::env(SIGNAL_SLEW_LIMIT) [current_design]
 
+# The chain at the cfg_clk port was sized on placement estimates, and the routed clock wires move the
+# two trees apart by up to 17 ps. The crossings are read again on the routes, and the chain gets one
+# buffer more or one less where that brings their centre closer to zero.
+source [file join [file dirname [info script]] clock_offset.tcl]
+estimate_parasitics -global_routing
+set chain {}
+foreach cell [get_cells -quiet cfg_clk_delay*] {
+  lappend chain [get_full_name $cell]
+}
+set chain [lsort $chain]
+if {[llength $chain] == 0} {
+  error "no cfg_clk delay chain"
+}
+set last [lindex $chain end]
+set step [expr {[get_property [get_pins $last/Y] arrival_max_rise] - [get_property [get_pins $last/A] arrival_max_rise]}]
+set centre [crossing_centre]
+if {-$centre > $step / 2} {
+  insert_buffer -net [get_nets cfg_clk] -buffer_cell [get_property [get_cells $last] ref_name] \
+    -buffer_name cfg_clk_delay_routed -net_name cfg_clk_delay_routed
+} elseif {$centre > $step / 2 && [llength $chain] > 1} {
+  remove_buffers [get_cells $last]
+}
+estimate_parasitics -global_routing
+puts [format "crossings centred at %+.1f ps on the routes, chain step %.1f ps" [crossing_centre] $step]
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

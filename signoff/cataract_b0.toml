@@ -74,6 +74,7 @@ from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 # One bump of each rail every 43.2 um across and 50 um along the M9 straps, the two rails staggered by 25 um,
 # with three feed points on the strap under each 16 um pad, where the pad lies over the core
+# feed points: written by flow/feed_points.py from the final DEF, do not edit by hand
 sources.VDD = [
   ["M9", 11.16, 23.0], ["M9", 11.16, 30.0], ["M9", 11.16, 37.0], ["M9", 11.16, 73.0], ["M9", 11.16, 80.0], ["M9", 11.16, 87.0],
   ["M9", 11.16, 123.0], ["M9", 11.16, 130.0], ["M9", 11.16, 137.0], ["M9", 11.16, 173.0], ["M9", 11.16, 180.0], ["M9", 11.16, 187.0],
@@ -87,9 +88,9 @@ sources.VDD = [
   ["M9", 140.76, 23.0], ["M9", 140.76, 30.0], ["M9", 140.76, 37.0], ["M9", 140.76, 73.0], ["M9", 140.76, 80.0], ["M9", 140.76, 87.0],
   ["M9", 140.76, 123.0], ["M9", 140.76, 130.0], ["M9", 140.76, 137.0], ["M9", 140.76, 173.0], ["M9", 140.76, 180.0], ["M9", 140.76, 187.0],
   ["M9", 140.76, 223.0], ["M9", 140.76, 230.0], ["M9", 140.76, 237.0], ["M9", 140.76, 273.0], ["M9", 140.76, 280.0], ["M9", 140.76, 287.0],
-  ["M9", 183.96, 23.0], ["M9", 183.96, 30.0], ["M9", 183.96, 37.0], ["M9", 183.96, 73.0], ["M9", 183.96, 80.0], ["M9", 183.96, 87.0],
-  ["M9", 183.96, 123.0], ["M9", 183.96, 130.0], ["M9", 183.96, 137.0], ["M9", 183.96, 173.0], ["M9", 183.96, 180.0], ["M9", 183.96, 187.0],
-  ["M9", 183.96, 223.0], ["M9", 183.96, 230.0], ["M9", 183.96, 237.0], ["M9", 183.96, 273.0], ["M9", 183.96, 280.0], ["M9", 183.96, 287.0],
+  ["M9", 162.36, 23.0], ["M9", 162.36, 30.0], ["M9", 162.36, 37.0], ["M9", 162.36, 73.0], ["M9", 162.36, 80.0], ["M9", 162.36, 87.0],
+  ["M9", 162.36, 123.0], ["M9", 162.36, 130.0], ["M9", 162.36, 137.0], ["M9", 162.36, 173.0], ["M9", 162.36, 180.0], ["M9", 162.36, 187.0],
+  ["M9", 162.36, 223.0], ["M9", 162.36, 230.0], ["M9", 162.36, 237.0], ["M9", 162.36, 273.0], ["M9", 162.36, 280.0], ["M9", 162.36, 287.0],
 ]
 sources.VSS = [
   ["M9", 7.56, 48.0], ["M9", 7.56, 55.0], ["M9", 7.56, 62.0], ["M9", 7.56, 98.0], ["M9", 7.56, 105.0], ["M9", 7.56, 112.0],
@@ -106,3 +107,4 @@ sources.VSS = [
   ["M9", 180.36, 148.0], ["M9", 180.36, 155.0], ["M9", 180.36, 162.0], ["M9", 180.36, 198.0], ["M9", 180.36, 205.0], ["M9", 180.36, 212.0],
   ["M9", 180.36, 248.0], ["M9", 180.36, 255.0], ["M9", 180.36, 262.0],
 ]
+# end of feed points
