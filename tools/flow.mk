@@ -7,7 +7,7 @@ SYNTHESIZE = NUM_CORES=$(NUM_CORES) gatesyn tools/synth.tcl
 # Leaf clusters stay within 15 um, since a 25 um cluster in the crowded matcher routed to 45 fF and 240 ps.
 export CTS_ARGS = -max_slew 60 -max_skew 30 -sink_clustering_max_diameter 15
 
-# The placer's second draw, taken for the layout at the outline frozen with the matcher's last change.
-# The first draw of the same floorplan met setup by 23 ps and this one by 88 ps, both limited by the
-# palette unit's distance paths (runs/outline-53.rst).
+# The placer's second draw, kept since the outline frozen with the matcher's last change. At the outline
+# of release 1.2 the flow's final report gave setup +18.4 ps for draw 1 and +21.4 ps for this one, both
+# on the palette unit's centroid sums (runs/recovery-1.2.rst).
 export GLOBAL_PLACEMENT_ARGS = -random_seed 2
