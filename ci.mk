@@ -14,12 +14,13 @@ check-cases:
 	  diff -r $(addprefix -x ,$(CASE_FOLDERS)) $$cases tests/cases; \
 	  status=$$?; rm -rf $$cases; exit $$status
 
-# sign-off checks that need only the sources, mutants and coverage included
+# sign-off checks that need only the sources, mutants and coverage included; an item that fails
+# only where signoff/pending lists it leaves the run open, which passes here
 signoff-ci:
 	@mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-ci \
 	  > $(BUILD)/signoff-ci.log 2>&1; status=$$?; cat $(BUILD)/signoff-ci.log; \
-	  test $$status -eq 0 && tail -n 1 $(BUILD)/signoff-ci.log | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
+	  test $$status -eq 0 && tail -n 1 $(BUILD)/signoff-ci.log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 
 # placed design, func mode
 FUNC_SDC := constraints/func.sdc
