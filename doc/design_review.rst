@@ -261,12 +261,12 @@ The change for release 1.2 (a clock gate for each macro, enabled by its access r
    * - CG-1
      - The clock-tree scripts took every macro's clock pin off its net before the tree was built and hung it on a new buffer beside the nearest leaf. With the gates, that net is the gated clock, so the layout would have left all 13 gates driving nothing and clocked every macro in every cycle, different from the RTL and with no power saved. CI's equivalence check runs before the tree and would not see it.
      - high
-     - The scripts now take the gate's clock input off the net instead, and hang the gate itself beside the nearest leaf, at the macro's pin. The tree step stops unless all 13 gates are hung.
+     - The scripts no longer take any clock pin off the net. The tree builder takes each macro's gate as a gate of the register tree and balances it with the registers, and the tree step stops if a macro's clock does not come from a gate. A first layout that hung the gates beside the nearest leaf instead left 108 ps of slew on the tree nets above them (the gate's clock pin is 5.6 fF).
      - sign-off equivalence and RTL checks on the routed netlist, and the tree step's own count
    * - CG-2
      - The wrapper's ICGx1 driving a macro's 25 fF clock pin gives 329 ps of slew and 170 ps of delay at SS, four times the 80 ps clock-pin limit, and the tree builder buffers no net of one sink. The late macro clock would also take hold margin from every macro input.
      - high
-     - The layout swaps each macro gate for ICGx8DC (46 ps at 23 fF at SS) at the pin, in parallel with a leaf buffer. Register-group gates are raised through the ICG sizes until their output slew is within 50 ps.
+     - The tree builder puts a BUFx10 or BUFx12 between each macro's gate and its pin. Every gate whose output slew at SS is over 50 ps after the tree is raised through the ICG sizes up to ICGx8DC (46 ps at 23 fF); none needed it on the release 1.2 layout.
      - clock-pin slew check at SS, TT and FF in both modes, and sign-off hold at FF on the macro inputs
    * - CG-3
      - The macro gate's enable is the macro's ``ce``, whose path loses the ICG's setup (57 to 75 ps at SS) and the gate's delay, about 40 ps, against the macro pin. The chain walk's speculative read decides ``ce`` late in its two-cycle loop.

@@ -13,15 +13,15 @@ Inside the block both trees are built to one insertion delay. The mean clock arr
 ========= ======== ======== ========
 clock     SS       TT       FF
 ========= ======== ======== ========
-core_clk  412.5 ps 294.2 ps 226.7 ps
-cfg_clk   441.1 ps 310.4 ps 233.9 ps
+core_clk  425.0 ps 303.9 ps 234.2 ps
+cfg_clk   441.5 ps 310.5 ps 233.9 ps
 ========= ======== ======== ========
 
 The top can rely on the following:
 
-- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 29.9 ps apart (SS, shift, from ``u_config.w_seen`` to ``dec_s4[60]``), which leaves 0.1 ps, and the worst in func is 26.5 ps (SS, from ``u_config.max_links[1]`` to ``u_ctrl.frame_cfg[1]``).
-- The port registers of each interface are clocked within 7 ps of their clock's mean arrival at every corner in func (6.5 ps at worst), and within 12 ps in shift (11.5 ps).
-- The clock-pin slew is at most 69.9 ps at every pin of both trees (SS, func), against 80 ps.
+- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 23.6 ps apart (SS, func and shift, from ``u_config.esc_threshold[11]`` to ``u_ctrl.frame_cfg[24]``), and 15.1 ps at FF. The cfg_clk registers of the crossings are clocked 11 to 24 ps after their core_clk partners at SS.
+- The port registers of each interface are clocked within 15 ps of their clock's mean arrival at every corner in func (14.9 ps at worst, core_clk at SS), and within 15 ps in shift (14.7 ps).
+- The clock-pin slew is at most 76.9 ps at every pin of both trees (SS, func), against 80 ps. The 13 macros are clocked through their own clock gates and a buffer each, 451 to 469 ps after the edge at SS, against 457 ps for the mean register.
 
 Resets
 ------
@@ -59,32 +59,32 @@ Power
 
 The block's supply pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Signals use M2 to M7 only. The block's grid covers most of M8 (1.6 um straps at a 2.7 um pitch), so the top may route over the block on M9 between the straps.
 
-The static drop of the sign-off was computed with ideal supplies at the feed points below, in die coordinates (190.080 x 304.020 um, origin at the lower left). It stands for one 16 um bump of each rail every 43.2 um across and 50 um along the straps, the two rails staggered by 25 um, and each bump feeds its strap at three points 7 um apart. The top must feed the straps at these places or more densely.
+The static drop of the sign-off was computed with ideal supplies at the feed points below, in die coordinates (184.356 x 294.840 um, origin at the lower left). It stands for one 16 um bump of each rail on every second strap of its rail and on its eastmost strap, every 50 um along the straps, the two rails staggered by 25 um, and each bump feeds its strap at three points 7 um apart. The top must feed the straps at these places or more densely.
 
 ===== ===================================== ================================================== ======
 rail  straps (x)                            bump centres along each strap (y)                  points
 ===== ===================================== ================================================== ======
-VDD   11.16, 54.36, 97.56, 140.76, 183.96   30, 80, 130, 180, 230, 280                         90
+VDD   11.16, 54.36, 97.56, 140.76, 162.36   30, 80, 130, 180, 230, 280                         90
 VSS   7.56, 50.76, 93.96, 137.16, 180.36    55, 105, 155, 205, 255                             75
 ===== ===================================== ================================================== ======
 
-The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (1.54% on VDD and 1.20% on VSS, against 2%). The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (about 2.5 mW) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
+The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (0.77% on VDD and 0.80% on VSS, against 2%). ``flow/feed_points.py`` writes the points from the final layout's straps. The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (0.18 to 1.85 mW, since a macro is clocked only in cycles with an access) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
 
 Test
 ----
 
-Scan has 16 chains of SDFH flops, stitched by location after placement. Chain ``i`` runs from scan_in[i] to scan_out[i]. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. Chain 0 has 102 flops and the others 1,455 or 1,456 each. A test goes as follows:
+Scan has 16 chains of SDFH flops, stitched by location after placement and ordered again leaf buffer by leaf buffer once the clock tree is built, so that few links join flops of two leaves. Chain ``i`` runs from scan_in[i] to scan_out[i]. Chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. Chain 0 has 102 flops and the others 1,455 or 1,456 each. A test goes as follows:
 
 1. scan_mode is held high for the whole test. It bypasses both reset synchronizers and holds both resets inactive, because the synchronizer flops are in the chains, so the reset pins have no effect.
 2. To shift, scan_en is set high, which selects every flop's scan input and opens every clock gate. Both clocks run, because chain 0 shifts on cfg_clk, at up to 100 MHz and rising together within 20 ps, as the shift constraints assume. 1,456 edges load or unload the longest chain.
 3. scan_in may change up to 4 ns after the block's mean clock arrival, and scan_out is valid 4 ns before the next edge.
 
-The flop's QN output inverts, so a chain inverts or not according to its stitching. Chains 0, 4, 8, 12 and 15 do not invert, and the others do. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on the layout of release 1.1 (21,931 flops, 2,912 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
+The flop's QN output inverts, so a chain inverts or not according to its stitching. Chains 0, 4, 8, 12 and 15 do not invert, and the others do. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on the layout of release 1.2 (21,931 flops, 2,912 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
 
 Revisions
 ---------
 
-B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 4 buffers on slow nets and 2 hold buffers, rerouted 12 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
+B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 9 hold buffers and one buffer on a slow net, rerouted 21 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
 
 =========== ====================================================================
 object      what stays as in A0
@@ -99,7 +99,7 @@ logic       the function, with only sizes, buffers, inverter pairs, cloned gates
 placement   every cell of A0, none moved or removed
 =========== ====================================================================
 
-The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted its 12 nets. B0's timing models and parasitics are its own.
+The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted its 21 nets. B0's timing models and parasitics are its own.
 
 Views
 -----
@@ -126,34 +126,34 @@ The timing models are written one corner to a session, from constraints without 
 Sign-off results
 ----------------
 
-The tables below come from the whole sign-off runs of A0 and B0 of the release 1.1 layout (both SIGNOFF PASS), whose summaries ``make handoff`` wrote. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
+The tables below come from the whole sign-off runs of A0 and B0 of the release 1.2 layout, whose summaries ``make handoff`` wrote. Both runs passed every check but the testbench's mutants, which the testbench's freeze for release 1.2 leaves open, so their verdict is FAIL on that item alone. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
 
 A0 timing:
 
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +30.3 ps at SS (e)       +5,584.8 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +9.3 ps at FF (e)        +9.3 ps at FF (e)        0, with 5 ps of uncertainty
-signal slew      108.2 ps at SS           108.2 ps at SS           150 ps
-capacitance      9.78 fF at FF            9.78 fF at FF            23.04 fF (Liberty)
+setup WNS        +31.0 ps at SS (e)       +5,656.8 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +7.4 ps at FF (e)        +7.4 ps at FF (e)        0, with 5 ps of uncertainty
+signal slew      102.4 ps at SS           102.4 ps at SS           150 ps
+capacitance      6.64 fF at FF            6.64 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The worst setup endpoint in func is a distance register of a palette lane's SAD unit (``u_palette.g_lane[1].u_lane.g_distance[1].u_sad.distance[11]``), fed from the lane's pixel issue register, and the worst hold endpoint at FF is a scan input between two registers of the input's row word (``u_input.word_data[189]``).
+The worst setup endpoint in func is a centroid sum of the palette unit (``u_palette.g_centroid[2].u_acc.sum[14]``), fed from its member count, and the worst hold endpoint at FF is a scan input of the compare unit's source rows (``u_matcher.u_compare.source_n[111]``).
 
-A0 drop:
+A0 and B0 drop and power (the same in both, to the digits shown):
 
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 10.78 mV, 1.54%  2%     ``u_mode.u_pred_current.u_ram``, (5.20, 105.89) um
+VDD drop                 5.40 mV, 0.77%   2%     ``u_matcher.u_head1.u_ram``, (173.84, 271.82) um
                          (e)
-VSS drop                 8.40 mV, 1.20%   2%     ``sram_clock_buffer_5`` at the north edge,
-                         (e)                     (159.73, 301.86) um
-macro power in the drop  68.02 mW (e)            33.02 mW of Liberty power and 35.00 mW of the
+VSS drop                 5.57 mV, 0.80%   2%     ``clkbuf_0__023297_``, the clock buffer of head
+                         (e)                     bank 1, (163.67, 292.14) um
+macro power in the drop  43.47 mW (e)            8.47 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              96.82 mW (e)            workload run at TT, mode func
+total power              58.19 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
 B0 timing:
@@ -161,25 +161,11 @@ B0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +30.3 ps at SS (e)       +5,584.8 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +4.3 ps at FF (e)        +4.3 ps at FF (e)        0, with 10 ps of uncertainty
-signal slew      103.8 ps at SS           103.8 ps at SS           110 ps
-capacitance      9.78 fF at FF            9.78 fF at FF            23.04 fF (Liberty)
+setup WNS        +31.0 ps at SS (e)       +5,656.8 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +3.8 ps at FF (e)        +3.8 ps at FF (e)        0, with 10 ps of uncertainty
+signal slew      102.4 ps at SS           102.4 ps at SS           110 ps
+capacitance      6.64 fF at FF            6.64 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-B0 drop:
-
-======================== ================ ====== ==================================================
-figure                   value            limit  place
-======================== ================ ====== ==================================================
-VDD drop                 10.78 mV, 1.54%  2%     ``u_mode.u_pred_current.u_ram``, (5.20, 105.89) um
-                         (e)
-VSS drop                 8.40 mV, 1.20%   2%     ``sram_clock_buffer_5`` at the north edge,
-                         (e)                     (159.73, 301.86) um
-macro power in the drop  68.02 mW (e)            33.02 mW of Liberty power and 35.00 mW of the
-                                                 memory table
-total power              96.82 mW (e)            workload run at TT, mode func
-======================== ================ ====== ==================================================
-
-The B0 drop equals A0's to the last digit shown, because the ECO's six buffers add almost no power. The ECO touched 0.005% of the instances (limit 3%), and hold buffers take 3.15% of the standard-cell area (limit 10%), which only the ECO script measures.
+The ECO touched 0.009% of the instances (limit 3%), and hold buffers take 3.43% of the standard-cell area (limit 10%), which only the ECO script measures.

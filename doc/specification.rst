@@ -284,14 +284,14 @@ func     as above           normal operation
 shift    both at 10 ns      scan chain load and unload (scan_en and scan_mode)
 ======== ================== ==================================================
 
-Full scan uses the ASAP7 scan flop (SDFH, QN output only, so chains invert). There are 16 chains, stitched by location after placement and split by clock domain: chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In scan mode the output of the reset synchronizers is bypassed and the resets are held inactive, because the synchronizer flops shift test data like every other flop. With scan_en high every clock gate is open.
+Full scan uses the ASAP7 scan flop (SDFH, QN output only, so chains invert). There are 16 chains, stitched by location after placement (ordered again by leaf buffer once the clock tree is built, which keeps their flops and ends) and split by clock domain: chain 0 holds the cfg_clk registers and chains 1 to 15 the core_clk registers. In scan mode the output of the reset synchronizers is bypassed and the resets are held inactive, because the synchronizer flops shift test data like every other flop. With scan_en high every clock gate is open.
 
 Clock gates
 ~~~~~~~~~~~
 
 Every clock gate is an instance of the clock-gate wrapper, which holds one ASAP7 ICG cell. The cell's latch is open while the clock is low, so the enable must settle before the rising edge at the gate's clock pin, like a register's data. A gate whose registers have a synchronous reset takes its domain's synchronized reset as well, which the wrapper ORs into the enable, so those registers reset behind a closed gate. A gate whose registers have no reset takes none, so they load in exactly the cycles in which they loaded before. scan_en opens every gate in shift mode.
 
-Each macro has a gate of its own in its memory wrapper, enabled by the wrapper's access request (``ce``) of the cycle, so a macro sees a clock edge only in a cycle in which it reads or writes. The read-data register in the wrapper loads only in the cycle after a read, behind a second gate enabled by the read flag. A macro without an edge keeps its last read data. The macro's output is read only by that register, which takes it in exactly the cycle after each read, so nothing depends on the output between reads. In the layout the macro's gate is the strongest ICG (ICGx8DC, 46 ps of output slew at SS into 23 fF) and stands at the macro's clock pin, fed in parallel with the nearest leaf buffer of the register tree, so the macro is clocked with the registers around it. The gate's enable path loses the gate's setup and its delay against the macro's own ``ce`` pin, about 40 ps at SS. In release 1.1 every macro's ``ce`` path had at least 191 ps of setup slack at SS (chain bank 1), so the gate's enable comes straight from ``ce``.
+Each macro has a gate of its own in its memory wrapper, enabled by the wrapper's access request (``ce``) of the cycle, so a macro sees a clock edge only in a cycle in which it reads or writes. The read-data register in the wrapper loads only in the cycle after a read, behind a second gate enabled by the read flag. A macro without an edge keeps its last read data. The macro's output is read only by that register, which takes it in exactly the cycle after each read, so nothing depends on the output between reads. In the layout the tree builder takes each macro's gate as one of the register tree's gates and balances it with the registers, and puts a BUFx10 or BUFx12 between the gate and the macro's 25 fF clock pin. A gate whose output slew at SS is over 50 ps after the tree is raised through the ICG sizes, up to ICGx8DC (46 ps into 23 fF), which no gate needed on the release 1.2 layout. The gate's enable path loses the gate's setup and its delay against the macro's own ``ce`` pin, about 40 ps at SS. In release 1.1 every macro's ``ce`` path had at least 191 ps of setup slack at SS (chain bank 1), so the gate's enable comes straight from ``ce``.
 
 A group of registers that loads on a condition and otherwise holds its value sits behind a gate enabled by that condition, in place of the hold multiplexer in front of each bit. This is done wherever a group has 8 bits or more under one condition, with 314 gates in all. The largest groups are the rows of the source block in the compare, the inserts' fields and row words, the lookup's fields and check bits, the fetch's hashes, the parse's match queue and match list, the palette lanes' centroid copies, the centroid sums, the palette result and word buffer, the reuse table of the mode decision, the write-back pixels, the index-map queues and run map, the packer's fields, bit accumulator and row queue, and the input's word registers. The stage registers between stages 2 and 4 were gated already. A register that the RTL loads under several conditions keeps its multiplexer for the choice between values, and the gate's enable is the OR of the conditions.
 
@@ -300,6 +300,23 @@ Port registers and crossing registers are never gated: every output register, ev
 A gate sits between the clock tree and its registers or macro, and the tree builder balances the registers behind it with the ungated registers, so the 80 ps clock-pin slew and the insertion-delay targets hold for them as for the others. The macros stay on the register tree, each behind its gate. A gate's enable path ends at the gate's clock pin, one gate delay ahead of its registers, and is timed at SS in both modes. In shift mode scan_en holds every gate open.
 
 The gates change no value that the RTL stores: a gated register loads exactly in the cycles in which the enable register that it replaces loaded, so the bitstream, the throughput and every expected output stay as they were. The layout's sign-off compares the routed netlist with the RTL, clock gates included, so a gate that the layout lost or bypassed fails there.
+
+A gate's enable is timed like a register's data, against the gate's clock pin, which the tree reaches one gate and buffer delay ahead of the registers behind it. At SS in func the worst enable is the palette unit's request gate with 79.0 ps of setup slack, and the macro gates have 148.5 ps or more (chain bank 0), so the enable path's loss against a macro's own ``ce`` pin leaves ample margin. In shift mode scan_en holds every gate open and the enables have 8.9 ns or more.
+
+The power of the workload at TT (the sign-off's figure, with the memory table's 35.0 mW) is split as follows, as an estimate on the typical-only macro views:
+
+=========================== ============== ==============
+part                        release 1.1    release 1.2
+=========================== ============== ==============
+macros, Liberty power       33.02 mW       8.47 mW
+macros, memory table        35.00 mW       35.00 mW
+clock tree                  7.24 mW        4.48 mW
+registers                   16.55 mW       5.58 mW
+other logic                 5.01 mW        4.65 mW
+total                       96.82 mW       58.19 mW
+=========================== ============== ==============
+
+A macro's Liberty power is nearly all the energy of its clock pin (1.345 pJ on each edge of a history bank's clock, 2.4 mW at 891 MHz), so with its gate it scales with the share of cycles in which the macro is accessed: half to two thirds for the head banks, 71% for the block buffer, 5 to 10% for the history and chain banks, 26% for the current predictor bank and 2% for the row-start bank. The registers' power is mostly their clock pins' energy, which the register gates take away in the cycles in which a group holds, and the tree below a closed gate does not switch either.
 
 Register polarity
 ~~~~~~~~~~~~~~~~~
@@ -312,6 +329,8 @@ Floorplan
 The outline is a rectangle whose height is 1.6 times its width, so the south edge is the short one, at 53% utilization (cells, taps and macros over the core) on the routed layout. The outline was first computed from the synthesized netlist: the synthesized cell area plus the growth of the scan swap, times 1.20 for the clock tree, hold and repair buffers, plus taps and the 11,524 um2 of macros, divided by 0.53. Since each freeze, ``flow/floorplan.tcl`` sets the frozen die and reports the utilization that the measured growth (1.13 now) predicts. The first synthesis at LANES = 4 gave 15,395 um2 of cells (108,000 cells, twice the plan's estimate of 50,000), which set a core of 195.4 x 312.7 um in a die of 199.7 x 317.0 um, against the plan's 156 x 250 um. The region table of the plan is scaled to the core.
 
 The string matcher's schedule changed after the first freeze, and the outline was frozen again on the new netlist at a die of 183.924 x 294.300 um. The packer's row queue (design review D-10) then added about 900 cells and 490 registers, which took that outline to 54.5% routed, and it was frozen again at a die of 186.246 x 298.080 um. The stage copies of the source block (design review S-1) added about 2,700 registers and took that outline to 55.2%, so the outline was frozen once more: 53% of the routed area (about 29,500 um2 of cells, taps and macros) at 1.6:1 is a die of 190.080 x 304.020 um (57,788 um2 against the limit of 58,200, 3,520 sites by 1,126 rows, 0.04% under 1.6:1) around a core of 185.760 x 299.700 um. The die is set on the site and row grid, so the outline checks hold its ratio to 0.1% (one row of its height) and its utilization to 53% within one point. A floorplan that stood the ten matcher banks in two full-height columns around one channel met setup at the earlier, larger die, but a column of two history banks and three tables is 294 um tall and does not fit the 290 um core that 53% gives the smaller netlist (``runs/outline-53.rst``). The region table below is scaled to the core.
+
+Release 1.2 took synthesis from 95,754 to 70,234 cells (the clock gates and complemented copies), and its standard cells from 13,710 to 11,982 um2, so the outline was frozen once more. A first layout at a die of 180.900 x 289.440 um, set by the old growth factor, came out at 55.0% routed (27,721 um2 of cells, taps and macros, a growth of 1.17 from the scan netlist). At 53%, 27,721 um2 needs a core of 52,304 um2, and with the 2.16 um margin on each side at 1.6:1 that is a die of 184.356 x 294.840 um (3,414 sites by 1,092 rows, 54,356 um2 against the limit of 58,200, 0.04% under 1.6:1) around a core of 180.036 x 290.520 um. The layout of the frozen outline routed at 53.4%. The macro and pin scripts place everything relative to the core and the die, the power grid is drawn over the core by pitch, and the drop analysis takes its feed points from the final layout's M9 straps (``flow/feed_points.py``), so all of them follow the die.
 
 ============= ============================ ====================================================
 region        place                        contents

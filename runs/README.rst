@@ -63,6 +63,13 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``schedule-1.1``, whole run         sign-off        +30.3 ps   0           +9.3 ps   0         0      17,787 um2
 ``schedule-1.1``, B0 ECO on A0      sign-off        +30.3 ps   0           +4.3 ps   0         0      17,787 um2
 ``release-1.1``, commit b3e8065     sign-off        +30.3 ps   0           +9.3 ps   0         0      17,787 um2
+``recovery-1.2``, macro gates only  some checks     +32.3 ps   0           +7.1 ps   not kept  n/a    not kept
+``recovery-1.2``, first outline     GDS             +28.5 ps   0           +1.8 ps   0         n/a    16,197 um2
+``recovery-1.2``, gates at leaves   GDS             +19.8 ps   0           +0.8 ps   0         n/a    16,398 um2
+``recovery-1.2``, draw 2            GDS             +21.4 ps   0           +7.8 ps   0         n/a    16,404 um2
+``recovery-1.2``, draw 1            GDS             +18.4 ps   0           +9.8 ps   0         n/a    16,005 um2
+``recovery-1.2``, whole run         sign-off        +31.0 ps   0           +7.4 ps   0         0      16,178 um2
+``recovery-1.2``, B0 ECO on A0      sign-off        +31.0 ps   0           +3.8 ps   0         0      16,178 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -89,3 +96,10 @@ row at the die of release 1.0 (186.246 x 298.080 um), the others at the die froz
 (190.080 x 304.020 um). Its B0 hold is judged with B0's 10 ps of uncertainty.
 ``release-1.1`` records the clean-checkout ``make signoff`` of release 1.1 on commit b3e8065, which
 rebuilt the ``schedule-1.1`` layout of draw 2 byte for byte and gave the figures of its whole-run rows.
+``recovery-1.2`` holds release 1.2's clock gates and complemented copies. Its first row is a trial
+of release 1.1's RTL with the memory wrappers' gates only, at release 1.1's die, judged by the
+sign-off's slack, electrical, power and clocks checks. The next two hung the macro gates on the tree
+by script: at the macro pins on the first outline (180.900 x 289.440 um, 7 clock pins over 80 ps),
+and beside leaf buffers at 182.952 x 292.680 um (17 over). The draws and the whole run are at the
+frozen die of 184.356 x 294.840 um. The GDS rows come from the flow's final report, whose cell area
+holds taps.

@@ -6,54 +6,59 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.1 is commit b3e8065: the RTL now bounds every block inside the 96-cycle interval by construction (issue 13). `make signoff` ran on a clean checkout of it, with an empty build folder and eight threads, and rebuilt both revisions from the RTL to the GDS, and exited with 0 after 2 hours 32 minutes. The whole sign-offs of A0 and B0 both ended in SIGNOFF PASS (28 and 29 checks, the record matched), and the layout checks, the scan shift through all 16 chains and the four-state reset check passed (`runs/release-1.1.rst`). The figures below come from the whole sign-off runs of A0 and B0 in the working copies of commit db45609 (A0) and commit b7f0ab4 (B0, with the VDD feed column that its configuration lacked), on the layout of the RTL, constraints and flow of commit 2e7f84e (`runs/schedule-1.1.rst`); the release run rebuilt the same final DEF, byte for byte, and gave the same figures. The project's checks ran on the same layouts. Release 1.0 is commit b23050f (`runs/release-1.0.rst`).
+Release 1.2 (area and power recovery) is built but not yet declared: both whole sign-offs ran on its layout, and the clean-checkout `make signoff` and a CI run alone were not made yet. Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
 
-In release 1.0 the interval held on every testbench run, but the ends of the inserts and of the packer rested on content and on the block buffer grant patterns seen (design review D-9 and D-10), and a frame built for it reached 97 cycles. In 1.1 the reconstruction and the packer take their rows from stage copies of the source block and read no memory, the block buffer serves the palette unit, the matcher and the input in a fixed order, the pipeline advances only once the palette unit has read the next block's seeds, and a history row is written into all four banks in one cycle that no compare beat can take. The specification's interval section derives every end as a sum of fixed terms (palette unit 87, parse 92, write-back 56, inserts 86, matcher fetch 74, packer 76), and an assertion in every testbench run checks each. The constructed worst case now gives 90 cycles, and after an input pause a block costs at most its lateness plus 21 cycles of seed reads. The coded bitstream did not change. The copies took synthesis from 91,492 to 95,754 cells, so the outline was frozen again at 53% on a die of 190.080 x 304.020 um (57,788 um2 against 58,200).
+Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. Synthesis went from 95,754 to 70,234 cells, the power of the workload from 96.8 to 58.2 mW and the routed standard-cell area from 17,786 to 16,178 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
 
-The picture above shows the units by colour (palette blue, mode decision orange, packer purple, index map brown, input teal, configuration yellow, matcher insert red, compare dark green, parse light green, lookup salmon, fetch and hashing violet, the rest grey, among it the stage copies of the source block and the clock tree), the macros in white with their pin edge in red, and the pins in yellow. It was drawn from the final layout of the same run.
+The picture above shows the units by colour (palette blue, mode decision orange, packer purple, index map brown, input teal, configuration yellow, matcher insert red, compare dark green, parse light green, lookup salmon, fetch and hashing violet, the rest grey, among it the stage copies of the source block and the clock tree), the macros in white with their pin edge in red, and the pins in yellow. It was drawn from the final A0 layout of release 1.2.
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, both whole sign-offs (SIGNOFF PASS), the hand-off views with timing and drop summaries (`make handoff`, tables in the integration notes), and the project's own checks. Design review D-9 and D-10 are closed by the new schedule. CI passed all eight steps from a fresh clone of commit b3e8065 (`runs/ci.rst`).
+The figures below come from the whole sign-off runs of A0 and B0 on the layout of commit e454e8b (RTL of commit 00b8476, layout scripts of commit 600cbf0, placer draw 2) and from the project's checks on the same layouts.
 
-Open, with nothing in `signoff/pending`:
-- CI took 29.7 minutes on commit b3e8065, over the 20 that it aims at (inside its 180). It ran beside the release's `make signoff`, and no run alone was made, so the share of the load and of the 5% larger netlist is not measured.
-- The parse's assertion (cycle 92) was not seen to fire on the schedule of release 1.0, whose parse ended by cycle 88 in every run: its bound is reached only through the four history row writes of the new schedule. It fired on a copy of the new RTL with the bound lowered to 87. The assertions on the inserts, write-back, source rows, packer and palette unit fired on release 1.0.
-- Four mutants survive the testbench, which passes the mutants check's bars (28 of 30, 18 of 20 in control logic). Three are equivalent by a reading of the RTL, and the fourth (109, the inserts' done term) no longer decides an advance while stage 1 holds a block; no run shows it at a frame's drain (`runs/schedule-1.1.rst`).
-- The skew between the clocks at the crossing registers passes with 0.1 ps to spare (29.9 ps against 30 in shift mode, 26.5 ps in func; 18.8 ps in release 1.0). The delay chain at the cfg_clk port is sized from placement estimates, and after routing the cfg_clk registers are clocked 28.6 ps after the core_clk ones at SS.
-- The sign-off's RTL-to-netlist check rests 5 of its 67,288 compare points (bits of the mode decision's escape count) on 20,000 random cycles instead of a proof.
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, locked at its release 1.1 content), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, and the area and power targets of release 1.2.
+
+Open, each in `signoff/pending`:
+- Mutants: 25 of 30 caught on the draw of release 1.2's RTL, against 26. Survivors 1, 3, 4, 8 and 27 lie in logic that the change touched, and the testbench is locked for this release, so their tests come after it. Mutant 109 of release 1.1 is no longer drawn. Both whole sign-offs ran before the row was listed and ended in SIGNOFF FAIL on this item alone, every other check passing.
+- Polarity inverters: 3,729 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form). The rest serve readers that need both polarities, which the platform's allowed cells cannot absorb.
+- RTL check: 596 of 67,301 compare points rest on random cycles instead of a proof, against release 1.1's 5, nearly all in the palette unit's distance and sum registers (230 with a four or sixteen times longer time budget, the centroid sums among them). The equivalence checker proves the placed netlist equal to the RTL in full.
+- Skew between the clocks at the crossing registers: 23.6 ps at SS against release 1.2's 20 ps (the specification's bar is 30 ps; 29.9 ps in release 1.1). The detailed routes move the cfg_clk tree about 16 ps later than the global routes on which the delay is trimmed.
+- The clean-checkout `make signoff` and a CI run timed alone (release 1.1's CI took 29.7 minutes beside other work).
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
 ## Targets and results
 
 | target | limit | A0 | B0 | source |
 |---|---|---|---|---|
-| core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +30.3 ps (func) | +30.3 ps | sign-off slack |
+| core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +31.0 ps (func) | +31.0 ps | sign-off slack |
 | AXI4-Lite clock | 445.5 MHz (2.2446 ns), synchronous | timed with core_clk, no failing path | same | sign-off slack, sdc |
-| hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +9.3 ps at FF, +15.9 ps at SS | +4.3 ps at FF with 10 ps | sign-off slack |
-| signal transition | 150 ps (A0), 110 ps (B0) | 108.2 ps at SS | 103.8 ps at SS | sign-off electrical |
-| clock transition | 80 ps at every pin of the trees | 69.9 ps (SS, func; SS, TT and FF read in both modes) | 69.9 ps | `make layout-checks`, B0 clock checks |
+| hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +7.4 ps at FF, +13.3 ps at SS | +3.8 ps at FF with 10 ps, +8.9 ps at SS | sign-off slack |
+| signal transition | 150 ps (A0), 110 ps (B0) | 102.4 ps at SS | 102.4 ps at SS | sign-off electrical |
+| clock transition | 80 ps at every pin of the trees | 76.9 ps (SS, func; SS, TT and FF read in both modes) | 76.9 ps | `make layout-checks`, B0 clock checks |
 | pixel input budget | 450 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
 | bitstream budget | 560 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
 | AXI4-Lite budget | 1.0 ns each way | constrained and met | same | sign-off sdc, constrained, slack |
-| port-register skew | the sign-off's bar | 6.5 ps in func, 11.5 ps in shift | same | sign-off clocks |
-| skew between the clocks | 30 ps at the crossing registers | 29.9 ps (SS, shift) | 29.9 ps | `make layout-checks`, B0 clock checks |
-| outline | 1.6:1 and 53% routed | die 190.080 x 304.020 um (1.5994), 53.1% | same | outline check |
-| die area | at most 58,200 um2 | 57,788 um2 | same | sign-off goals |
+| port-register skew | the sign-off's bar | 14.9 ps in func, 14.7 ps in shift | same | sign-off clocks |
+| skew between the clocks | 30 ps at the crossing registers (20 ps for release 1.2) | 23.6 ps (SS), 15.1 ps (FF) | 23.6 ps (SS) | `make layout-checks`, B0 clock checks |
+| outline | 1.6:1 and 53% routed | die 184.356 x 294.840 um (1.5993), 53.4% | same | outline check |
+| die area | at most 58,200 um2 | 54,356 um2 | same | sign-off goals |
 | pins | both AXI4-Stream interfaces south in the neighbor's order; AXI4-Lite, clocks, resets west; none north or east | as required | unchanged | floorplan check, B0 frozen pins |
 | routing layers | signals on M1 to M7 | M2 to M7 | same | sign-off routing |
-| SLVT share | at most 35% of cells | 4.3% of the logic cells | A0 and 6 added buffers | `make layout-checks` |
-| static IR drop | 2% per rail, with the macro powers of the requirements | VDD 1.54%, VSS 1.20% (e) | VDD 1.54%, VSS 1.20% (e) | sign-off ir |
+| SLVT share | at most 35% of cells | 5.6% of the logic cells | A0 and 10 added buffers | `make layout-checks` |
+| static IR drop | 2% per rail, with the macro powers of the requirements | VDD 0.77%, VSS 0.80% (e) | VDD 0.77%, VSS 0.80% (e) | sign-off ir |
+| power (release 1.2) | at most 87.1 mW at TT on the workload | 58.19 mW (e) | 58.19 mW (e) | sign-off power |
+| standard-cell area (release 1.2) | at most 16,900 um2 routed | 16,178 um2 | 16,178 um2 | sign-off size |
+| polarity inverters (release 1.2) | at most 2,000 on the final netlist | 3,729, open | 3,729 | `make layout-checks` |
 | throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (workload), 90 x 4 = 360 (constructed worst case, worst_interval_lanes) | same RTL | testbench runs workload and predictor, sign-off goals |
-| modes | functional, and scan shift at 100 MHz | both signed off | both | sign-off slack |
-| scan | full scan, clock gates on pipeline enables | 16 chains, 21,931 flops shifted | unchanged | `make scan-shift` |
+| modes | functional, and scan shift at 100 MHz | both timed and met | both | sign-off slack |
+| scan | full scan, clock gates on pipeline enables | 16 chains, 21,931 flops shifted, 341 clock gates | unchanged | `make scan-shift` |
 | memories | 13 SRAM macros | 13 | 13 | sign-off macros |
-| size | about 50,000 placed cells (planned) | corrected, see below: 95,741 synthesized cells, 128,089 placed instances with taps and repair buffers | 128,095 | sign-off size |
-| DRC, LVS | no class beyond a stock block's | passed (DRC on 124 of 620 windows) | passed (124 of 620 windows) | sign-off drc, lvs |
-| ECO size | at most 3% of instances touched, moves up to 5 um | | 6 added (0.005%), none moved | ECO log, B0 frozen |
-| ECO setup | non-negative | | +30.3 ps | B0 sign-off slack |
-| hold buffers | under 10% of standard-cell area after the ECO | | 3.15% | ECO log |
+| size | about 50,000 placed cells (planned) | corrected, see below: 70,221 synthesized cells, 105,654 placed instances with taps and repair buffers | 105,664 | sign-off size |
+| DRC, LVS | no class beyond a stock block's | passed (DRC on 114 of 570 windows) | passed | sign-off drc, lvs |
+| ECO size | at most 3% of instances touched, moves up to 5 um | | 10 added (0.009%), none moved | ECO log, B0 frozen |
+| ECO setup | non-negative | | +31.0 ps | B0 sign-off slack |
+| hold buffers | under 10% of standard-cell area after the ECO | | 3.43% | ECO log |
 | frozen objects | flops, macros, pins and clock tree | | unchanged | B0 sign-off frozen |
 
-The planned size of about 50,000 cells was an estimate. Synthesis at four lanes gave about 97,000 cells: the string matcher alone holds about 41,000, the registers of the pipeline stages and tables dominate everywhere, and about 19,000 cells are inverters behind the QN-only flip-flops. Three lanes would save only 3.4% and drop the product to 45 Hz, so LANES stays at 4 and the planned size was corrected instead of cutting function (`runs/lanes.rst`). Since then the matcher's schedule took the netlist to 90,594 cells, the packer's row queue to 91,492 and the stage copies of release 1.1 to 95,754 (95,741 by the sign-off's own synthesis). Figures marked (e) rest on the typical-only SRAM views and are estimates.
+The planned size of about 50,000 cells was an estimate. Synthesis at four lanes gave about 97,000 cells: the string matcher alone holds about 41,000, the registers of the pipeline stages and tables dominate everywhere, and about 16,500 cells were inverters behind the QN-only flip-flops. Three lanes would save only 3.4% and drop the product to 45 Hz, so LANES stays at 4 and the planned size was corrected instead of cutting function (`runs/lanes.rst`). Since then the matcher's schedule took the netlist to 90,594 cells, the packer's row queue to 91,492 and the stage copies of release 1.1 to 95,754, and the clock gates and complemented copies of release 1.2 brought it to 70,234 (70,221 by the sign-off's own synthesis). Figures marked (e) rest on the typical-only SRAM views and are estimates.
 
 ## Layout of the repository
 
@@ -83,7 +88,8 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make synth floorplan place` | netlist and placed database under `build/cataract/` |
 | `make cts route final` | clock tree, routing, GDS and DEF |
 | `make signoff` | full rebuild to the GDS, `signoff run signoff/cataract.toml`, the layout checks, the scan-shift simulation and the four-state reset check, then the B0 ECO, `signoff run signoff/cataract_b0.toml` and B0's clock checks; fails unless both sign-offs end in SIGNOFF PASS and every check passes |
-| `make layout-checks` | clock-pin slew, SLVT share, outline, skew between the clocks and projected B0 change on the final layout (needs the sign-off run's parasitics) |
+| `make layout-checks` | clock-pin slew, SLVT share, outline, polarity inverters, skew between the clocks and projected B0 change on the final layout (needs the sign-off run's parasitics) |
+| `make feed-points` | writes the drop analysis' feed points from the final layout's M9 straps into both sign-off configurations |
 | `make b0` | the B0 ECO (`eco/b0.tcl`) on the routed A0 database, with its DEF, netlist, SPEF and GDS under `build/b0/` |
 | `make handoff` | hand-off views of A0 and B0 under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (from constraints without the ports' driving cells), netlist, SPEF, the flat constraints of both modes, and each revision's timing and drop summaries from its sign-off run |
 | `make scan-shift` | traces the chains in the final layout and shifts a pattern through all of them in the final netlist |
