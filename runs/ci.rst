@@ -131,6 +131,32 @@ the flow 2.1 times. The netlist grew by 5%, so most of the difference is the loa
 beside it, which was then in its whole sign-off on eight threads, but no CI run alone was made on this
 commit, so the share of each cause is not measured.
 
+For release 1.2, CI ran alone on a fresh clone of commit 8512aef (clock gates, complemented copies,
+the new outline) with an empty ``HOME`` and ``CI=true``, nothing else running on the machine, and
+passed all eight steps in 27 minutes 22 seconds on four threads. The mutants took 650 s of the
+signoff step (763 s) and the early sign-off's timing sessions 654 s. On eight threads (commit
+5cc173e, again alone on a fresh clone) it passed in 19 minutes 10 seconds:
+
+================  ============================  ===========  ===========  ======
+Step              Target                        4 threads    8 threads    Result
+================  ============================  ===========  ===========  ======
+cases             ``check-cases``               7 s          7 s          PASS
+signoff           ``signoff-ci``                763 s        459 s        PASS
+flow              ``synth floorplan place``     155 s        122 s        PASS
+check-placed      ``check-placed``              4 s          5 s          PASS
+equiv             ``equiv``                     45 s         41 s         PASS
+early             ``early``                     656 s        505 s        PASS
+check-floorplan   ``check-floorplan``           6 s          6 s          PASS
+xcheck            ``xcheck``                    0 s          0 s          PASS
+================  ============================  ===========  ===========  ======
+
+The signoff step ran lock (not applicable in a clone without the locked copies), design, bench,
+coverage and mutants, and ended in SIGNOFF PARTIAL with the mutants open on their row of
+``signoff/pending`` (25 of 30). Against release 1.1's 29 minutes 41 seconds, which ran beside a
+``make signoff``, the early step took 505 s alone on eight threads against 863 s, and the flow 122 s
+against 183 s. CI now runs on eight threads, so it meets its aim of about 20 minutes with little to
+spare, and the early sign-off's timing sessions are the largest single step.
+
 Not run
 -------
 

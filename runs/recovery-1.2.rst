@@ -212,5 +212,5 @@ A0's. B0's clock checks give the same 76.9 ps of clock-pin slew and 23.6 ps betw
 Not run
 -------
 
-The clean-checkout ``make signoff`` and the CI run alone were not made for this layout, so release
-1.2 is not declared.
+The clean-checkout ``make signoff`` was not made for this layout, so release 1.2 is not declared.
+CI ran alone on a fresh clone and passed in 19 minutes 10 seconds on eight threads (``runs/ci.rst``).

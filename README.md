@@ -6,7 +6,7 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.2 (area and power recovery) is built but not yet declared: both whole sign-offs ran on its layout, and the clean-checkout `make signoff` and a CI run alone were not made yet. Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
+Release 1.2 (area and power recovery) is built but not yet declared: both whole sign-offs ran on its layout, CI passed alone on a fresh clone in 19 minutes 10 seconds on eight threads (commit 5cc173e, `runs/ci.rst`), and the clean-checkout `make signoff` was not made yet. Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
 
 Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. Synthesis went from 95,754 to 70,234 cells, the power of the workload from 96.8 to 58.2 mW and the routed standard-cell area from 17,786 to 16,178 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
 
@@ -21,7 +21,7 @@ Open, each in `signoff/pending`:
 - Polarity inverters: 3,729 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form). The rest serve readers that need both polarities, which the platform's allowed cells cannot absorb.
 - RTL check: 596 of 67,301 compare points rest on random cycles instead of a proof, against release 1.1's 5, nearly all in the palette unit's distance and sum registers (230 with a four or sixteen times longer time budget, the centroid sums among them). The equivalence checker proves the placed netlist equal to the RTL in full.
 - Skew between the clocks at the crossing registers: 23.6 ps at SS against release 1.2's 20 ps (the specification's bar is 30 ps; 29.9 ps in release 1.1). The detailed routes move the cfg_clk tree about 16 ps later than the global routes on which the delay is trimmed.
-- The clean-checkout `make signoff` and a CI run timed alone (release 1.1's CI took 29.7 minutes beside other work).
+- The clean-checkout `make signoff` of release 1.2, which fails while the rows above stand.
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
 ## Targets and results
