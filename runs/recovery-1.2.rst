@@ -191,12 +191,12 @@ word buffer back in true form (615), and the head-word update, the parse and the
 their release 1.1 RTL (624). Runs of the check with ``patience = 4`` (on the
 synthesized netlist of the first trial) and ``patience = 16`` (on the signed-off final netlist) left
 230 points each: every distance register was proved, and 224 centroid sum bits, 5 escape-count bits
-(as in release 1.1) and one palette-size bit stayed undecided. The sums are the one group that moved
-behind a gate whose enable joins four load conditions (clear, seed, accumulate, divide), with the last
-condition's arm written as a plain ``else``. Taking the sums back to their release 1.1 form, with the
-hold multiplexer, and setting ``patience`` in the configuration are left for the next layout, since
-either needs both revisions signed off again, and ``patience`` multiplies every tool's time-out,
-those of the mutants' proofs in CI too. the equivalence checker proved the placed netlist equal to the RTL in full (``make equiv``, 49 s). The count
+(as in release 1.1) and one palette-size bit stayed undecided. A scratch copy with the sums taken
+back out of their gate, in their release 1.1 form with the hold multiplexer, left 223 sum bits
+undecided at ``patience = 4``, so the gate is not the cause, and the cause was not found in this
+session. Setting ``patience`` in the configuration is left for the next layout, since it multiplies
+every tool's time-out, those of the mutants' proofs in CI too, and both revisions would be signed off
+again with it. the equivalence checker proved the placed netlist equal to the RTL in full (``make equiv``, 49 s). The count
 stays in ``signoff/pending``.
 
 B0
