@@ -41,7 +41,10 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -stages $out_dir/stages
+# The sign-off's RTL check pairs registers and proves each one's logic against its own reading of the
+# RTL. Without -provable it left 596 compare points to simulation, most on the palette unit's distance
+# registers; with it 230, for 460 more cells.
+synthesize -provable -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt
