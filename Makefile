@@ -2,6 +2,8 @@ include tools/flow.mk
 
 NUM_CORES := 4
 BUILD := build
+# extra options of both whole sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
 OUT := $(BUILD)/cataract
 STAMPS := $(BUILD)/stamps
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
@@ -112,7 +114,7 @@ check-floorplan: $(OUT)/placed.def
 signoff: $(OUT)/final.def
 	@mkdir -p $(BUILD)
 	@status=0; \
-	  signoff run signoff/cataract.toml -j $(NUM_CORES) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; \
+	  signoff run signoff/cataract.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; \
 	  cat $(BUILD)/signoff.log; tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  $(MAKE) --no-print-directory layout-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \

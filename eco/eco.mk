@@ -31,7 +31,7 @@ $(B0_OUT)/final.gds: $(B0_OUT)/final.def
 signoff-b0: $(B0_OUT)/final.gds
 	@mkdir -p $(BUILD)
 	@status=0; \
-	  signoff run signoff/cataract_b0.toml -j $(NUM_CORES) --out $(BUILD)/signoff-b0 > $(BUILD)/signoff-b0.log 2>&1; \
+	  signoff run signoff/cataract_b0.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-b0 > $(BUILD)/signoff-b0.log 2>&1; \
 	  cat $(BUILD)/signoff-b0.log; tail -n 1 $(BUILD)/signoff-b0.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  $(MAKE) --no-print-directory check-clock-slew check-clock-skew CHECK_DB=$(B0_OUT)/final.odb \
 	    CHECK_PARASITICS=$(BUILD)/signoff-b0/parasitics CHECK_LOGS=$(BUILD)/checks-b0 || status=1; \
