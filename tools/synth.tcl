@@ -42,8 +42,9 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # The sign-off's RTL check pairs registers and proves each one's logic against its own reading of the
-# RTL. Without -provable it left 596 compare points to simulation, most on the palette unit's distance
-# registers; with it 230, for 460 more cells.
+# RTL, so the rewrites that are hardest to prove are left out (460 more cells on release 1.2). With them
+# left out the check alone left 230 compare points to simulation, but 618 in a whole run beside the other
+# checks, so what it gains is not shown yet.
 synthesize -provable -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
