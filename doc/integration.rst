@@ -13,15 +13,15 @@ Inside the block both trees are built to one insertion delay. The mean clock arr
 ========= ======== ======== ========
 clock     SS       TT       FF
 ========= ======== ======== ========
-core_clk  425.0 ps 303.9 ps 234.2 ps
-cfg_clk   441.5 ps 310.5 ps 233.9 ps
+core_clk  430.7 ps 309.2 ps 239.5 ps
+cfg_clk   434.4 ps 310.0 ps 237.5 ps
 ========= ======== ======== ========
 
 The top can rely on the following:
 
-- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 23.6 ps apart (SS, func and shift, from ``u_config.esc_threshold[11]`` to ``u_ctrl.frame_cfg[24]``), and 15.1 ps at FF. The cfg_clk registers of the crossings are clocked 11 to 24 ps after their core_clk partners at SS.
-- The port registers of each interface are clocked within 15 ps of their clock's mean arrival at every corner in func (14.9 ps at worst, core_clk at SS), and within 15 ps in shift (14.7 ps).
-- The clock-pin slew is at most 76.9 ps at every pin of both trees (SS, func), against 80 ps. The 13 macros are clocked through their own clock gates and a buffer each, 451 to 469 ps after the edge at SS, against 457 ps for the mean register.
+- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 6.8 ps apart (SS, func and shift, from ``u_config.esc_threshold[2]`` to ``u_ctrl.frame_cfg[15]``), and 2.8 ps at FF.
+- The port registers of each interface are clocked within 15 ps of their clock's mean arrival at every corner in func (6.9 ps at worst, core_clk at SS), and within 15 ps in shift (12.7 ps).
+- The clock-pin slew is at most 75.3 ps at every pin of both trees (SS, func), against 80 ps. The 13 macros are clocked through their own clock gates and a buffer each, 462.5 to 473.3 ps after the edge at SS, against 463.4 ps for the mean core_clk register.
 
 Resets
 ------
@@ -68,7 +68,7 @@ VDD   11.16, 54.36, 97.56, 140.76, 162.36   30, 80, 130, 180, 230, 280          
 VSS   7.56, 50.76, 93.96, 137.16, 180.36    55, 105, 155, 205, 255                             75
 ===== ===================================== ================================================== ======
 
-The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (0.77% on VDD and 0.80% on VSS, against 2%). ``flow/feed_points.py`` writes the points from the final layout's straps. The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (0.18 to 1.85 mW, since a macro is clocked only in cycles with an access) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
+The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (0.84% on VDD and 0.84% on VSS, against 2%). ``flow/feed_points.py`` writes the points from the final layout's straps. The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (0.18 to 1.85 mW, since a macro is clocked only in cycles with an access) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
 
 Test
 ----
@@ -126,34 +126,34 @@ The timing models are written one corner to a session, from constraints without 
 Sign-off results
 ----------------
 
-The tables below come from the whole sign-off runs of A0 and B0 of the release 1.2 layout, whose summaries ``make handoff`` wrote. Both runs passed every check but the testbench's mutants, which the testbench's freeze for release 1.2 leaves open, so their verdict is FAIL on that item alone. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
+The tables below come from the whole sign-off runs of A0 and B0 in the clean-checkout ``make signoff`` of release 1.2 (commit 80913bb), whose summaries ``make handoff`` wrote. Both runs passed every check but the testbench's mutants, which the testbench's freeze for release 1.2 leaves open on their row of ``signoff/pending``, so their verdict is SIGNOFF OPEN. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
 
 A0 timing:
 
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +31.0 ps at SS (e)       +5,656.8 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +7.4 ps at FF (e)        +7.4 ps at FF (e)        0, with 5 ps of uncertainty
-signal slew      102.4 ps at SS           102.4 ps at SS           150 ps
-capacitance      6.64 fF at FF            6.64 fF at FF            23.04 fF (Liberty)
+setup WNS        +35.5 ps at SS (e)       +5,584.2 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +9.4 ps at FF (e)        +9.4 ps at FF (e)        0, with 5 ps of uncertainty
+signal slew      103.5 ps at SS           103.5 ps at SS           150 ps
+capacitance      7.54 fF at FF            7.54 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The worst setup endpoint in func is a centroid sum of the palette unit (``u_palette.g_centroid[2].u_acc.sum[14]``), fed from its member count, and the worst hold endpoint at FF is a scan input of the compare unit's source rows (``u_matcher.u_compare.source_n[111]``).
+The worst setup endpoint in func is a distance register of the palette unit (``u_palette.g_lane[2].u_lane.g_distance[6].u_sad.distance[11]``), fed from its lane's issued pixel, and the worst hold endpoint at FF is a scan input of the packer's alignment register (``u_packer.u_bits.align_chunk[48]``).
 
 A0 and B0 drop and power (the same in both, to the digits shown):
 
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 5.40 mV, 0.77%   2%     ``u_matcher.u_head1.u_ram``, (173.84, 271.82) um
+VDD drop                 5.85 mV, 0.84%   2%     ``clkbuf_leaf_18_core_clk``, (117.67, 266.49) um
                          (e)
-VSS drop                 5.57 mV, 0.80%   2%     ``clkbuf_0__023297_``, the clock buffer of head
-                         (e)                     bank 1, (163.67, 292.14) um
-macro power in the drop  43.47 mW (e)            8.47 mW of Liberty power and 35.00 mW of the
+VSS drop                 5.90 mV, 0.84%   2%     ``clkbuf_leaf_18_core_clk``, (117.67, 266.76) um
+                         (e)
+macro power in the drop  43.48 mW (e)            8.48 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              58.19 mW (e)            workload run at TT, mode func
+total power              58.36 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
 B0 timing:
@@ -161,11 +161,11 @@ B0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +31.0 ps at SS (e)       +5,656.8 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +3.8 ps at FF (e)        +3.8 ps at FF (e)        0, with 10 ps of uncertainty
-signal slew      102.4 ps at SS           102.4 ps at SS           110 ps
-capacitance      6.64 fF at FF            6.64 fF at FF            23.04 fF (Liberty)
+setup WNS        +35.5 ps at SS (e)       +5,584.2 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +4.4 ps at FF (e)        +4.4 ps at FF (e)        0, with 10 ps of uncertainty
+signal slew      103.5 ps at SS           103.5 ps at SS           110 ps
+capacitance      7.54 fF at FF            7.54 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The ECO touched 0.009% of the instances (limit 3%), and hold buffers take 3.43% of the standard-cell area (limit 10%), which only the ECO script measures.
+The ECO touched 0.003% of the instances (limit 3%), and hold buffers take 3.84% of the standard-cell area (limit 10%), which only the ECO script measures.

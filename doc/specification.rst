@@ -231,7 +231,7 @@ Ends of the stages
 end                              fixed terms                                                      cycle   margin
 ================================ ================================================================ ======= ======
 palette unit done                ``22 x 3 + 16`` for the four passes, 4 to the conversion, 1      87      7
-source rows in the compare unit  granted in cycles 1, 3, ..., 13 and 14 between the palette      17      4
+source rows in the compare unit  granted in cycles 1, 3, ..., 13 and 14 between the palette       17      4
                                  unit's reads, on the read port two cycles later, counted a
                                  cycle after that
 parse done                       88 for the worst parse, plus 1 for each of the 4 history row     92      2
@@ -275,6 +275,8 @@ cfg_clk   cfg_clk    2.2446 ns AXI4-Lite and the configuration registers
 
 cfg_clk is divided outside the block from the source of core_clk, and its rising edges coincide with every other rising edge of core_clk. The two clocks are timed together without a synchronizer. The configuration registers are read by the core only when a frame's first block enters stage 1, and the status counters change at most once an interval, so every crossing value is held for at least two core cycles. The two clock pins must arrive within 20 ps of each other, and the constraints add that as uncertainty between the clocks.
 
+The configuration tree is far shallower than the core tree, so a chain of the core tree's root buffer at the cfg_clk port brings it to the core tree's insertion delay. The chain is sized at the register pairs of the crossings once the tree is built, trimmed by a whole buffer (about 33 ps at SS) on the global routes, and trimmed last on the extracted detailed routes by moving chain buffers to a faster threshold voltage (about 5 ps for LVT and 11 ps for SLVT each), which changes no wire. The last trim is needed because the detailed routes put the cfg_clk tree up to 20 ps later at the crossings than the global routes do.
+
 core_rst_n and cfg_rst_n are asynchronous and active low. Each passes a two-stage synchronizer and is then used as a synchronous reset, since no ASAP7 scan flop has an asynchronous reset. The clock-gate wrapper ORs the synchronized reset into its enable, so gated registers see the reset too. Each reset must be held for at least 4 cycles of its own clock. The interface document gives what each reset does at the ports.
 
 ======== ================== ==================================================
@@ -301,19 +303,19 @@ A gate sits between the clock tree and its registers or macro, and the tree buil
 
 The gates change no value that the RTL stores: a gated register loads exactly in the cycles in which the enable register that it replaces loaded, so the bitstream, the throughput and every expected output stay as they were. The layout's sign-off compares the routed netlist with the RTL, clock gates included, so a gate that the layout lost or bypassed fails there.
 
-A gate's enable is timed like a register's data, against the gate's clock pin, which the tree reaches one gate and buffer delay ahead of the registers behind it. At SS in func the worst enable is the palette unit's request gate with 79.0 ps of setup slack, and the macro gates have 148.5 ps or more (chain bank 0), so the enable path's loss against a macro's own ``ce`` pin leaves ample margin. In shift mode scan_en holds every gate open and the enables have 8.9 ns or more.
+A gate's enable is timed like a register's data, against the gate's clock pin, which the tree reaches one gate and buffer delay ahead of the registers behind it. At SS in func the worst enable is the palette unit's request gate with 80.2 ps of setup slack, and the macro gates have 151.4 ps or more (chain bank 1), so the enable path's loss against a macro's own ``ce`` pin leaves ample margin. In shift mode scan_en holds every gate open and the enables have 8.9 ns or more.
 
 The power of the workload at TT (the sign-off's figure, with the memory table's 35.0 mW) is split as follows, as an estimate on the typical-only macro views:
 
 =========================== ============== ==============
 part                        release 1.1    release 1.2
 =========================== ============== ==============
-macros, Liberty power       33.02 mW       8.47 mW
+macros, Liberty power       33.02 mW       8.48 mW
 macros, memory table        35.00 mW       35.00 mW
-clock tree                  7.24 mW        4.48 mW
-registers                   16.55 mW       5.58 mW
-other logic                 5.01 mW        4.65 mW
-total                       96.82 mW       58.19 mW
+clock tree                  7.24 mW        4.79 mW
+registers                   16.55 mW       5.65 mW
+other logic                 5.01 mW        4.45 mW
+total                       96.82 mW       58.36 mW
 =========================== ============== ==============
 
 A macro's Liberty power is nearly all the energy of its clock pin (1.345 pJ on each edge of a history bank's clock, 2.4 mW at 891 MHz), so with its gate it scales with the share of cycles in which the macro is accessed: half to two thirds for the head banks, 71% for the block buffer, 5 to 10% for the history and chain banks, 26% for the current predictor bank and 2% for the row-start bank. The registers' power is mostly their clock pins' energy, which the register gates take away in the cycles in which a group holds, and the tree below a closed gate does not switch either.
