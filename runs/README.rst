@@ -70,6 +70,10 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``recovery-1.2``, draw 1            GDS             +18.4 ps   0           +9.8 ps   0         n/a    16,005 um2
 ``recovery-1.2``, whole run         sign-off        +31.0 ps   0           +7.4 ps   0         0      16,178 um2
 ``recovery-1.2``, B0 ECO on A0      sign-off        +31.0 ps   0           +3.8 ps   0         0      16,178 um2
+``recovery-1.2``, second, draw 1    GDS             +16.0 ps   0           +9.7 ps   0         n/a    16,391 um2
+``recovery-1.2``, second, draw 2    GDS             +19.5 ps   0           +6.9 ps   0         n/a    16,259 um2
+``recovery-1.2``, commit 80913bb    sign-off        +35.5 ps   0           +9.4 ps   0         0      16,033 um2
+``recovery-1.2``, B0, 80913bb       sign-off        +35.5 ps   0           +4.4 ps   0         0      16,033 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -102,4 +106,7 @@ sign-off's slack, electrical, power and clocks checks. The next two hung the mac
 by script: at the macro pins on the first outline (180.900 x 289.440 um, 7 clock pins over 80 ps),
 and beside leaf buffers at 182.952 x 292.680 um (17 over). The draws and the whole run are at the
 frozen die of 184.356 x 294.840 um. The GDS rows come from the flow's final report, whose cell area
-holds taps.
+holds taps. The ``second`` rows are the layout that release 1.2 is built from, with the cfg_clk chain
+trimmed on the extracted routes and synthesis without the rewrites that are hardest to prove, and
+the two rows after them are the whole runs of the clean-checkout ``make signoff`` of commit 80913bb,
+B0's hold judged with its 10 ps of uncertainty.

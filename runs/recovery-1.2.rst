@@ -7,7 +7,8 @@ not. This record covers the causes found, the changes at those causes, the new o
 the crossing registers, two placer draws and the whole sign-offs of A0 and B0. Unless a row says
 otherwise, the figures after the change come from the whole A0 sign-off run on the layout of commit
 e454e8b (the RTL of commit 00b8476, the layout scripts of commit 600cbf0) and those before from
-release 1.1's record.
+release 1.1's record. Release 1.2 is built from a second layout, with the clocks trimmed on the
+detailed routes and another synthesis setting, whose figures the section "Second layout" gives.
 
 Polarity inverters
 ------------------
@@ -145,8 +146,8 @@ The worst pair is ``u_config.esc_threshold[11]`` to ``u_ctrl.frame_cfg[24]`` in 
 detailed routes put the cfg_clk tree about 16 ps later against core_clk than the global routes did,
 as release 1.1's routes did against the placement estimate (28.6 against 11.9 ps). One chain buffer
 is 32.8 ps, so no whole step brings SS under 20 ps without pushing FF over it. The layout passes the
-specification's 30 ps bar and misses release 1.2's 20 ps target, which stays in ``signoff/pending``.
-A finer trim after the detailed routes was not tried in this run.
+specification's 30 ps bar and misses release 1.2's 20 ps target. The section "Second layout" adds a
+finer trim after the detailed routes, which meets it.
 
 Two placer draws
 ----------------
@@ -209,8 +210,127 @@ found ports, pins, pin order, outline, clock tree, logic and placement unchanged
 hold +3.8 ps at FF with B0's 10 ps, signal slew 102.4 ps against 110 ps, and the drop and power are
 A0's. B0's clock checks give the same 76.9 ps of clock-pin slew and 23.6 ps between the clocks.
 
+Second layout
+-------------
+
+Two changes followed the first whole runs, and the layout was built again from them at the same
+outline, with the same placer draw and otherwise the same scripts: the cfg_clk chain trimmed on the
+extracted routes (commit 97d20e0) and synthesis without the rewrites that are hardest to prove
+(commit a50062d). Its figures come from the clean-checkout ``make signoff`` of commit 80913bb, whose
+whole sign-off runs renewed ``runs/signoff.csv`` (``--record``).
+
+The chain is now trimmed a third time, on the extracted detailed routes in the flow's final stage
+(``flow/final_prepare.tcl``). It reads the crossings there and moves chain buffers from RVT to a
+faster threshold voltage, one at a time, while that brings the centre of the offsets closer to zero.
+LVT and SLVT buffers have the RVT buffer's footprint and pins, so no wire changes, and a swap moves
+the cfg_clk tree by about 5 ps (LVT) or 11 ps (SLVT) at SS. On the first layout the final stage read
+the crossings at +17.6 to +23.3 ps, and three swaps centred them at +1.8 ps; the sign-off's
+extraction of that trimmed layout gave 7.5 ps at SS and 10.3 ps at FF, with slack passing (the
+sign-off's parasitics and slack checks only). On the second layout five swaps to LVT centred the
+crossings at -0.7 ps, and the layout checks give 6.8 ps at SS and 2.8 ps at FF, against the target of
+20 ps.
+
+The undecided points of the RTL check were tried again, each trial synthesizing anew and running the
+sign-off's RTL check alone on the synthesized netlist (``--only rtl``):
+
+=====================================================================  ==========  ====================
+trial                                                                  undecided   beside it
+=====================================================================  ==========  ====================
+synthesis without the rewrites that are hardest to prove               230         a partial sign-off
+the same, lane terms summed as one masked tree                         722         the bench
+the same, lane sum kept apart from the running sum                     596         two flow runs
+=====================================================================  ==========  ====================
+
+The first trial's netlist is the one that the second layout was built from, and its whole A0 run left
+618 points undecided, with all checks of the run sharing the machine. The count therefore depends on
+the time that the check gets as well as on the netlist, and trials that ran beside different loads do
+not rank their netlists. What every run shows is that the centroid sums of the second and third color
+components stay undecided from bit 3 up (224 bits, and from bit 2 up in the whole run, 240), also at
+``patience = 16``, while the first component is proved, and that the distance registers of the palette lanes are proved
+where the check has time. The synthesis setting was kept, since the signed-off layout is built from
+it, but what it gains is not shown, and it costs 460 cells and 202 polarity inverters. The cause of
+the sums' undecided bits was not found. The count stays in ``signoff/pending`` at 618 in the whole run.
+
+Two placer draws on the new netlist, by the flow's final report (SS func for setup, FF for hold):
+
+=======  =========  ========  ===========  ==================================
+draw     setup      hold      utilization  crossings, global / detailed routes
+=======  =========  ========  ===========  ==================================
+1        +16.0 ps   +9.7 ps   53%          +5.9 ps / -0.5 ps after five swaps
+2        +19.5 ps   +6.9 ps   53.1%        +7.9 ps / -0.7 ps after five swaps
+=======  =========  ========  ===========  ==================================
+
+The draws are 3.5 ps apart in setup. Draw 2 is kept, as before. The clean checkout rebuilt draw 2's
+final DEF byte for byte from the committed files on eight threads, where the working copy had built it
+on five.
+
+The whole A0 run ended in SIGNOFF OPEN, every check passing but mutants, which stand in
+``signoff/pending``::
+
+  PASS  slack        36 of 36 items passed, 1231 s
+  PASS  rtl          7 of 7 items passed, 1938 s
+        note: not a full proof: 618 of 67301 compare points rest on 20000 random cycles
+  PASS  drc          3 of 3 items passed, 3122 s
+  OPEN  mutants      1 of 2 items passed, 3159 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+  SIGNOFF OPEN cataract (not signed off): 26 passed; open: mutants
+
+The project's checks on the same layout::
+
+  CHECK clock_slew PASS worst 75.3 ps at clkbuf_3_3__f__023131_/A, SS func (limit 80 ps)
+  CHECK polarity FAIL 3931 inverters restore a register's polarity (limit 2000)
+  CHECK clock_skew PASS worst 6.8 ps at SS func, u_config.esc_threshold[2]$_DFFE_PP_/CLK to u_ctrl.frame_cfg[15]$_DFFE_PP_/CLK (limit 20 ps)
+  CHECK b0_projection PASS 4 instances to touch (0 nets over 110 ps, 4 endpoints under 10 ps of hold slack), 0.00% of 104564 (limit 3%), hold buffers 3.8% of standard-cell area (limit 10%)
+  SCANSHIFT PASS chains=16 flops=21931 cycles=2912
+  XCHECK PASS
+
+=======================================  ==============  ==============
+figure (whole A0 runs, layout checks)    first layout    second layout
+=======================================  ==============  ==============
+synthesized cells (sign-off)             70,221          70,681
+placed instances                         105,654         104,551
+hold buffers (HB cells)                  8,379           9,476
+polarity inverters                       3,729           3,931
+standard-cell area, routed               16,177.9 um2    16,033 um2
+power at TT                              58.19 mW        58.36 mW
+  macros, Liberty power                  8.47 mW         8.48 mW
+  macros, memory table                   35.00 mW        35.00 mW
+  clock tree                             4.48 mW         4.79 mW
+  registers                              5.58 mW         5.65 mW
+  other logic                            4.65 mW         4.45 mW
+setup, SS func                           +31.0 ps        +35.5 ps
+hold, FF and SS                          +7.4, +13.3 ps  +9.4, +19.2 ps
+signal slew, SS                          102.4 ps        103.5 ps
+clock-pin slew                           76.9 ps         75.3 ps
+skew between the clocks, SS and FF       23.6, 15.1 ps   6.8, 2.8 ps
+port-register skew, func and shift       14.9, 14.7 ps   6.9, 12.7 ps
+static drop, VDD and VSS                 0.77%, 0.80%    0.84%, 0.84%
+RTL check, undecided points              596             618
+=======================================  ==============  ==============
+
+The power split is read from the power check's per-instance table, with ICG cells and the clock
+buffers counted as the tree. The tree draws 0.31 mW more, for a cause not analysed. The power stays 39.7% below release 1.1's 96.82 mW, the standard-cell area 9.9%
+below its 17,786.5 um2.
+
+The unchanged ``eco/b0.tcl`` on the second A0 added 3 hold buffers (0.003% of the instances, none
+resized or moved) and rerouted 6 nets; hold buffers take 3.84% of the standard-cell area. The whole
+B0 run ended in SIGNOFF OPEN on the mutants alone, its frozen table finding ports, pins, pin order,
+outline, clock tree, logic and placement unchanged. Setup is +35.5 ps, hold +4.4 ps at FF with B0's
+10 ps, signal slew 103.5 ps against 110 ps, and B0's clock checks give 75.3 ps of clock-pin slew and
+6.8 ps between the clocks::
+
+  B0 touched 3 of 104567 instances, 0.003% (limit 3%)
+  B0 hold buffers 9664 cells, 616.0 um2 of 16032.9 um2 standard cells, 3.84% (limit 10%)
+  SIGNOFF OPEN cataract_b0 (not signed off): 27 passed; open: mutants
+
+``make signoff`` ran the whole sequence in 119 minutes on eight threads, beside a few short timing sessions
+and document work, and exited 1, as it must without SIGNOFF PASS. Release 1.2 is
+declared on commit 80913bb as not signed off, with the rows of ``signoff/pending`` open.
+
 Not run
 -------
 
-The clean-checkout ``make signoff`` was not made for this layout, so release 1.2 is not declared.
-CI ran alone on a fresh clone and passed in 19 minutes 10 seconds on eight threads (``runs/ci.rst``).
+The crossing trim's first measurement on the first layout used only the sign-off's parasitics and
+slack checks. The trials of the RTL check ran beside other jobs, so their counts are not comparable
+with one another or with the whole run. No RTL-check run was made with ``patience`` set in the
+configuration on the second layout.
