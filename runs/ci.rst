@@ -157,6 +157,26 @@ coverage and mutants, and ended in SIGNOFF PARTIAL with the mutants open on thei
 against 183 s. CI now runs on eight threads, so it meets its aim of about 20 minutes with little to
 spare, and the early sign-off's timing sessions are the largest single step.
 
+On the layout of release 1.2 as declared (synthesis without the rewrites that are hardest to prove,
+the chain trimmed on the extracted routes), CI ran again alone on a fresh clone of commit 4458cef with
+an empty ``HOME`` and ``CI=true``, after the clean-checkout ``make signoff`` had ended, and passed all
+eight steps in 16 minutes 47 seconds on eight threads:
+
+================  ============================  ===========  ======
+Step              Target                        8 threads    Result
+================  ============================  ===========  ======
+cases             ``check-cases``               7 s          PASS
+signoff           ``signoff-ci``                429 s        PASS
+flow              ``synth floorplan place``     94 s         PASS
+check-placed      ``check-placed``              4 s          PASS
+equiv             ``equiv``                     31 s         PASS
+early             ``early``                     433 s        PASS
+check-floorplan   ``check-floorplan``           5 s          PASS
+xcheck            ``xcheck``                    0 s          PASS
+================  ============================  ===========  ======
+
+The signoff step again ended in SIGNOFF PARTIAL with the mutants open on their row.
+
 Not run
 -------
 

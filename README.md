@@ -6,59 +6,58 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.2 (area and power recovery) is built but not yet declared: both whole sign-offs ran on its layout, CI passed alone on a fresh clone in 19 minutes 10 seconds on eight threads (commit 5cc173e, `runs/ci.rst`), and the clean-checkout `make signoff` was not made yet. Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
+Release 1.2 (area and power recovery) is commit 80913bb, and it is not signed off: the clean-checkout `make signoff` of that commit rebuilt the layout and both revisions, and both whole sign-offs ended in SIGNOFF OPEN, every check passing but the testbench's mutants, which stand in `signoff/pending` while the testbench is locked for this release (`runs/recovery-1.2.rst`). `make signoff` therefore exits 1, as it must without SIGNOFF PASS. Later commits change only comments and records. CI passed alone on a fresh clone of commit 4458cef in 16 minutes 47 seconds on eight threads (`runs/ci.rst`). Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
 
-Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. Synthesis went from 95,754 to 70,234 cells, the power of the workload from 96.8 to 58.2 mW and the routed standard-cell area from 17,786 to 16,178 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
+Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. Synthesis went from 95,754 to 70,694 cells, the power of the workload from 96.8 to 58.4 mW and the routed standard-cell area from 17,786 to 16,033 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers and trimmed on the extracted routes, which took the skew between the clocks from 29.9 to 6.8 ps, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
 
 The picture above shows the units by colour (palette blue, mode decision orange, packer purple, index map brown, input teal, configuration yellow, matcher insert red, compare dark green, parse light green, lookup salmon, fetch and hashing violet, the rest grey, among it the stage copies of the source block and the clock tree), the macros in white with their pin edge in red, and the pins in yellow. It was drawn from the final A0 layout of release 1.2.
 
-The figures below come from the whole sign-off runs of A0 and B0 on the layout of commit e454e8b (RTL of commit 00b8476, layout scripts of commit 600cbf0, placer draw 2) and from the project's checks on the same layouts.
+The figures below come from the whole sign-off runs of A0 and B0 in the clean-checkout `make signoff` of commit 80913bb (placer draw 2) and from the project's checks in the same run.
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, locked at its release 1.1 content), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, and the area and power targets of release 1.2.
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, locked at its release 1.1 content), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, the area and power targets of release 1.2, and the skew between the clocks at the crossing registers (20 ps for release 1.2).
 
-Open, each in `signoff/pending`:
-- Mutants: 25 of 30 caught on the draw of release 1.2's RTL, against 26. Survivors 1, 3, 4, 8 and 27 lie in logic that the change touched, and the testbench is locked for this release, so their tests come after it. Mutant 109 of release 1.1 is no longer drawn. Both whole sign-offs ran before the row was listed and ended in SIGNOFF FAIL on this item alone, every other check passing.
-- Polarity inverters: 3,729 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form). The rest serve readers that need both polarities, which the platform's allowed cells cannot absorb.
-- RTL check: 596 of 67,301 compare points rest on random cycles instead of a proof, against release 1.1's 5, nearly all in the palette unit's distance and sum registers (230 with a four or sixteen times longer time budget, the centroid sums among them). The equivalence checker proves the placed netlist equal to the RTL in full.
-- Skew between the clocks at the crossing registers: 23.6 ps at SS against release 1.2's 20 ps (the specification's bar is 30 ps; 29.9 ps in release 1.1). The detailed routes move the cfg_clk tree about 16 ps later than the global routes on which the delay is trimmed.
-- The clean-checkout `make signoff` of release 1.2, which fails while the rows above stand.
+Open (the first three in `signoff/pending`):
+- Mutants: 25 of 30 caught on the draw of release 1.2's RTL, against 26. Survivors 1, 3, 4, 8 and 27 lie in logic that the change touched, and the testbench is locked for this release, so their tests come after it. Mutant 109 of release 1.1 is no longer drawn. Both whole sign-offs of the release ended in SIGNOFF OPEN on this item alone.
+- Polarity inverters: 3,931 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form, 3,729 before synthesis left out the rewrites that are hardest to prove). The rest serve readers that need both polarities, which the platform's allowed cells cannot absorb.
+- RTL check: 618 of 67,301 compare points rest on random cycles instead of a proof in the whole run, against release 1.1's 5, nearly all in the palette unit's distance and sum registers. The same netlist left 230 when the check ran alone, and a four or sixteen times longer time budget left 230 on the first layout's netlist, so the count depends on the time that the check gets. The 224 bits of the centroid sums stay undecided in every run, and their cause was not found in the trials of the run record. The equivalence checker proves the placed netlist equal to the RTL in full.
+- SIGNOFF PASS for release 1.2: the mutants' row keeps both whole sign-offs at SIGNOFF OPEN, so `make signoff` exits 1.
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
 ## Targets and results
 
 | target | limit | A0 | B0 | source |
 |---|---|---|---|---|
-| core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +31.0 ps (func) | +31.0 ps | sign-off slack |
+| core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +35.5 ps (func) | +35.5 ps | sign-off slack |
 | AXI4-Lite clock | 445.5 MHz (2.2446 ns), synchronous | timed with core_clk, no failing path | same | sign-off slack, sdc |
-| hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +7.4 ps at FF, +13.3 ps at SS | +3.8 ps at FF with 10 ps, +8.9 ps at SS | sign-off slack |
-| signal transition | 150 ps (A0), 110 ps (B0) | 102.4 ps at SS | 102.4 ps at SS | sign-off electrical |
-| clock transition | 80 ps at every pin of the trees | 76.9 ps (SS, func; SS, TT and FF read in both modes) | 76.9 ps | `make layout-checks`, B0 clock checks |
+| hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +9.4 ps at FF, +19.2 ps at SS | +4.4 ps at FF with 10 ps, +14.2 ps at SS | sign-off slack |
+| signal transition | 150 ps (A0), 110 ps (B0) | 103.5 ps at SS | 103.5 ps at SS | sign-off electrical |
+| clock transition | 80 ps at every pin of the trees | 75.3 ps (SS, func; SS, TT and FF read in both modes) | 75.3 ps | `make layout-checks`, B0 clock checks |
 | pixel input budget | 450 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
 | bitstream budget | 560 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
 | AXI4-Lite budget | 1.0 ns each way | constrained and met | same | sign-off sdc, constrained, slack |
-| port-register skew | the sign-off's bar | 14.9 ps in func, 14.7 ps in shift | same | sign-off clocks |
-| skew between the clocks | 30 ps at the crossing registers (20 ps for release 1.2) | 23.6 ps (SS), 15.1 ps (FF) | 23.6 ps (SS) | `make layout-checks`, B0 clock checks |
-| outline | 1.6:1 and 53% routed | die 184.356 x 294.840 um (1.5993), 53.4% | same | outline check |
+| port-register skew | the sign-off's bar | 6.9 ps in func, 12.7 ps in shift | same | sign-off clocks |
+| skew between the clocks | 30 ps at the crossing registers (20 ps for release 1.2) | 6.8 ps (SS), 2.8 ps (FF) | 6.8 ps (SS) | `make layout-checks`, B0 clock checks |
+| outline | 1.6:1 and 53% routed | die 184.356 x 294.840 um (1.5993), 53.1% | same | outline check |
 | die area | at most 58,200 um2 | 54,356 um2 | same | sign-off goals |
 | pins | both AXI4-Stream interfaces south in the neighbor's order; AXI4-Lite, clocks, resets west; none north or east | as required | unchanged | floorplan check, B0 frozen pins |
 | routing layers | signals on M1 to M7 | M2 to M7 | same | sign-off routing |
-| SLVT share | at most 35% of cells | 5.6% of the logic cells | A0 and 10 added buffers | `make layout-checks` |
-| static IR drop | 2% per rail, with the macro powers of the requirements | VDD 0.77%, VSS 0.80% (e) | VDD 0.77%, VSS 0.80% (e) | sign-off ir |
-| power (release 1.2) | at most 87.1 mW at TT on the workload | 58.19 mW (e) | 58.19 mW (e) | sign-off power |
-| standard-cell area (release 1.2) | at most 16,900 um2 routed | 16,178 um2 | 16,178 um2 | sign-off size |
-| polarity inverters (release 1.2) | at most 2,000 on the final netlist | 3,729, open | 3,729 | `make layout-checks` |
+| SLVT share | at most 35% of cells | 5.1% of the logic cells | A0 and 3 added buffers | `make layout-checks` |
+| static IR drop | 2% per rail, with the macro powers of the requirements | VDD 0.84%, VSS 0.84% (e) | VDD 0.84%, VSS 0.84% (e) | sign-off ir |
+| power (release 1.2) | at most 87.1 mW at TT on the workload | 58.36 mW (e) | 58.36 mW (e) | sign-off power |
+| standard-cell area (release 1.2) | at most 16,900 um2 routed | 16,033 um2 | 16,033 um2 | sign-off size |
+| polarity inverters (release 1.2) | at most 2,000 on the final netlist | 3,931, open | 3,931 | `make layout-checks` |
 | throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (workload), 90 x 4 = 360 (constructed worst case, worst_interval_lanes) | same RTL | testbench runs workload and predictor, sign-off goals |
 | modes | functional, and scan shift at 100 MHz | both timed and met | both | sign-off slack |
 | scan | full scan, clock gates on pipeline enables | 16 chains, 21,931 flops shifted, 341 clock gates | unchanged | `make scan-shift` |
 | memories | 13 SRAM macros | 13 | 13 | sign-off macros |
-| size | about 50,000 placed cells (planned) | corrected, see below: 70,221 synthesized cells, 105,654 placed instances with taps and repair buffers | 105,664 | sign-off size |
+| size | about 50,000 placed cells (planned) | corrected, see below: 70,681 synthesized cells, 104,551 placed instances with repair buffers, without taps | 104,554 | sign-off size |
 | DRC, LVS | no class beyond a stock block's | passed (DRC on 114 of 570 windows) | passed | sign-off drc, lvs |
-| ECO size | at most 3% of instances touched, moves up to 5 um | | 10 added (0.009%), none moved | ECO log, B0 frozen |
-| ECO setup | non-negative | | +31.0 ps | B0 sign-off slack |
-| hold buffers | under 10% of standard-cell area after the ECO | | 3.43% | ECO log |
+| ECO size | at most 3% of instances touched, moves up to 5 um | | 3 added (0.003%), none moved | ECO log, B0 frozen |
+| ECO setup | non-negative | | +35.5 ps | B0 sign-off slack |
+| hold buffers | under 10% of standard-cell area after the ECO | | 3.84% | ECO log |
 | frozen objects | flops, macros, pins and clock tree | | unchanged | B0 sign-off frozen |
 
-The planned size of about 50,000 cells was an estimate. Synthesis at four lanes gave about 97,000 cells: the string matcher alone holds about 41,000, the registers of the pipeline stages and tables dominate everywhere, and about 16,500 cells were inverters behind the QN-only flip-flops. Three lanes would save only 3.4% and drop the product to 45 Hz, so LANES stays at 4 and the planned size was corrected instead of cutting function (`runs/lanes.rst`). Since then the matcher's schedule took the netlist to 90,594 cells, the packer's row queue to 91,492 and the stage copies of release 1.1 to 95,754, and the clock gates and complemented copies of release 1.2 brought it to 70,234 (70,221 by the sign-off's own synthesis). Figures marked (e) rest on the typical-only SRAM views and are estimates.
+The planned size of about 50,000 cells was an estimate. Synthesis at four lanes gave about 97,000 cells: the string matcher alone holds about 41,000, the registers of the pipeline stages and tables dominate everywhere, and about 16,500 cells were inverters behind the QN-only flip-flops. Three lanes would save only 3.4% and drop the product to 45 Hz, so LANES stays at 4 and the planned size was corrected instead of cutting function (`runs/lanes.rst`). Since then the matcher's schedule took the netlist to 90,594 cells, the packer's row queue to 91,492 and the stage copies of release 1.1 to 95,754, and the clock gates and complemented copies of release 1.2 brought it to 70,234, and synthesis without the rewrites that are hardest to prove to 70,694 (70,681 by the sign-off's count). Figures marked (e) rest on the typical-only SRAM views and are estimates.
 
 ## Layout of the repository
 
@@ -87,7 +86,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make ci` | the test command: cases, testbench under sign-off, synthesis to placement, placed-design checks, equivalence, early sign-off, floorplan and reset checks |
 | `make synth floorplan place` | netlist and placed database under `build/cataract/` |
 | `make cts route final` | clock tree, routing, GDS and DEF |
-| `make signoff` | full rebuild to the GDS, `signoff run signoff/cataract.toml`, the layout checks, the scan-shift simulation and the four-state reset check, then the B0 ECO, `signoff run signoff/cataract_b0.toml` and B0's clock checks; fails unless both sign-offs end in SIGNOFF PASS and every check passes |
+| `make signoff` | full rebuild to the GDS, `signoff run signoff/cataract.toml`, the layout checks, the scan-shift simulation and the four-state reset check, then the B0 ECO, `signoff run signoff/cataract_b0.toml` and B0's clock checks; fails unless both sign-offs end in SIGNOFF PASS and every check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run |
 | `make layout-checks` | clock-pin slew, SLVT share, outline, polarity inverters, skew between the clocks and projected B0 change on the final layout (needs the sign-off run's parasitics) |
 | `make feed-points` | writes the drop analysis' feed points from the final layout's M9 straps into both sign-off configurations |
 | `make b0` | the B0 ECO (`eco/b0.tcl`) on the routed A0 database, with its DEF, netlist, SPEF and GDS under `build/b0/` |
