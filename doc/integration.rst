@@ -133,7 +133,7 @@ A0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +35.5 ps at SS (e)       +5,584.2 ps at SS (e)    0, with 34 ps of uncertainty
+setup WNS        +35.5 ps at SS (e)       +5,496.8 ps at SS (e)    0, with 34 ps of uncertainty
 hold WNS         +9.4 ps at FF (e)        +9.4 ps at FF (e)        0, with 5 ps of uncertainty
 signal slew      103.5 ps at SS           103.5 ps at SS           150 ps
 capacitance      7.54 fF at FF            7.54 fF at FF            23.04 fF (Liberty)
@@ -161,7 +161,7 @@ B0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +35.5 ps at SS (e)       +5,584.2 ps at SS (e)    0, with 34 ps of uncertainty
+setup WNS        +35.5 ps at SS (e)       +5,496.8 ps at SS (e)    0, with 34 ps of uncertainty
 hold WNS         +4.4 ps at FF (e)        +4.4 ps at FF (e)        0, with 10 ps of uncertainty
 signal slew      103.5 ps at SS           103.5 ps at SS           110 ps
 capacitance      7.54 fF at FF            7.54 fF at FF            23.04 fF (Liberty)
