@@ -230,26 +230,39 @@ sign-off's parasitics and slack checks only). On the second layout five swaps to
 crossings at -0.7 ps, and the layout checks give 6.8 ps at SS and 2.8 ps at FF, against the target of
 20 ps.
 
-The undecided points of the RTL check were tried again, each trial synthesizing anew and running the
-sign-off's RTL check alone on the synthesized netlist (``--only rtl``):
+The undecided points of the RTL check were tried again, but the trials rested on a wrong reading of
+the check. The sign-off's RTL check compares the RTL with the final netlist, which it reads from the
+layout's DEF, not with the synthesized one (``signoff help checks``: "The final netlist matches the
+RTL"). Each trial below synthesized anew in a scratch copy that had no layout of its own and ran the
+check alone (``--only rtl``) with the working copy's final DEF in place, so it compared the trial's
+RTL with that DEF's netlist, and its count says nothing of the trial's synthesis:
 
-=====================================================================  ==========  ====================
-trial                                                                  undecided   beside it
-=====================================================================  ==========  ====================
-synthesis without the rewrites that are hardest to prove               230         a partial sign-off
-the same, lane terms summed as one masked tree                         722         the bench
-the same, lane sum kept apart from the running sum                     596         two flow runs
-=====================================================================  ==========  ====================
+=====================================================================  ==========  ====================  ==============
+trial (RTL and synthesis)                                              undecided   beside it             final netlist
+=====================================================================  ==========  ====================  ==============
+synthesis without the rewrites that are hardest to prove               230         a partial sign-off    first layout
+the same, lane terms summed as one masked tree                         722         the bench             first layout
+the same, lane sum kept apart from the running sum                     596         two flow runs         first layout
+the same, full-adder cells barred in synthesis                         618         a second RTL check    second layout
+the release's RTL and synthesis                                        618         the trial above       second layout
+the release's RTL and synthesis                                        618         nothing               second layout
+=====================================================================  ==========  ====================  ==============
 
-The first trial's netlist is the one that the second layout was built from, and its whole A0 run left
-618 points undecided, with all checks of the run sharing the machine. The count therefore depends on
-the time that the check gets as well as on the netlist, and trials that ran beside different loads do
-not rank their netlists. What every run shows is that the centroid sums of the second and third color
-components stay undecided from bit 3 up (224 bits, and from bit 2 up in the whole run, 240), also at
-``patience = 16``, while the first component is proved, and that the distance registers of the palette lanes are proved
-where the check has time. The synthesis setting was kept, since the signed-off layout is built from
-it, but what it gains is not shown, and it costs 460 cells and 202 polarity inverters. The cause of
-the sums' undecided bits was not found. The count stays in ``signoff/pending`` at 618 in the whole run.
+What the runs do show: against the first layout's netlist the release's RTL left 596 points in the
+whole run and 230 beside a partial sign-off or at ``patience = 4`` or 16, so there the count depends on
+the time that the check gets. Against the second layout's netlist, whose synthesis left out the
+rewrites that are hardest to prove, it left 618 in the whole run, beside another check and with nothing
+beside it. The second layout's netlist is therefore harder for the check than the first, and the
+setting did not lower the count. It was kept for this release, since the signed-off layout is built
+from it, and it also costs 460 cells and 202 polarity inverters; going back to the first synthesis,
+with a layout of its own, is the next step. The centroid sums of the second and third color components
+stay undecided from bit 2 or 3 up (224 to 240 bits) in every run, also at ``patience = 16``, while the
+first component is proved. In the synthesized netlist the first component is built mostly from plain
+gates (the cone of bit 12 holds 347 cells, 48 of them full adders) and the second and third from
+full-adder trees (255 cells, 71 full adders), which is a lead to the cause but not a proof of it. The
+earlier trials of the section "Sign-off" are described there as checks on the synthesized netlist;
+since the check reads the final netlist, what they measured is not known. The count stays in
+``signoff/pending`` at 618, the whole run's figure.
 
 Two placer draws on the new netlist, by the flow's final report (SS func for setup, FF for hold):
 
@@ -331,6 +344,6 @@ Not run
 -------
 
 The crossing trim's first measurement on the first layout used only the sign-off's parasitics and
-slack checks. The trials of the RTL check ran beside other jobs, so their counts are not comparable
-with one another or with the whole run. No RTL-check run was made with ``patience`` set in the
+slack checks. The trials of the RTL check had no layouts of their own, so no synthesis setting or RTL
+form has been judged by that check yet. No RTL-check run was made with ``patience`` set in the
 configuration on the second layout.

@@ -18,8 +18,8 @@ Closed: the specification and reference model, the full RTL at LANES = 4, the te
 
 Open (the first three in `signoff/pending`):
 - Mutants: 25 of 30 caught on the draw of release 1.2's RTL, against 26. Survivors 1, 3, 4, 8 and 27 lie in logic that the change touched, and the testbench is locked for this release, so their tests come after it. Mutant 109 of release 1.1 is no longer drawn. Both whole sign-offs of the release ended in SIGNOFF OPEN on this item alone.
-- Polarity inverters: 3,931 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form, 3,729 before synthesis left out the rewrites that are hardest to prove). The rest serve readers that need both polarities, which the platform's allowed cells cannot absorb.
-- RTL check: 618 of 67,301 compare points rest on random cycles instead of a proof in the whole run, against release 1.1's 5, nearly all in the palette unit's distance and sum registers. The same netlist left 230 when the check ran alone, and a four or sixteen times longer time budget left 230 on the first layout's netlist, so the count depends on the time that the check gets. The 224 bits of the centroid sums stay undecided in every run, and their cause was not found in the trials of the run record. The equivalence checker proves the placed netlist equal to the RTL in full.
+- Polarity inverters: 3,931 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form, 3,729 before synthesis left out the rewrites that are hardest to prove, a setting that the next layout should undo). The rest serve readers that need both polarities, which the platform's allowed cells cannot absorb.
+- RTL check: 618 of 67,301 compare points of the final netlist rest on random cycles instead of a proof, against release 1.1's 5, nearly all in the palette unit's distance and sum registers. The count is 618 on release 1.2's layout whether the check runs in the whole sign-off or alone; on the first layout of release 1.2, before synthesis left out the rewrites that are hardest to prove, it was 596 in the whole run and 230 with more time, so that setting did not help. The centroid sums of the second and third color components stay undecided in every run, and their cause was not found. The equivalence checker proves the placed netlist equal to the RTL in full.
 - SIGNOFF PASS for release 1.2: the mutants' row keeps both whole sign-offs at SIGNOFF OPEN, so `make signoff` exits 1.
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
