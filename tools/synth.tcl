@@ -41,10 +41,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# -provable leaves out the rewrites that are hardest to prove (460 more cells on release 1.2). It was
-# meant for the sign-off's RTL check, but that check reads the final netlist, and on the layout of this
-# synthesis it left 618 points undecided against the earlier layout's 230, so the option is to go.
-synthesize -provable -stages $out_dir/stages
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt
