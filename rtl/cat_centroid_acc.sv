@@ -24,7 +24,12 @@ module cat_centroid_acc
   logic             sum_clk;
   logic             count_clk;
 
-  logic [2:0][16:0] addend;
+  logic [2:0][16:0] partial_sum;
+  logic [2:0][16:0] partial_carry;
+  logic [2:0][16:0] accumulated;
+  logic [16:0]      term;
+  logic [16:0]      row_sum;
+  logic [16:0]      row_carry;
   logic [2:0]       member_count;
 
   logic [2:0][5:0]  first_remainder;
@@ -40,14 +45,22 @@ module cat_centroid_acc
     end
   end
 
+  // masked lane terms, reduced to a sum and a carry word by full-adder rows. As a plain sum of the
+  // terms, synthesis builds a carry-save tree of its own, which the RTL check cannot pair with the RTL.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      addend[c] = '0;
+      partial_sum[c] = sum[c];
+      partial_carry[c] = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (member[l]) begin
-          addend[c] += 17'({pixels[l][10*c +: 10], 1'b1});
-        end
+        term = member[l] ? 17'({pixels[l][10*c +: 10], 1'b1}) : '0;
+        row_sum = partial_sum[c] ^ partial_carry[c] ^ term;
+        row_carry = {(partial_sum[c][15:0] & partial_carry[c][15:0])
+                   | (partial_sum[c][15:0] & term[15:0])
+                   | (partial_carry[c][15:0] & term[15:0]), 1'b0};
+        partial_sum[c] = row_sum;
+        partial_carry[c] = row_carry;
       end
+      accumulated[c] = partial_sum[c] + partial_carry[c];
     end
   end
 
@@ -90,7 +103,7 @@ module cat_centroid_acc
         sum[c][10:1] <= seed[10*c +: 10];
       end
       else if (accumulate) begin
-        sum[c] <= sum[c] + addend[c];
+        sum[c] <= accumulated[c];
       end
       else if (divide_double) begin
         sum[c][16:1] <= {second_remainder[c], sum[c][6:1], first_quotient[c], second_quotient[c]};

@@ -80,6 +80,10 @@ module cat_mode
   // bit counts
   logic [7:0][3:0]   escape_groups;
   logic [6:0]        escape_count;
+  logic [6:0]        escape_partial_sum;
+  logic [6:0]        escape_partial_carry;
+  logic [6:0]        escape_row_sum;
+  logic [6:0]        escape_row_carry;
   logic [3:0]        reuse_count;
   logic [BITS_W-1:0] palette_base;
   logic [7:0]        reuse_saving;
@@ -162,8 +166,21 @@ module cat_mode
     for (int group = 0; group < 8; group++) begin
       escape_groups[group] <= count_eight(pal.escape_mask[8*group +: 8]);
     end
-    escape_count <= ((7'(escape_groups[0]) + 7'(escape_groups[1])) + (7'(escape_groups[2]) + 7'(escape_groups[3])))
-                  + ((7'(escape_groups[4]) + 7'(escape_groups[5])) + (7'(escape_groups[6]) + 7'(escape_groups[7])));
+    escape_count <= escape_partial_sum + escape_partial_carry;
+  end
+
+  // group counts reduced to a sum and a carry word by full-adder rows, as the centroid sums are
+  always_comb begin
+    escape_partial_sum = 7'(escape_groups[0]);
+    escape_partial_carry = '0;
+    for (int group = 1; group < 8; group++) begin
+      escape_row_sum = escape_partial_sum ^ escape_partial_carry ^ 7'(escape_groups[group]);
+      escape_row_carry = {(escape_partial_sum[5:0] & escape_partial_carry[5:0])
+                        | (escape_partial_sum[5:0] & 6'(escape_groups[group]))
+                        | (escape_partial_carry[5:0] & 6'(escape_groups[group])), 1'b0};
+      escape_partial_sum = escape_row_sum;
+      escape_partial_carry = escape_row_carry;
+    end
   end
 
   function automatic logic [3:0] count_eight(input logic [7:0] bits);
