@@ -325,6 +325,11 @@ Register polarity
 
 Synthesis keeps every register's stored value as the RTL writes it, so that the RTL check pairs registers one to one. The ASAP7 flip-flops have only an inverted output, so a register that stores a value presents its complement, and a reader that needs the true value would need an inverter. Where a register only copies another register's value (no logic between them, so neither a reset nor a choice), the RTL holds the copy in complemented form (names ending in ``_n``): its data pin takes the source's inverted output directly, and its own inverted output is the true value for its readers. Along a chain of copies the stored form alternates, and each name follows its own stored value: a copy of a complemented register stores the true value again and keeps a plain name. A reader with logic takes the inverted output where the cells allow it. The complemented registers are part of the RTL, so their stored values are checked like every other.
 
+Sums for the RTL check
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two sums of many terms are written in the RTL as rows of full adders that end in one carry-propagate addition: the centroid sums (the running sum and the four masked lane terms of each component) and the escape count of the mode decision (eight group counts). Written as plain additions, synthesis builds each of them as a carry-save tree of its own, whose inner nodes match none of the RTL's, and the sign-off's RTL check then cannot decide the upper bits. The centroid sums of release 1.2's first two layouts left 224 to 240 bits to random cycles in every run. With the rows in the RTL, the check finds the netlist's nodes in the RTL and proves every compare point of the final netlist, in about 4 minutes where it had taken 14.
+
 Floorplan
 ---------
 
