@@ -13,15 +13,15 @@ Inside the block both trees are built to one insertion delay. The mean clock arr
 ========= ======== ======== ========
 clock     SS       TT       FF
 ========= ======== ======== ========
-core_clk  430.7 ps 309.2 ps 239.5 ps
-cfg_clk   434.4 ps 310.0 ps 237.5 ps
+core_clk  384.6 ps 275.5 ps 213.0 ps
+cfg_clk   389.4 ps 276.1 ps 211.5 ps
 ========= ======== ======== ========
 
 The top can rely on the following:
 
-- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 6.8 ps apart (SS, func and shift, from ``u_config.esc_threshold[2]`` to ``u_ctrl.frame_cfg[15]``), and 2.8 ps at FF.
-- The port registers of each interface are clocked within 15 ps of their clock's mean arrival at every corner in func (6.9 ps at worst, core_clk at SS), and within 15 ps in shift (12.7 ps).
-- The clock-pin slew is at most 75.3 ps at every pin of both trees (SS, func), against 80 ps. The 13 macros are clocked through their own clock gates and a buffer each, 462.5 to 473.3 ps after the edge at SS, against 463.4 ps for the mean core_clk register.
+- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 11.2 ps apart (SS, func and shift, from ``u_config.row_blocks[8]`` to ``u_ctrl.frame_cfg[11]``), and 10.5 ps at FF.
+- The port registers of each interface are clocked within 15 ps of their clock's mean arrival at every corner in func (9.0 ps at worst, core_clk at FF), and within 15 ps in shift (12.8 ps).
+- The slew is at most 74.2 ps at every pin of both trees (SS, func), against 80 ps. The 13 macros are clocked through their own clock gates and a buffer each, 425.5 to 436.3 ps after the edge at SS, against 415.6 ps for the mean core_clk register (398.6 to 433.0 ps).
 
 Resets
 ------

@@ -303,19 +303,19 @@ A gate sits between the clock tree and its registers or macro, and the tree buil
 
 The gates change no value that the RTL stores: a gated register loads exactly in the cycles in which the enable register that it replaces loaded, so the bitstream, the throughput and every expected output stay as they were. The layout's sign-off compares the routed netlist with the RTL, clock gates included, so a gate that the layout lost or bypassed fails there.
 
-A gate's enable is timed like a register's data, against the gate's clock pin, which the tree reaches one gate and buffer delay ahead of the registers behind it. At SS in func the worst enable is the palette unit's request gate with 80.2 ps of setup slack, and the macro gates have 151.4 ps or more (chain bank 1), so the enable path's loss against a macro's own ``ce`` pin leaves ample margin. In shift mode scan_en holds every gate open and the enables have 8.9 ns or more.
+A gate's enable is timed like a register's data, against the gate's clock pin, which the tree reaches one gate and buffer delay ahead of the registers behind it. At SS in func the worst enable is the palette unit's request gate with 97.0 ps of setup slack, and the macro gates have 146.9 ps or more (chain bank 3), so the enable path's loss against a macro's own ``ce`` pin leaves ample margin. In shift mode scan_en holds every gate open and the enables have 8.97 ns or more.
 
 The power of the workload at TT (the sign-off's figure, with the memory table's 35.0 mW) is split as follows, as an estimate on the typical-only macro views:
 
 =========================== ============== ==============
 part                        release 1.1    release 1.2
 =========================== ============== ==============
-macros, Liberty power       33.02 mW       8.48 mW
+macros, Liberty power       33.02 mW       8.51 mW
 macros, memory table        35.00 mW       35.00 mW
-clock tree                  7.24 mW        4.79 mW
-registers                   16.55 mW       5.65 mW
-other logic                 5.01 mW        4.45 mW
-total                       96.82 mW       58.36 mW
+clock tree                  7.24 mW        4.48 mW
+registers                   16.55 mW       5.58 mW
+other logic                 5.01 mW        4.44 mW
+total                       96.82 mW       58.01 mW
 =========================== ============== ==============
 
 A macro's Liberty power is nearly all the energy of its clock pin (1.345 pJ on each edge of a history bank's clock, 2.4 mW at 891 MHz), so with its gate it scales with the share of cycles in which the macro is accessed: half to two thirds for the head banks, 71% for the block buffer, 5 to 10% for the history and chain banks, 26% for the current predictor bank and 2% for the row-start bank. The registers' power is mostly their clock pins' energy, which the register gates take away in the cycles in which a group holds, and the tree below a closed gate does not switch either.
@@ -328,7 +328,7 @@ Synthesis keeps every register's stored value as the RTL writes it, so that the 
 Sums for the RTL check
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Two sums of many terms are written in the RTL as rows of full adders that end in one carry-propagate addition: the centroid sums (the running sum and the four masked lane terms of each component) and the escape count of the mode decision (eight group counts). Written as plain additions, synthesis builds each of them as a carry-save tree of its own, whose inner nodes match none of the RTL's, and the sign-off's RTL check then cannot decide the upper bits. The centroid sums of release 1.2's first two layouts left 224 to 240 bits to random cycles in every run. With the rows in the RTL, the check finds the netlist's nodes in the RTL and proves every compare point of the final netlist, in about 4 minutes where it had taken 14.
+Two sums of many terms are written in the RTL as rows of full adders that end in one carry-propagate addition: the centroid sums (the running sum and the four masked lane terms of each component) and the escape count of the mode decision (eight group counts). Written as plain additions, synthesis builds each of them as a carry-save tree of its own, whose inner nodes match none of the RTL's, and the sign-off's RTL check then cannot decide the upper bits. The centroid sums of release 1.2's first two layouts left 224 to 240 bits to random cycles in every run. With the rows in the RTL, the check finds the netlist's nodes in the RTL and proves every compare point of the final netlist, in 232 s when it runs alone, where it had taken about 14 minutes.
 
 Floorplan
 ---------
@@ -337,7 +337,7 @@ The outline is a rectangle whose height is 1.6 times its width, so the south edg
 
 The string matcher's schedule changed after the first freeze, and the outline was frozen again on the new netlist at a die of 183.924 x 294.300 um. The packer's row queue (design review D-10) then added about 900 cells and 490 registers, which took that outline to 54.5% routed, and it was frozen again at a die of 186.246 x 298.080 um. The stage copies of the source block (design review S-1) added about 2,700 registers and took that outline to 55.2%, so the outline was frozen once more: 53% of the routed area (about 29,500 um2 of cells, taps and macros) at 1.6:1 is a die of 190.080 x 304.020 um (57,788 um2 against the limit of 58,200, 3,520 sites by 1,126 rows, 0.04% under 1.6:1) around a core of 185.760 x 299.700 um. The die is set on the site and row grid, so the outline checks hold its ratio to 0.1% (one row of its height) and its utilization to 53% within one point. A floorplan that stood the ten matcher banks in two full-height columns around one channel met setup at the earlier, larger die, but a column of two history banks and three tables is 294 um tall and does not fit the 290 um core that 53% gives the smaller netlist (``runs/outline-53.rst``). The region table below is scaled to the core.
 
-Release 1.2 took synthesis from 95,754 to 70,234 cells (the clock gates and complemented copies), and its standard cells from 13,710 to 11,982 um2, so the outline was frozen once more. A first layout at a die of 180.900 x 289.440 um, set by the old growth factor, came out at 55.0% routed (27,721 um2 of cells, taps and macros, a growth of 1.17 from the scan netlist). At 53%, 27,721 um2 needs a core of 52,304 um2, and with the 2.16 um margin on each side at 1.6:1 that is a die of 184.356 x 294.840 um (3,414 sites by 1,092 rows, 54,356 um2 against the limit of 58,200, 0.04% under 1.6:1) around a core of 180.036 x 290.520 um. The layout of the frozen outline routed at 53.4%. The macro and pin scripts place everything relative to the core and the die, the power grid is drawn over the core by pitch, and the drop analysis takes its feed points from the final layout's M9 straps (``flow/feed_points.py``), so all of them follow the die.
+Release 1.2 took synthesis from 95,754 to 70,234 cells (the clock gates and complemented copies), and its standard cells from 13,710 to 11,982 um2, so the outline was frozen once more. A first layout at a die of 180.900 x 289.440 um, set by the old growth factor, came out at 55.0% routed (27,721 um2 of cells, taps and macros, a growth of 1.17 from the scan netlist). At 53%, 27,721 um2 needs a core of 52,304 um2, and with the 2.16 um margin on each side at 1.6:1 that is a die of 184.356 x 294.840 um (3,414 sites by 1,092 rows, 54,356 um2 against the limit of 58,200, 0.04% under 1.6:1) around a core of 180.036 x 290.520 um. The layout of the frozen outline routed at 53.4%, and the layout of release 1.2, with the sums of the section "Sums for the RTL check", at 52.7%. The macro and pin scripts place everything relative to the core and the die, the power grid is drawn over the core by pitch, and the drop analysis takes its feed points from the final layout's M9 straps (``flow/feed_points.py``), so all of them follow the die.
 
 ============= ============================ ====================================================
 region        place                        contents

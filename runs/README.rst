@@ -74,6 +74,11 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``recovery-1.2``, second, draw 2    GDS             +19.5 ps   0           +6.9 ps   0         n/a    16,259 um2
 ``recovery-1.2``, commit 80913bb    sign-off        +35.5 ps   0           +9.4 ps   0         0      16,033 um2
 ``recovery-1.2``, B0, 80913bb       sign-off        +35.5 ps   0           +4.4 ps   0         0      16,033 um2
+``recovery-1.2``, third, draw 1     GDS             +29.8 ps   0           +9.8 ps   0         n/a    16,491 um2
+``recovery-1.2``, third, draw 2     GDS             +27.5 ps   0           +7.8 ps   0         n/a    16,044 um2
+``recovery-1.2``, commit 922a463    sign-off        +37.7 ps   0           +7.6 ps   0         0      15,818 um2
+``recovery-1.2``, commit 655c05d    sign-off        +37.7 ps   0           +7.6 ps   0         0      15,818 um2
+``recovery-1.2``, B0, 655c05d       sign-off        +37.7 ps   0           +4.9 ps   0         0      15,818 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -109,4 +114,8 @@ frozen die of 184.356 x 294.840 um. The GDS rows come from the flow's final repo
 holds taps. The ``second`` rows are the layout that release 1.2 is built from, with the cfg_clk chain
 trimmed on the extracted routes and synthesis without the rewrites that are hardest to prove, and
 the two rows after them are the whole runs of the clean-checkout ``make signoff`` of commit 80913bb,
-B0's hold judged with its 10 ps of uncertainty.
+B0's hold judged with its 10 ps of uncertainty. The ``third`` rows are the layout of the sums written
+as full-adder rows, synthesized without that option again. The row of commit 922a463 is the whole
+A0 run of its first build, whose clock-slew check failed at 80.8 ps, and the two rows after it are
+the whole runs of the clean-checkout ``make signoff`` of commit 655c05d, with the clock nets' drivers
+swapped in the final stage (``recovery-1.2.rst``, section "Third layout").

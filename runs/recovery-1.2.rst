@@ -7,8 +7,9 @@ not. This record covers the causes found, the changes at those causes, the new o
 the crossing registers, two placer draws and the whole sign-offs of A0 and B0. Unless a row says
 otherwise, the figures after the change come from the whole A0 sign-off run on the layout of commit
 e454e8b (the RTL of commit 00b8476, the layout scripts of commit 600cbf0) and those before from
-release 1.1's record. Release 1.2 is built from a second layout, with the clocks trimmed on the
-detailed routes and another synthesis setting, whose figures the section "Second layout" gives.
+release 1.1's record. Release 1.2 was first declared on a second layout, with the clocks trimmed on
+the detailed routes and another synthesis setting (section "Second layout"), and is now built from a
+third layout, whose RTL check is a full proof again (section "Third layout").
 
 Polarity inverters
 ------------------
@@ -340,10 +341,164 @@ outline, clock tree, logic and placement unchanged. Setup is +35.5 ps, hold +4.4
 and document work, and exited 1, as it must without SIGNOFF PASS. Release 1.2 is
 declared on commit 80913bb as not signed off, with the rows of ``signoff/pending`` open.
 
+Third layout
+------------
+
+The undecided points were taken up again with a measurement that fits the check. Each trial below
+was synthesized in a scratch copy, its synthesized netlist written as a DEF of its own (``make
+synth``), and the check run alone on that DEF (``--only rtl``, the configuration's ``def`` pointed
+there). The first row repeats release 1.1 in the same way and gives its five points, so a synthesized
+netlist stands in for the final one here. The rows with ``patience = 4`` set it in the scratch copy
+only. Four or five checks ran side by side, which moves counts that rest on time-outs by a few
+points.
+
+===============================================================  ========  =========  ======
+RTL and synthesis (synthesized netlist)                          patience  undecided  time
+===============================================================  ========  =========  ======
+release 1.1 (commit b3e8065)                                     1         5          939 s
+release 1.2, without the option of the second layout             1         645        799 s
+the same                                                         4         231        857 s
+the same, full-adder cells barred                                4         230        802 s
+centroid sums written as full-adder rows                         4         5          689 s
+centroid sums and escape count written as full-adder rows        4         0          173 s
+the same                                                         1         0          175 s
+===============================================================  ========  =========  ======
+
+At ``patience = 4`` the distance registers and the matcher's points are proved, and what is left is
+the centroid sums (224 bits), five bits of the escape count (as in release 1.1) and one or two bits of
+the palette bit count. Barring the full-adder cells changed nothing, since synthesis then built the
+same tree from XOR and majority cells. The cause is the form of the sum. The RTL adds the masked lane
+terms one by one, and synthesis builds the running sum and the four terms as one carry-save tree of
+its own, whose inner nodes match none of the RTL's, so the check has to prove each upper sum bit
+whole. Why release 1.1's netlist could be followed was not analysed; its sum cones hold the hold
+multiplexer's AO32 cells and are alike for all three components. Written as full-adder rows in the RTL (running sum
+first, then one lane a row, then one carry-propagate addition), the sums are proved, and the escape
+count, written the same way, is proved for the first time. The check also takes a quarter of the
+time, since no point is left to random cycles. The specification gives the form (section "Sums for
+the RTL check"). ``patience`` stays unset.
+
+The synthesis option of the second layout was taken out again at the same time. The locked
+testbench passes all 16 items on the new RTL. The new layout was built from it with the scripts of
+the second layout, at the same outline, at both placer draws (the flow's final report, SS func for
+setup, FF for hold):
+
+=======  =========  ========  ===========  ======================
+draw     setup      hold      utilization  hold buffers (HB)
+=======  =========  ========  ===========  ======================
+1        +29.8 ps   +9.8 ps   54%          9,871
+2        +27.5 ps   +7.8 ps   53%          8,829
+=======  =========  ========  ===========  ======================
+
+The draws are 2.3 ps apart. Draw 2 is kept, as before, since draw 1 routes at 54%. On draw 2's final
+netlist the check alone proves all 67,301 compare points in 232 s (116 outputs, 21,944 next states,
+21,931 clocks and 21,931 resets of registers, 1,379 macro inputs), and the polarity count is 3,651.
+
+The first build of this layout ran through the clean-checkout ``make signoff`` of commit 922a463.
+Its whole A0 run ended in SIGNOFF OPEN on the mutants alone, and the RTL check proved every compare
+point in the whole run too::
+
+  PASS  rtl          6 of 6 items passed, 482 s
+  OPEN  mutants      1 of 2 items passed, 2826 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+  SIGNOFF OPEN cataract (not signed off): 26 passed; open: mutants
+
+The project's clock-slew check failed on it::
+
+  CHECK clock_slew FAIL worst 80.8 ps at clkbuf_2_1__f__023132_/A, SS func (limit 80 ps)
+
+The net is the root net of a gated tree, driven by an RVT BUFx12 across six level-one buffers, and a
+second gated tree's root net read 77.0 ps. The tree builder had sized both on its estimates, and the
+flow's own extraction in the final stage read the first at 76.6 ps, 4 ps under the sign-off's. The
+final stage now moves the driver of every clock net with a pin over 72 ps to a faster threshold
+voltage, which keeps the footprint and the wires (``flow/final_prepare.tcl``). On this layout it
+swapped the two root buffers to LVT, and with the sign-off's parasitics the worst clock pin came to
+74.2 ps (another gated tree's root net), the two nets to 71.8 and 68.7 ps, with setup and hold at
+both corners unchanged. The run was stopped in B0's sign-off, and ``make signoff`` started again
+from a clean checkout of commit 655c05d.
+
+The clean-checkout ``make signoff`` of commit 655c05d rebuilt the same final DEF as the working copy,
+byte for byte, with the two root buffers on LVT. Its whole A0 run ended in SIGNOFF OPEN on the mutants
+alone, with the same draw and survivors as above, and renewed ``runs/signoff.csv`` (``--record``)::
+
+  PASS  rtl          6 of 6 items passed, 934 s
+  PASS  slack        36 of 36 items passed, 1262 s
+  OPEN  mutants      1 of 2 items passed, 2842 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+  SIGNOFF OPEN cataract (not signed off): 26 passed; open: mutants
+
+The project's checks in the same run::
+
+  CHECK clock_slew PASS worst 74.2 ps at clkbuf_2_1__f__023134_/A, SS func (limit 80 ps)
+  CHECK vt_share PASS 5.5% SLVT, 5611 of 101939 logic cells (fillers, taps and SRAMs not counted) (limit 35%)
+  CHECK outline PASS utilization 52.7% (limit 53 +/- 1%), height to width 1.599, -0.04% off 1.6 (limit 0.1%), die 184.356 x 294.840 um, 54356 um2
+  CHECK polarity FAIL 3651 inverters restore a register's polarity (limit 2000)
+  CHECK clock_skew PASS worst 11.2 ps at SS func, u_config.row_blocks[8]$_DFFE_PP_/CLK to u_ctrl.frame_cfg[11]$_DFFE_PP_/CLK (limit 20 ps)
+  SCANSHIFT PASS chains=16 flops=21931 cycles=2912
+  XCHECK PASS
+
+The survivors of the new draw are 1 (``history_write`` stuck at 1 in a history bank's access, as
+before), 3 (one base bit of a head word's pair entry inverted, as before), 5 (bit 29 of the reuse
+table's kept entry 26 stuck at 1), 9 (a position of the lookup's table taken as known, like
+survivor 8 of the earlier draw) and 27 (one bit of a token's match position inverted at the stage 4
+copy, as before). Survivors 5 and 9 were not analysed further; their tests come after the release
+with the others.
+
+=======================================  ==============  ==============  ==============
+figure (whole A0 runs, layout checks)    first layout    second layout   third layout
+=======================================  ==============  ==============  ==============
+synthesized cells (sign-off)             70,221          70,681          70,862
+placed instances, without fill and taps  105,654         104,551         101,952
+hold buffers (HB cells)                  8,379           9,476           8,829
+polarity inverters                       3,729           3,931           3,651
+standard-cell area, routed               16,177.9 um2    16,033 um2      15,818 um2
+power at TT                              58.19 mW        58.36 mW        58.01 mW
+  macros, Liberty power                  8.47 mW         8.48 mW         8.51 mW
+  macros, memory table                   35.00 mW        35.00 mW        35.00 mW
+  clock tree                             4.48 mW         4.79 mW         4.48 mW
+  registers                              5.58 mW         5.65 mW         5.58 mW
+  other logic                            4.65 mW         4.45 mW         4.44 mW
+setup, SS func                           +31.0 ps        +35.5 ps        +37.7 ps
+hold, FF and SS                          +7.4, +13.3 ps  +9.4, +19.2 ps  +7.6, +14.2 ps
+signal slew, SS                          102.4 ps        103.5 ps        103.9 ps
+clock-pin slew                           76.9 ps         75.3 ps         74.2 ps
+skew between the clocks, SS and FF       23.6, 15.1 ps   6.8, 2.8 ps     11.2, 10.5 ps
+port-register skew, func and shift       14.9, 14.7 ps   6.9, 12.7 ps    9.0, 12.8 ps
+static drop, VDD and VSS                 0.77%, 0.80%    0.84%, 0.84%    0.77%, 0.80%
+RTL check, undecided points              596             618             0
+=======================================  ==============  ==============  ==============
+
+The third layout's placed instances are counted from the final DEF without fill, decap and tap
+cells, as the B0 projection counts them; the two earlier columns are the figures of their sections.
+The mean clock arrival at the port registers fell from 430.7 to 384.6 ps at SS against the second
+layout; the cause was not analysed. The gate enables have 97.0 ps of setup slack or more at SS in
+func (the palette unit's request gate), the macro gates 146.9 ps or more. Against release 1.1 the
+power is 40.1% lower (target 10%) and the standard-cell area 11.1% lower (target 5%).
+
+The unchanged ``eco/b0.tcl`` on the third A0 added 3 hold buffers (0.003% of the instances, none
+resized or moved) and rerouted 6 nets; hold buffers take 3.49% of the standard-cell area::
+
+  B0 routed at FF: setup WNS 300.9 ps, hold WNS 5.3 ps
+  B0 touched 3 of 101955 instances, 0.003% (limit 3%)
+  B0 hold buffers 8906 cells, 551.7 um2 of 15818.2 um2 standard cells, 3.49% (limit 10%)
+
+The whole B0 run ended in SIGNOFF OPEN on the mutants alone, its frozen table finding ports, pins,
+pin order, outline, clock tree, logic and placement unchanged. Setup is +37.7 ps, hold +4.9 ps at FF
+with B0's 10 ps and +15.0 ps at SS, signal slew 101.2 ps against 110 ps, and B0's clock checks give
+74.2 ps of clock-pin slew and 11.2 ps between the clocks::
+
+  OPEN  mutants      1 of 2 items passed, 3008 s
+  SIGNOFF OPEN cataract_b0 (not signed off): 27 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``make signoff`` ran the whole sequence in 109 minutes on eight threads, beside short timing sessions
+on the finished A0 and document work, and failed (exit 2 from make), as it must without SIGNOFF
+PASS. Release 1.2 is declared again on commit 655c05d as not signed off, with the rows of
+``signoff/pending`` open.
+
 Not run
 -------
 
 The crossing trim's first measurement on the first layout used only the sign-off's parasitics and
-slack checks. The trials of the RTL check had no layouts of their own, so no synthesis setting or RTL
-form has been judged by that check yet. No RTL-check run was made with ``patience`` set in the
-configuration on the second layout.
+slack checks. The RTL-check trials of the section "Second layout" had no layouts of their own; those
+of the section "Third layout" ran on synthesized netlists, and only the chosen RTL was also checked
+on its final netlist. The first build of the third layout was stopped before B0's sign-off. No test
+was written for the survivors, since the testbench is locked for this release.

@@ -6,58 +6,57 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.2 (area and power recovery) is commit 80913bb, and it is not signed off: the clean-checkout `make signoff` of that commit rebuilt the layout and both revisions, and both whole sign-offs ended in SIGNOFF OPEN, every check passing but the testbench's mutants, which stand in `signoff/pending` while the testbench is locked for this release (`runs/recovery-1.2.rst`). `make signoff` therefore exits 1, as it must without SIGNOFF PASS. Later commits change only comments and records. CI passed alone on a fresh clone of commit 4458cef in 16 minutes 47 seconds on eight threads (`runs/ci.rst`). Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
+Release 1.2 (area and power recovery) is commit 655c05d, and it is not signed off: the clean-checkout `make signoff` of that commit rebuilt the layout and both revisions, and both whole sign-offs ended in SIGNOFF OPEN, every check passing but the testbench's mutants, which stand in `signoff/pending` while the testbench is locked for this release (`runs/recovery-1.2.rst`). `make signoff` therefore fails (exit 2 from make), as it must without SIGNOFF PASS. Later commits change only records and documents. Release 1.2 was first declared on commit 80913bb, whose RTL check left 618 compare points to random cycles; the third layout proves them all. CI on the layout of release 1.2 as now declared is recorded in `runs/ci.rst`. Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
 
-Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. Synthesis went from 95,754 to 70,694 cells, the power of the workload from 96.8 to 58.4 mW and the routed standard-cell area from 17,786 to 16,033 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers and trimmed on the extracted routes, which took the skew between the clocks from 29.9 to 6.8 ps, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
+Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. The centroid sums and the escape count are written as full-adder rows, so that the sign-off's RTL check proves every compare point of the final netlist (specification, section "Sums for the RTL check"). Synthesis went from 95,754 to 70,862 cells, the power of the workload from 96.8 to 58.0 mW and the routed standard-cell area from 17,786 to 15,818 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers and trimmed on the extracted routes, which took the skew between the clocks from 29.9 to 11.2 ps, the final stage gives the drivers of clock nets near the slew limit a faster threshold voltage, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
 
 The picture above shows the units by colour (palette blue, mode decision orange, packer purple, index map brown, input teal, configuration yellow, matcher insert red, compare dark green, parse light green, lookup salmon, fetch and hashing violet, the rest grey, among it the stage copies of the source block and the clock tree), the macros in white with their pin edge in red, and the pins in yellow. It was drawn from the final A0 layout of release 1.2.
 
-The figures below come from the whole sign-off runs of A0 and B0 in the clean-checkout `make signoff` of commit 80913bb (placer draw 2) and from the project's checks in the same run.
+The figures below come from the whole sign-off runs of A0 and B0 in the clean-checkout `make signoff` of commit 655c05d (placer draw 2) and from the project's checks in the same run.
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, locked at its release 1.1 content), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, the area and power targets of release 1.2, and the skew between the clocks at the crossing registers (20 ps for release 1.2).
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, locked at its release 1.1 content), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, the area and power targets of release 1.2, the skew between the clocks at the crossing registers (20 ps for release 1.2), and the RTL check as a full proof (at most release 1.1's 5 points left to random cycles; none are).
 
-Open (the first three in `signoff/pending`):
-- Mutants: 25 of 30 caught on the draw of release 1.2's RTL, against 26. Survivors 1, 3, 4, 8 and 27 lie in logic that the change touched, and the testbench is locked for this release, so their tests come after it. Mutant 109 of release 1.1 is no longer drawn. Both whole sign-offs of the release ended in SIGNOFF OPEN on this item alone.
-- Polarity inverters: 3,931 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form, 3,729 before synthesis left out the rewrites that are hardest to prove, a setting that the next layout should undo). The rest serve readers that need both polarities, which the platform's allowed cells cannot absorb.
-- RTL check: 618 of 67,301 compare points of the final netlist rest on random cycles instead of a proof, against release 1.1's 5, nearly all in the palette unit's distance and sum registers. The count is 618 on release 1.2's layout whether the check runs in the whole sign-off or alone; on the first layout of release 1.2, before synthesis left out the rewrites that are hardest to prove, it was 596 in the whole run and 230 with more time, so that setting did not help. The centroid sums of the second and third color components stay undecided in every run, and their cause was not found. The equivalence checker proves the placed netlist equal to the RTL in full.
-- SIGNOFF PASS for release 1.2: the mutants' row keeps both whole sign-offs at SIGNOFF OPEN, so `make signoff` exits 1.
+Open (the first two in `signoff/pending`):
+- Mutants: 25 of 30 caught on the draw of the RTL of commit c78f858, against 26. Survivors 1, 3, 5, 9 and 27, and the testbench is locked for this release, so their tests come after it. Both whole sign-offs of the release ended in SIGNOFF OPEN on this item alone.
+- Polarity inverters: 3,651 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form). They serve readers that need both polarities, which the platform's allowed cells cannot absorb; four synthesis settings and two RTL changes were tried.
+- SIGNOFF PASS for release 1.2: the mutants' row keeps both whole sign-offs at SIGNOFF OPEN, so `make signoff` fails.
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
 ## Targets and results
 
 | target | limit | A0 | B0 | source |
 |---|---|---|---|---|
-| core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +35.5 ps (func) | +35.5 ps | sign-off slack |
+| core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +37.7 ps (func) | +37.7 ps | sign-off slack |
 | AXI4-Lite clock | 445.5 MHz (2.2446 ns), synchronous | timed with core_clk, no failing path | same | sign-off slack, sdc |
-| hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +9.4 ps at FF, +19.2 ps at SS | +4.4 ps at FF with 10 ps, +14.2 ps at SS | sign-off slack |
-| signal transition | 150 ps (A0), 110 ps (B0) | 103.5 ps at SS | 103.5 ps at SS | sign-off electrical |
-| clock transition | 80 ps at every pin of the trees | 75.3 ps (SS, func; SS, TT and FF read in both modes) | 75.3 ps | `make layout-checks`, B0 clock checks |
+| hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +7.6 ps at FF, +14.2 ps at SS | +4.9 ps at FF with 10 ps, +15.0 ps at SS | sign-off slack |
+| signal transition | 150 ps (A0), 110 ps (B0) | 103.9 ps at SS | 103.9 ps at SS | sign-off electrical |
+| clock transition | 80 ps at every pin of the trees | 74.2 ps (SS, func; SS, TT and FF read in both modes) | 74.2 ps | `make layout-checks`, B0 clock checks |
 | pixel input budget | 450 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
 | bitstream budget | 560 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
 | AXI4-Lite budget | 1.0 ns each way | constrained and met | same | sign-off sdc, constrained, slack |
-| port-register skew | the sign-off's bar | 6.9 ps in func, 12.7 ps in shift | same | sign-off clocks |
-| skew between the clocks | 30 ps at the crossing registers (20 ps for release 1.2) | 6.8 ps (SS), 2.8 ps (FF) | 6.8 ps (SS) | `make layout-checks`, B0 clock checks |
-| outline | 1.6:1 and 53% routed | die 184.356 x 294.840 um (1.5993), 53.1% | same | outline check |
+| port-register skew | the sign-off's bar | 9.0 ps in func, 12.8 ps in shift | same | sign-off clocks |
+| skew between the clocks | 30 ps at the crossing registers (20 ps for release 1.2) | 11.2 ps (SS), 10.5 ps (FF) | 11.2 ps (SS) | `make layout-checks`, B0 clock checks |
+| outline | 1.6:1 and 53% routed | die 184.356 x 294.840 um (1.5993), 52.7% | same | outline check |
 | die area | at most 58,200 um2 | 54,356 um2 | same | sign-off goals |
 | pins | both AXI4-Stream interfaces south in the neighbor's order; AXI4-Lite, clocks, resets west; none north or east | as required | unchanged | floorplan check, B0 frozen pins |
 | routing layers | signals on M1 to M7 | M2 to M7 | same | sign-off routing |
-| SLVT share | at most 35% of cells | 5.1% of the logic cells | A0 and 3 added buffers | `make layout-checks` |
-| static IR drop | 2% per rail, with the macro powers of the requirements | VDD 0.84%, VSS 0.84% (e) | VDD 0.84%, VSS 0.84% (e) | sign-off ir |
-| power (release 1.2) | at most 87.1 mW at TT on the workload | 58.36 mW (e) | 58.36 mW (e) | sign-off power |
-| standard-cell area (release 1.2) | at most 16,900 um2 routed | 16,033 um2 | 16,033 um2 | sign-off size |
-| polarity inverters (release 1.2) | at most 2,000 on the final netlist | 3,931, open | 3,931 | `make layout-checks` |
+| SLVT share | at most 35% of cells | 5.5% of the logic cells | A0 and 3 added buffers | `make layout-checks` |
+| static IR drop | 2% per rail, with the macro powers of the requirements | VDD 0.77%, VSS 0.80% (e) | VDD 0.77%, VSS 0.80% (e) | sign-off ir |
+| power (release 1.2) | at most 87.1 mW at TT on the workload | 58.01 mW (e) | 58.01 mW (e) | sign-off power |
+| standard-cell area (release 1.2) | at most 16,900 um2 routed | 15,818 um2 | 15,818 um2 | sign-off size |
+| polarity inverters (release 1.2) | at most 2,000 on the final netlist | 3,651, open | 3,651 | `make layout-checks` |
 | throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (workload), 90 x 4 = 360 (constructed worst case, worst_interval_lanes) | same RTL | testbench runs workload and predictor, sign-off goals |
 | modes | functional, and scan shift at 100 MHz | both timed and met | both | sign-off slack |
 | scan | full scan, clock gates on pipeline enables | 16 chains, 21,931 flops shifted, 341 clock gates | unchanged | `make scan-shift` |
 | memories | 13 SRAM macros | 13 | 13 | sign-off macros |
-| size | about 50,000 placed cells (planned) | corrected, see below: 70,681 synthesized cells, 104,551 placed instances with repair buffers, without taps | 104,554 | sign-off size |
+| size | about 50,000 placed cells (planned) | corrected, see below: 70,862 synthesized cells, 101,952 placed instances with repair buffers, without fill and taps | 101,955 | sign-off size |
 | DRC, LVS | no class beyond a stock block's | passed (DRC on 114 of 570 windows) | passed | sign-off drc, lvs |
 | ECO size | at most 3% of instances touched, moves up to 5 um | | 3 added (0.003%), none moved | ECO log, B0 frozen |
-| ECO setup | non-negative | | +35.5 ps | B0 sign-off slack |
-| hold buffers | under 10% of standard-cell area after the ECO | | 3.84% | ECO log |
+| ECO setup | non-negative | | +37.7 ps | B0 sign-off slack |
+| hold buffers | under 10% of standard-cell area after the ECO | | 3.49% | ECO log |
 | frozen objects | flops, macros, pins and clock tree | | unchanged | B0 sign-off frozen |
 
-The planned size of about 50,000 cells was an estimate. Synthesis at four lanes gave about 97,000 cells: the string matcher alone holds about 41,000, the registers of the pipeline stages and tables dominate everywhere, and about 16,500 cells were inverters behind the QN-only flip-flops. Three lanes would save only 3.4% and drop the product to 45 Hz, so LANES stays at 4 and the planned size was corrected instead of cutting function (`runs/lanes.rst`). Since then the matcher's schedule took the netlist to 90,594 cells, the packer's row queue to 91,492 and the stage copies of release 1.1 to 95,754, and the clock gates and complemented copies of release 1.2 brought it to 70,234, and synthesis without the rewrites that are hardest to prove to 70,694 (70,681 by the sign-off's count). Figures marked (e) rest on the typical-only SRAM views and are estimates.
+The planned size of about 50,000 cells was an estimate. Synthesis at four lanes gave about 97,000 cells: the string matcher alone holds about 41,000, the registers of the pipeline stages and tables dominate everywhere, and about 16,500 cells were inverters behind the QN-only flip-flops. Three lanes would save only 3.4% and drop the product to 45 Hz, so LANES stays at 4 and the planned size was corrected instead of cutting function (`runs/lanes.rst`). Since then the matcher's schedule took the netlist to 90,594 cells, the packer's row queue to 91,492 and the stage copies of release 1.1 to 95,754, and the clock gates and complemented copies of release 1.2 brought it to 70,234, and the full-adder rows of the centroid sums and the escape count, synthesized without the option of the second layout, to 70,875 (70,862 by the sign-off's count). Figures marked (e) rest on the typical-only SRAM views and are estimates.
 
 ## Layout of the repository
 
