@@ -84,7 +84,7 @@ The flop's QN output inverts, so a chain inverts or not according to its stitchi
 Revisions
 ---------
 
-B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 9 hold buffers and one buffer on a slow net, rerouted 21 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
+B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 3 hold buffers, rerouted 6 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
 
 =========== ====================================================================
 object      what stays as in A0
@@ -99,7 +99,7 @@ logic       the function, with only sizes, buffers, inverter pairs, cloned gates
 placement   every cell of A0, none moved or removed
 =========== ====================================================================
 
-The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted its 21 nets. B0's timing models and parasitics are its own.
+The top can therefore take B0 in place of A0 with the same floorplan, pin connections, clock insertion delays and scan chains. B0's LEF abstract has A0's outline and pins, and its obstructions differ only below M8, where the ECO placed its buffers and rerouted its 6 nets. B0's timing models and parasitics are its own.
 
 Views
 -----
@@ -126,34 +126,34 @@ The timing models are written one corner to a session, from constraints without 
 Sign-off results
 ----------------
 
-The tables below come from the whole sign-off runs of A0 and B0 in the clean-checkout ``make signoff`` of release 1.2 (commit 80913bb), whose summaries ``make handoff`` wrote. Both runs passed every check but the testbench's mutants, which the testbench's freeze for release 1.2 leaves open on their row of ``signoff/pending``, so their verdict is SIGNOFF OPEN. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
+The tables below come from the whole sign-off runs of A0 and B0 in the clean-checkout ``make signoff`` of release 1.2 (commit 655c05d), whose summaries ``make handoff`` wrote. Both runs passed every check but the testbench's mutants, which the testbench's freeze for release 1.2 leaves open on their row of ``signoff/pending``, so their verdict is SIGNOFF OPEN. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
 
 A0 timing:
 
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +35.5 ps at SS (e)       +5,496.8 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +9.4 ps at FF (e)        +9.4 ps at FF (e)        0, with 5 ps of uncertainty
-signal slew      103.5 ps at SS           103.5 ps at SS           150 ps
-capacitance      7.54 fF at FF            7.54 fF at FF            23.04 fF (Liberty)
+setup WNS        +37.7 ps at SS (e)       +5,620.2 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +7.6 ps at FF (e)        +7.6 ps at FF (e)        0, with 5 ps of uncertainty
+signal slew      103.9 ps at SS           103.9 ps at SS           150 ps
+capacitance      7.01 fF at FF            7.01 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The worst setup endpoint in func is a distance register of the palette unit (``u_palette.g_lane[2].u_lane.g_distance[6].u_sad.distance[11]``), fed from its lane's issued pixel, and the worst hold endpoint at FF is a scan input of the packer's alignment register (``u_packer.u_bits.align_chunk[48]``).
+The worst setup endpoint in func is a distance register of the palette unit (``u_palette.g_lane[3].u_lane.g_distance[6].u_sad.distance[10]``), fed from its lane's centroid copy, and the worst hold endpoint at FF is a scan input of a chain bank's read-data register (``u_matcher.u_chain1.rdata[14]``).
 
 A0 and B0 drop and power (the same in both, to the digits shown):
 
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 5.85 mV, 0.84%   2%     ``clkbuf_leaf_18_core_clk``, (117.67, 266.49) um
+VDD drop                 5.41 mV, 0.77%   2%     ``u_matcher.u_head1.u_ram``, (173.84, 271.82) um
                          (e)
-VSS drop                 5.90 mV, 0.84%   2%     ``clkbuf_leaf_18_core_clk``, (117.67, 266.76) um
+VSS drop                 5.59 mV, 0.80%   2%     ``FILLER_1071_2992``, (163.78, 291.60) um
                          (e)
-macro power in the drop  43.48 mW (e)            8.48 mW of Liberty power and 35.00 mW of the
+macro power in the drop  43.51 mW (e)            8.51 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              58.36 mW (e)            workload run at TT, mode func
+total power              58.01 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
 B0 timing:
@@ -161,11 +161,11 @@ B0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +35.5 ps at SS (e)       +5,496.8 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +4.4 ps at FF (e)        +4.4 ps at FF (e)        0, with 10 ps of uncertainty
-signal slew      103.5 ps at SS           103.5 ps at SS           110 ps
-capacitance      7.54 fF at FF            7.54 fF at FF            23.04 fF (Liberty)
+setup WNS        +37.7 ps at SS (e)       +5,620.2 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +4.9 ps at FF (e)        +4.9 ps at FF (e)        0, with 10 ps of uncertainty
+signal slew      101.2 ps at SS           101.2 ps at SS           110 ps
+capacitance      7.01 fF at FF            7.01 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The ECO touched 0.003% of the instances (limit 3%), and hold buffers take 3.84% of the standard-cell area (limit 10%), which only the ECO script measures.
+The ECO touched 0.003% of the instances (limit 3%), and hold buffers take 3.49% of the standard-cell area (limit 10%), which only the ECO script measures.

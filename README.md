@@ -29,7 +29,7 @@ Open (the first two in `signoff/pending`):
 | core clock | 891 MHz (1.1223 ns), setup at SS with 5% OCV and 34 ps uncertainty | +37.7 ps (func) | +37.7 ps | sign-off slack |
 | AXI4-Lite clock | 445.5 MHz (2.2446 ns), synchronous | timed with core_clk, no failing path | same | sign-off slack, sdc |
 | hold | >= 0 at SS and FF, 5 ps uncertainty (A0), 10 ps (B0) | +7.6 ps at FF, +14.2 ps at SS | +4.9 ps at FF with 10 ps, +15.0 ps at SS | sign-off slack |
-| signal transition | 150 ps (A0), 110 ps (B0) | 103.9 ps at SS | 103.9 ps at SS | sign-off electrical |
+| signal transition | 150 ps (A0), 110 ps (B0) | 103.9 ps at SS | 101.2 ps at SS | sign-off electrical |
 | clock transition | 80 ps at every pin of the trees | 74.2 ps (SS, func; SS, TT and FF read in both modes) | 74.2 ps | `make layout-checks`, B0 clock checks |
 | pixel input budget | 450 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
 | bitstream budget | 560 ps in and out | constrained and met | same | sign-off sdc, constrained, slack |
