@@ -177,6 +177,29 @@ xcheck            ``xcheck``                    0 s          PASS
 
 The signoff step again ended in SIGNOFF PARTIAL with the mutants open on their row.
 
+On the third layout of release 1.2 (the sums written as full-adder rows, synthesis without the
+option of the second layout), CI ran alone on a fresh clone of commit fb1e169 with an empty ``HOME``
+and ``CI=true``, after the clean-checkout ``make signoff`` and the hand-off views had ended, and
+passed all eight steps in 19 minutes 53 seconds on eight threads:
+
+================  ============================  ===========  ======
+Step              Target                        8 threads    Result
+================  ============================  ===========  ======
+cases             ``check-cases``               12 s         PASS
+signoff           ``signoff-ci``                455 s        PASS
+flow              ``synth floorplan place``     115 s        PASS
+check-placed      ``check-placed``              6 s          PASS
+equiv             ``equiv``                     37 s         PASS
+early             ``early``                     554 s        PASS
+check-floorplan   ``check-floorplan``           7 s          PASS
+xcheck            ``xcheck``                    0 s          PASS
+================  ============================  ===========  ======
+
+The signoff step ended in SIGNOFF PARTIAL with the mutants open on their row (452 s). The early step
+took 554 s against 433 s on the second layout, for a cause that was not analysed, so CI meets its aim
+of about 20 minutes with no time to spare, and the early sign-off's timing sessions stay the largest
+single step.
+
 Not run
 -------
 

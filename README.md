@@ -6,7 +6,7 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.2 (area and power recovery) is commit 655c05d, and it is not signed off: the clean-checkout `make signoff` of that commit rebuilt the layout and both revisions, and both whole sign-offs ended in SIGNOFF OPEN, every check passing but the testbench's mutants, which stand in `signoff/pending` while the testbench is locked for this release (`runs/recovery-1.2.rst`). `make signoff` therefore fails (exit 2 from make), as it must without SIGNOFF PASS. Later commits change only records and documents. Release 1.2 was first declared on commit 80913bb, whose RTL check left 618 compare points to random cycles; the third layout proves them all. CI on the layout of release 1.2 as now declared is recorded in `runs/ci.rst`. Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
+Release 1.2 (area and power recovery) is commit 655c05d, and it is not signed off: the clean-checkout `make signoff` of that commit rebuilt the layout and both revisions, and both whole sign-offs ended in SIGNOFF OPEN, every check passing but the testbench's mutants, which stand in `signoff/pending` while the testbench is locked for this release (`runs/recovery-1.2.rst`). `make signoff` therefore fails (exit 2 from make), as it must without SIGNOFF PASS. Later commits change only records and documents. Release 1.2 was first declared on commit 80913bb, whose RTL check left 618 compare points to random cycles; the third layout proves them all. CI passed alone on a fresh clone of commit fb1e169 in 19 minutes 53 seconds on eight threads (`runs/ci.rst`). Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
 
 Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. The centroid sums and the escape count are written as full-adder rows, so that the sign-off's RTL check proves every compare point of the final netlist (specification, section "Sums for the RTL check"). Synthesis went from 95,754 to 70,862 cells, the power of the workload from 96.8 to 58.0 mW and the routed standard-cell area from 17,786 to 15,818 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers and trimmed on the extracted routes, which took the skew between the clocks from 29.9 to 11.2 ps, the final stage gives the drivers of clock nets near the slew limit a faster threshold voltage, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
 
