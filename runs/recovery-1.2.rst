@@ -440,8 +440,25 @@ The survivors of the new draw are 1 (``history_write`` stuck at 1 in a history b
 before), 3 (one base bit of a head word's pair entry inverted, as before), 5 (bit 29 of the reuse
 table's kept entry 26 stuck at 1), 9 (a position of the lookup's table taken as known, like
 survivor 8 of the earlier draw) and 27 (one bit of a token's match position inverted at the stage 4
-copy, as before). Survivors 5 and 9 were not analysed further; their tests come after the release
-with the others.
+copy, as before). Their tests come after the release with the others.
+
+Survivors 5 and 9 were then traced on the RTL of commit 655c05d: a probe module, not committed, was
+compiled above the locked testbench in the simulator and counted the events that each mutant needs,
+in all twelve runs (every run passed).
+
+* Survivor 5 changes a predictor entry only where the mode decision writes the 27th kept entry
+  (``kept_index`` 26) with bit 29 clear. The runs frames, matcher and predictor do so 46 times (8, 2
+  and 36), but no later block of the run reuses any of those colors, so the changed entry never
+  reaches the bitstream. The runs without a full predictor never keep more than 24 entries. The
+  test it needs is a predictor case in which a color at the end of a full list, with bit 29 clear,
+  is reused by the next palette block.
+* Survivor 9 is the mutant of ``known[13]`` that the matcher-schedule record shows equivalent: it
+  marks position 13 as known from the cycle after the advance, which changes the parse only while
+  the scan pointer stands on 13 before the head word returns, and the fastest match that moves the
+  pointer past 12 does so one cycle after that word. The probe agrees: the scan pointer stands on a
+  position that is not yet known in 96 to 2,199 cycles of each run, but never on position 13. By
+  that argument no test of this RTL can catch it, and it survives because the check could not prove
+  it equivalent.
 
 =======================================  ==============  ==============  ==============
 figure (whole A0 runs, layout checks)    first layout    second layout   third layout
