@@ -460,6 +460,12 @@ in all twelve runs (every run passed).
   that argument no test of this RTL can catch it, and it survives because the check could not prove
   it equivalent.
 
+Since survivors 1 and 9 survive because the check's proof was undecided, the mutants check was then
+run alone on the same commit (``--only mutants``) with ``patience = 4`` set in a scratch copy of the
+configuration, on the run of 2026-12-25 (344 s). The proof of each mutant kept its CPU limit of
+20 s, and the draw, every verdict and the five survivors came out as in the clean run, so
+``patience`` does not give those proofs more time, and the configuration keeps it unset.
+
 =======================================  ==============  ==============  ==============
 figure (whole A0 runs, layout checks)    first layout    second layout   third layout
 =======================================  ==============  ==============  ==============
