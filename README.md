@@ -17,7 +17,7 @@ The figures below come from the whole sign-off runs of A0 and B0 in the clean-ch
 Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, locked at its release 1.1 content), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, the area and power targets of release 1.2, the skew between the clocks at the crossing registers (20 ps for release 1.2), and the RTL check as a full proof (at most release 1.1's 5 points left to random cycles; none are).
 
 Open (the first two in `signoff/pending`):
-- Mutants: 25 of 30 caught on the draw of the RTL of commit c78f858, against 26. Survivors 1, 3, 5, 9 and 27, and the testbench is locked for this release, so their tests come after it. Survivors 1 and 9 are equivalent by a reading of the RTL, which the check could not prove, and 5 needs a predictor case that reuses a color from the end of a full list (`runs/recovery-1.2.rst`). Both whole sign-offs of the release ended in SIGNOFF OPEN on this item alone.
+- Mutants: 25 of 30 caught on the draw of the RTL of commit c78f858, against 26. Survivors 1, 3, 5, 9 and 27, and the testbench is locked for this release, so their tests come after it. Survivors 1 and 9 are equivalent by a reading of the RTL, which the check could not prove (also not with `patience = 4`, which leaves its proofs' time limit as it is), and 5 needs a predictor case that reuses a color from the end of a full list (`runs/recovery-1.2.rst`). Both whole sign-offs of the release ended in SIGNOFF OPEN on this item alone.
 - Polarity inverters: 3,651 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form). They serve readers that need both polarities, which the platform's allowed cells cannot absorb; four synthesis settings and two RTL changes were tried.
 - SIGNOFF PASS for release 1.2: the mutants' row keeps both whole sign-offs at SIGNOFF OPEN, so `make signoff` fails.
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
