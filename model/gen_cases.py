@@ -206,6 +206,7 @@ def predictor_frames():
         bands([shared] * 3 + [base[3]] * 3 + [second[2]] * 2),
     ]
     blocks += [blocks[7], blocks[8], bands([second[2]] * 5 + [base[0]] * 3)]
+    blocks += kept_end_blocks(random.Random(KEPT_END_SEED))
 
     # a reused color around one new pixel costs 64 palette bits against 70 string bits
     paper, ink = random_color(rng), random_color(rng)
@@ -264,9 +265,63 @@ def predictor_check(results, frames):
     require(close.mode == "palette" and close.string_bits - close.palette_bits < 8 and not map_bits(close) & 8,
             "predictor has no palette block within eight bits of its string bits with map bit 3 clear")
 
+    kept_end_check(results[0].blocks)
     slow_check(results[2], frames[2][0])
     packer_check(results[3])
     writeback_check(results[4], frames[4][0])
+
+
+# Kept entry 26 is the last one that still fits the new list behind a palette of five. Four rows open
+# with eight new colors, so the row-start bank is full when the fifth row opens with five new colors and
+# moves color 2 of the first of those rows (bit 29 clear) to entry 31 of both banks. The next block
+# reuses it from the current bank, and the next row's first block from the row-start bank.
+KEPT_END_SEED = 2606
+KEPT_END_ENTRY = 26
+
+
+def kept_end_blocks(rng):
+    def fresh(count):
+        return [random_color(rng) for _ in range(count)]
+
+    opening = fresh(8)
+    opening[2] &= ~(1 << 29)
+    target = opening[2]
+    blocks = []
+    for row in range(4):
+        colors = opening if row == 0 else fresh(8)
+        blocks += [palette_block(rng, colors), palette_block(rng, fresh(8)), palette_block(rng, fresh(8))]
+    blocks += [
+        palette_block(rng, fresh(5)),
+        bands([target] * 4 + fresh(1) * 4),
+        noise_block(rng),
+        bands(fresh(1) * 3 + [target] * 5),
+    ]
+    return blocks
+
+
+def kept_end_check(blocks):
+    opener = next((b for b in blocks if b.column == 0 and b.active == "row" and b.mode == "palette"
+                   and len(b.banks[1]) == model.PRED_SIZE and all(r is None for r in b.reuse)
+                   and b.palette.used_count + KEPT_END_ENTRY < model.PRED_SIZE), None)
+    require(opener is not None, "predictor has no row opening on a full row-start bank with a short new palette")
+    kept = [color for color in opener.banks[1] if color not in opener.palette.colors]
+    target = kept[KEPT_END_ENTRY]
+    entry = opener.palette.used_count + KEPT_END_ENTRY
+    require(not target >> 29 & 1, "kept entry %d of block %d has bit 29 set" % (KEPT_END_ENTRY, opener.number))
+
+    following = blocks[opener.number + 1:opener.number + 2]
+    require(following and following[0].mode == "palette" and following[0].active == "current"
+            and entry in following[0].reuse
+            and following[0].palette.colors[following[0].reuse.index(entry)] == target,
+            "the block after block %d does not reuse its kept entry %d from the current bank"
+            % (opener.number, KEPT_END_ENTRY))
+
+    row = [b for b in blocks[opener.number + 1:] if b.column == 0]
+    require(row and row[0].mode == "palette" and row[0].active == "row" and target in row[0].palette.colors
+            and row[0].reuse[row[0].palette.colors.index(target)] == entry
+            and reuse_against(row[0], list(row[0].banks[0])) != row[0].reuse,
+            "the next row does not reuse kept entry %d of block %d from the row-start bank alone"
+            % (KEPT_END_ENTRY, opener.number))
 
 
 # slowest parse
