@@ -943,12 +943,72 @@ def late_insert_check(blocks, config):
     last_string_check([blocks[0], blocks[1], burst, blocks[-1]])
 
 
+# Strings 0 and 1 of blocks 2 and 4 form a merged access, so the head update engine writes string 1
+# as the partner, into slot 1 of its word. Position bit 8 of that entry is bit 2 of the block number.
+# Block 4 matches 8 pixels on block 2's entry, which with bit 8 set would lie 256 positions ahead and
+# out of the window. Block 6 matches 12 pixels on block 4's entry, which with bit 8 clear would point
+# at position 1 of block 0, where only 4 of those pixels are repeated.
+PAIR_BASE_SEED = 3119
+PAIR_BASE_REVEALS = ((2, 4, 20, 8), (4, 6, 30, 12))
+
+
+def pair_base_block(rng):
+    while True:
+        block = noise_block(rng)
+        word = rng.randrange(256)
+        steer(block, 1, hash_in(rng, 4 * word + 1))
+        steer(block, 0, hash_in(rng, 4 * word + rng.choice((0, 2, 3))))
+        plan = model.Encoder().insert_plan(block)
+        if plan.accesses[0] == [0, 1]:
+            return block
+
+
+# The frame takes its own seed, so that it does not change with the survivor frames before it.
+def pair_base_blocks(rng):
+    rng = random.Random(PAIR_BASE_SEED)
+    blocks = [noise_block(rng) for _ in range(7)]
+    blocks[2] = pair_base_block(rng)
+    blocks[4] = pair_base_block(rng)
+    for source, reveal, at, length in PAIR_BASE_REVEALS:
+        blocks[reveal][at:at + length] = blocks[source][1:1 + length]
+    blocks[0][1:5] = blocks[4][1:5]
+    return blocks
+
+
+def pair_base_check(blocks, config):
+    for source, reveal, at, length in PAIR_BASE_REVEALS:
+        block, later = blocks[source], blocks[reveal]
+        plan = model.Encoder().insert_plan(block.recon)
+        require(block.recon == block.source and plan.accesses[0] == [0, 1] and plan.hashes[1] & 3 == 1,
+                "pair-base frame has no partner in slot 1 at string 1 of block %d" % source)
+        position = (64 * block.number + 1) % model.HISTORY
+        token = match_at(later, at)
+        require(later.mode == "string" and later.heads[at] & 0xFFF == position and token is not None
+                and token.followed == 0 and token.length == length
+                and token.distance == distance_back(later, at, block, 1),
+                "pair-base frame does not match %d pixels at %d of block %d on string 1 of block %d"
+                % (length, at, reveal, source))
+
+    # the same entries with position bit 8 inverted
+    first, second = (blocks[source] for source, _, _, _ in PAIR_BASE_REVEALS)
+    require(not first.number & 4 and second.number & 4, "pair-base blocks do not differ in bit 2")
+    g = 64 * blocks[4].number + 20
+    require((g - (64 * first.number + 1 + 256)) % model.HISTORY > g,
+            "block 2's entry with bit 8 set stays in block 4's window")
+    g = 64 * blocks[6].number + 30
+    flipped = (g - (64 * second.number + 1 - 256)) % model.HISTORY
+    require(65 + 30 <= flipped <= g and blocks[0].recon[1:5] == blocks[6].source[30:34]
+            and blocks[0].recon[5] != blocks[6].source[34],
+            "block 4's entry with bit 8 clear does not give block 6 a match of 4 in block 0")
+
+
 SURVIVORS = [
     ((48, 480, 3), partner_check_blocks, partner_check_check),
     ((48, 480, 3), unrequested_blocks, unrequested_check),
     ((48, 480, 3), lookup_return_blocks, lookup_return_check),
     ((48, 480, 1), queue_limit_blocks, queue_limit_check),
     ((48, 480, 3), late_insert_blocks, late_insert_check),
+    ((0, 480, 3), pair_base_blocks, pair_base_check),
 ]
 
 
