@@ -298,3 +298,53 @@ The change for release 1.2 (a clock gate for each macro, enabled by its access r
      - low
      - Release 1.2 is a new A0 layout, and both revisions are signed off again.
      - whole sign-offs of A0 and B0, and ``make signoff`` from a clean checkout
+
+Mutant survivors
+----------------
+
+The mutants check of release 1.2 left five survivors on its main draw and two on its control draw, all drawn from the RTL of release 1.2. Each row gives the behavior that the mutant changes and the test that now covers it, or the reason why no input can show it. The numbers are the check's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - MS-1
+     - Survivor 1: each history bank's chip enable held on, so the bank reads in every cycle in which no row is written.
+     - low
+     - None needed. An added read never meets a write, and the word of a compare beat's own read is taken one cycle after that read, before an added read can replace it. The mutant costs power only.
+     - argument and probe in the release 1.2.1 record; survives
+   * - MS-2
+     - Survivor 3: bit 2 of a head-word entry's block number inverted where the update writes a merged access's second request, so the entry points 256 positions away.
+     - medium
+     - Test added. The old cases held such entries but never matched on one.
+     - ``matcher`` run, the frame of partner entries in slot 1 (specification, Test plan)
+   * - MS-3
+     - Survivor 5: bit 29 of kept entry 26 held at one in the predictor update, which changes a stored color that only a later reuse shows.
+     - medium
+     - Test added. The old cases wrote the entry but never reused its color.
+     - ``predictor`` run, the last 16 blocks of frame 0 (specification, Test plan)
+   * - MS-4
+     - Survivor 9: position 13 of the lookup taken as known from the cycle after the advance.
+     - low
+     - None possible. Position 14 is still unknown whenever 13 reads as known early, so the parse's grant and its valid and none flags do not change, and the scan pointer reaches 13 only after its word returns.
+     - argument and probe in the release 1.2.1 record; survives
+   * - MS-5
+     - Survivor 27: bit 7 of the distance of match 10 inverted in the packer's stage 4 copy.
+     - low
+     - None possible with this RTL. Each match takes a compare beat and a block has 8, so matches 8 to 15 of the 16-entry list are never filled, and the specification now gives 8 as the largest count. Taking the unused entries out of the RTL needs a new layout and is left to a later release.
+     - a scratch frame of 16 copied strings (8 matches in model and RTL), in the release 1.2.1 record; survives
+   * - MS-6
+     - Control survivor 99: a palette color's predictor reference taken from every equal entry instead of the first.
+     - low
+     - None possible. A bank never holds a color twice, so at most one entry is equal.
+     - the model's count of repeated colors in all 1,374 banks of the cases (none), in the release 1.2.1 record; survives
+   * - MS-7
+     - Control survivor 107: the inserts' done term held at one, so the inserts no longer hold the advance.
+     - low
+     - None possible. Mid-frame the palette unit ends after the inserts, and in a frame's drain the inserts that are cut off belong to blocks that nothing looks up again before the head table is cleared. Only the drain's length changes, which the interface bounds but does not fix.
+     - three scratch cases of eight frames with the mutant, in the release 1.2.1 record; survives
