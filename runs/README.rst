@@ -79,6 +79,8 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``recovery-1.2``, commit 922a463    sign-off        +37.7 ps   0           +7.6 ps   0         0      15,818 um2
 ``recovery-1.2``, commit 655c05d    sign-off        +37.7 ps   0           +7.6 ps   0         0      15,818 um2
 ``recovery-1.2``, B0, 655c05d       sign-off        +37.7 ps   0           +4.9 ps   0         0      15,818 um2
+``release-1.2.1``, commit f81115e   sign-off        +37.7 ps   0           +7.6 ps   0         0      15,818 um2
+``release-1.2.1``, B0, f81115e      sign-off        +37.7 ps   0           +4.9 ps   0         0      15,818 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -119,3 +121,6 @@ as full-adder rows, synthesized without that option again. The row of commit 922
 A0 run of its first build, whose clock-slew check failed at 80.8 ps, and the two rows after it are
 the whole runs of the clean-checkout ``make signoff`` of commit 655c05d, with the clock nets' drivers
 swapped in the final stage (``recovery-1.2.rst``, section "Third layout").
+``release-1.2.1`` records the clean-checkout ``make signoff`` of release 1.2.1 on commit f81115e,
+which rebuilt the third layout of ``recovery-1.2`` byte for byte with the testbench's new cases and
+passed both whole sign-offs.
