@@ -126,7 +126,7 @@ The timing models are written one corner to a session, from constraints without 
 Sign-off results
 ----------------
 
-The tables below come from the whole sign-off runs of A0 and B0 in the clean-checkout ``make signoff`` of release 1.2 (commit 655c05d), whose summaries ``make handoff`` wrote. Both runs passed every check but the testbench's mutants, which the testbench's freeze for release 1.2 leaves open on their row of ``signoff/pending``, so their verdict is SIGNOFF OPEN. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
+The tables below come from the whole sign-off runs of A0 and B0 in the clean-checkout ``make signoff`` of release 1.2.1 (commit f81115e), whose summaries ``make handoff`` wrote. Both runs passed every check, so their verdict is SIGNOFF PASS. The layout is that of release 1.2 (commit 655c05d), rebuilt byte for byte, and every figure below is the same in both releases. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
 
 A0 timing:
 

@@ -200,6 +200,27 @@ took 554 s against 433 s on the second layout, for a cause that was not analysed
 of about 20 minutes with no time to spare, and the early sign-off's timing sessions stay the largest
 single step.
 
+For release 1.2.1 (the testbench's new cases on the unchanged layout), CI ran alone on a fresh clone
+of commit f81115e with an empty ``HOME`` and ``CI=true``, after the clean-checkout ``make signoff``
+had ended, and passed all eight steps in 16 minutes 24 seconds on eight threads:
+
+================  ============================  ===========  ======
+Step              Target                        8 threads    Result
+================  ============================  ===========  ======
+cases             ``check-cases``               6 s          PASS
+signoff           ``signoff-ci``                410 s        PASS
+flow              ``synth floorplan place``     92 s         PASS
+check-placed      ``check-placed``              4 s          PASS
+equiv             ``equiv``                     31 s         PASS
+early             ``early``                     432 s        PASS
+check-floorplan   ``check-floorplan``           5 s          PASS
+xcheck            ``xcheck``                    0 s          PASS
+================  ============================  ===========  ======
+
+The signoff step passed design, bench, coverage and mutants (27 of 30 and 18 of 20, 406 s), with lock
+not applicable in the clone, and ended in SIGNOFF PARTIAL, which passes. The longer predictor and
+matcher cases did not make the mutants check slower (452 s on the third layout of release 1.2).
+
 Not run
 -------
 

@@ -181,7 +181,9 @@ standard-cell area), and the whole B0 run passed, its frozen table finding no ch
 Every figure of both runs equals that of the clean run of 655c05d: setup +37.7 ps, hold +7.6 ps at FF
 and +14.2 ps at SS on A0 and +4.9 ps at FF with 10 ps on B0, signal slew 103.9 and 101.2 ps, drop
 0.77% and 0.80%, 58.01 mW and 15,818 um2 of standard cells. With ``--record`` the runs wrote the same
-figures into ``runs/signoff.csv``, which stays as it was. The lock check is not applicable in a clone
+figures into ``runs/signoff.csv``, which stays as it was. ``make handoff`` then wrote the hand-off views in the same checkout
+in 279 s, and its timing and drop summaries differ from release 1.2's only in the verdict (PASS
+in place of OPEN) and the GDS file's hash. The lock check is not applicable in a clone
 outside the project's folder; ``signoff run --only lock`` passed on the working copy at the same
 commit.
 

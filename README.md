@@ -6,20 +6,22 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.2 (area and power recovery) is commit 655c05d, and it is not signed off: the clean-checkout `make signoff` of that commit rebuilt the layout and both revisions, and both whole sign-offs ended in SIGNOFF OPEN, every check passing but the testbench's mutants, which stand in `signoff/pending` while the testbench is locked for this release (`runs/recovery-1.2.rst`). `make signoff` therefore fails (exit 2 from make), as it must without SIGNOFF PASS. Later commits change only records and documents. Release 1.2 was first declared on commit 80913bb, whose RTL check left 618 compare points to random cycles; the third layout proves them all. CI passed alone on a fresh clone of commit fb1e169 in 19 minutes 53 seconds on eight threads (`runs/ci.rst`). Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
+Release 1.2.1 is commit f81115e. The clean-checkout `make signoff` of that commit rebuilt the final DEF of release 1.2 byte for byte, both whole sign-offs, A0 and B0, ended in SIGNOFF PASS, and make exited 0 (`runs/release-1.2.1.rst`). One target of release 1.2 stays open, so the release is not signed off against it: the polarity inverters (3,651 against 2,000), whose row stands in `signoff/pending` and which the layout checks report as open. Every other project check passed. The release keeps the RTL, constraints, flow and layout of release 1.2 and adds the tests for the survivors of the mutants check: the predictor and matcher cases now catch survivors 5 and 3, which takes the main draw from 25 to 27 of 30 (bar 26) with the control draw at 18 of 20 (bar 14). The other survivors cannot be shown by any input, for the reasons in the record and in the design review (MS-1 to MS-7). Later commits change only records and documents. CI passed alone on a fresh clone of commit f81115e in 16 minutes 24 seconds on eight threads (`runs/ci.rst`).
 
-Release 1.2 puts clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. The centroid sums and the escape count are written as full-adder rows, so that the sign-off's RTL check proves every compare point of the final netlist (specification, section "Sums for the RTL check"). Synthesis went from 95,754 to 70,862 cells, the power of the workload from 96.8 to 58.0 mW and the routed standard-cell area from 17,786 to 15,818 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers and trimmed on the extracted routes, which took the skew between the clocks from 29.9 to 11.2 ps, the final stage gives the drivers of clock nets near the slew limit a faster threshold voltage, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
+Release 1.2 (area and power recovery) is commit 655c05d and is not signed off: both whole sign-offs of its clean-checkout `make signoff` ended in SIGNOFF OPEN on the mutants alone, while the testbench was frozen for that release (`runs/recovery-1.2.rst`). Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f.
 
-The picture above shows the units by colour (palette blue, mode decision orange, packer purple, index map brown, input teal, configuration yellow, matcher insert red, compare dark green, parse light green, lookup salmon, fetch and hashing violet, the rest grey, among it the stage copies of the source block and the clock tree), the macros in white with their pin edge in red, and the pins in yellow. It was drawn from the final A0 layout of release 1.2.
+Release 1.2 put clock gates into the RTL behind the project's wrapper: one for each macro, enabled by its access, one for each memory wrapper's read-data register, and 314 in place of the hold multiplexers of register groups, with port and crossing registers left ungated (design review CG-1 to CG-8). Register copies are held in complemented form, so that they take their source's QN output directly. The centroid sums and the escape count are written as full-adder rows, so that the sign-off's RTL check proves every compare point of the final netlist (specification, section "Sums for the RTL check"). Synthesis went from 95,754 to 70,862 cells, the power of the workload from 96.8 to 58.0 mW and the routed standard-cell area from 17,786 to 15,818 um2. The scan chains are ordered again by leaf buffer once the tree is built, the cfg_clk delay is sized at the crossing registers and trimmed on the extracted routes, which took the skew between the clocks from 29.9 to 11.2 ps, the final stage gives the drivers of clock nets near the slew limit a faster threshold voltage, and the outline was frozen again at 53% and 1.6:1 on a die of 184.356 x 294.840 um (`runs/recovery-1.2.rst`).
 
-The figures below come from the whole sign-off runs of A0 and B0 in the clean-checkout `make signoff` of commit 655c05d (placer draw 2) and from the project's checks in the same run.
+The picture above shows the units by colour (palette blue, mode decision orange, packer purple, index map brown, input teal, configuration yellow, matcher insert red, compare dark green, parse light green, lookup salmon, fetch and hashing violet, the rest grey, among it the stage copies of the source block and the clock tree), the macros in white with their pin edge in red, and the pins in yellow. It was drawn from the final A0 layout of release 1.2, which release 1.2.1 rebuilds unchanged.
 
-Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, locked at its release 1.1 content), constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, the area and power targets of release 1.2, the skew between the clocks at the crossing registers (20 ps for release 1.2), and the RTL check as a full proof (at most release 1.1's 5 points left to random cycles; none are).
+The figures below come from the whole sign-off runs of A0 and B0 in the clean-checkout `make signoff` of commit f81115e (placer draw 2) and from the project's checks in the same run.
 
-Open (the first two in `signoff/pending`):
-- Mutants: 25 of 30 caught on the draw of the RTL of commit c78f858, against 26. Survivors 1, 3, 5, 9 and 27, and the testbench is locked for this release, so their tests come after it. Survivors 1 and 9 are equivalent by a reading of the RTL, which the check could not prove (also not with `patience = 4`, which leaves its proofs' time limit as it is), and 5 needs a predictor case that reuses a color from the end of a full list (`runs/recovery-1.2.rst`). Both whole sign-offs of the release ended in SIGNOFF OPEN on this item alone.
-- Polarity inverters: 3,651 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form). They serve readers that need both polarities, which the platform's allowed cells cannot absorb; four synthesis settings and two RTL changes were tried.
-- SIGNOFF PASS for release 1.2: the mutants' row keeps both whole sign-offs at SIGNOFF OPEN, so `make signoff` fails.
+Closed: the specification and reference model, the full RTL at LANES = 4, the testbench (twelve runs, all passing, with the cases of release 1.2.1), the mutants check on both draws, constraints for both modes, the flow from synthesis to GDS, the B0 ECO, the hand-off views, the area and power targets of release 1.2, the skew between the clocks at the crossing registers (20 ps for release 1.2), and the RTL check as a full proof (at most release 1.1's 5 points left to random cycles; none are).
+
+Open (the first in `signoff/pending`):
+- Polarity inverters: 3,651 on the final netlist (`checks/polarity.tcl`), against 2,000 (15,366 in release 1.1 by the script's first form). They serve readers that need both polarities, which the platform's allowed cells cannot absorb; four synthesis settings and two RTL changes were tried. The layout checks report the item as open while its row stands in `signoff/pending`, so it does not stop `make signoff`.
+- Five survivors of the mutants check stay, within the bars: 1, 9 and 27 on the main draw and 99 and 107 on the control draw. No input can show them, by the arguments of the release 1.2.1 record, which rest on readings of the RTL and on probes, not on proofs.
+- The match list of the RTL has 16 entries, but each match takes a compare beat and a block has 8, so entries 8 to 15 are never filled (survivor 27). Taking them out needs a new layout and is left to a later release.
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
 ## Targets and results
@@ -46,6 +48,8 @@ Open (the first two in `signoff/pending`):
 | standard-cell area (release 1.2) | at most 16,900 um2 routed | 15,818 um2 | 15,818 um2 | sign-off size |
 | polarity inverters (release 1.2) | at most 2,000 on the final netlist | 3,651, open | 3,651 | `make layout-checks` |
 | throughput | block_interval_cycles x lanes <= 384 | 88 x 4 = 352 (workload), 90 x 4 = 360 (constructed worst case, worst_interval_lanes) | same RTL | testbench runs workload and predictor, sign-off goals |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 18 of 20 | same RTL | sign-off mutants |
+| coverage | 90% of lines and of branches | 99.9% (1,931 of 1,933), 99.9% (677 of 678) | same RTL | sign-off coverage |
 | modes | functional, and scan shift at 100 MHz | both timed and met | both | sign-off slack |
 | scan | full scan, clock gates on pipeline enables | 16 chains, 21,931 flops shifted, 341 clock gates | unchanged | `make scan-shift` |
 | memories | 13 SRAM macros | 13 | 13 | sign-off macros |
@@ -85,7 +89,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make ci` | the test command: cases, testbench under sign-off, synthesis to placement, placed-design checks, equivalence, early sign-off, floorplan and reset checks |
 | `make synth floorplan place` | netlist and placed database under `build/cataract/` |
 | `make cts route final` | clock tree, routing, GDS and DEF |
-| `make signoff` | full rebuild to the GDS, `signoff run signoff/cataract.toml`, the layout checks, the scan-shift simulation and the four-state reset check, then the B0 ECO, `signoff run signoff/cataract_b0.toml` and B0's clock checks; fails unless both sign-offs end in SIGNOFF PASS and every check passes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run |
+| `make signoff` | full rebuild to the GDS, `signoff run signoff/cataract.toml`, the layout checks, the scan-shift simulation and the four-state reset check, then the B0 ECO, `signoff run signoff/cataract_b0.toml` and B0's clock checks; fails unless both sign-offs end in SIGNOFF PASS and every check passes, except a project check whose key stands in `signoff/pending`, which is reported open; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run |
 | `make layout-checks` | clock-pin slew, SLVT share, outline, polarity inverters, skew between the clocks and projected B0 change on the final layout (needs the sign-off run's parasitics) |
 | `make feed-points` | writes the drop analysis' feed points from the final layout's M9 straps into both sign-off configurations |
 | `make b0` | the B0 ECO (`eco/b0.tcl`) on the routed A0 database, with its DEF, netlist, SPEF and GDS under `build/b0/` |
