@@ -100,8 +100,9 @@ on a cleared head table. Three scratch cases of eight frames (a late-insert burs
 frame with the next frame looking up the same strings, stale chain words on a later walk, and frames
 of one and two blocks back to back) cut inserts in 29 drains with the mutant written in, and every
 bitstream stayed the same. The mutant only ends a frame's drain earlier, and the interface fixes
-the drain's length only as a bound. This is the drain run that the ``schedule-1.1`` record had not
-made.
+the drain's length only as a bound. The term is the one of mutant 109 of release 1.1's draw, and these are the drain runs that the
+``schedule-1.1`` record had not made. Mutant 109 of the present control draw is another one (the
+parse's ``pass`` stuck at 0) and is caught by the ``backpressure`` runs.
 
 Check
 -----
@@ -158,6 +159,9 @@ The whole A0 run::
         all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
         control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
   SIGNOFF PASS cataract: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+In its ``mutants.csv`` survivor 3 is caught by ``test=matcher`` and survivor 5 by
+``test=predictor``, and the B0 run's check gives the same verdicts.
 
 The project's checks in the same run::
 
