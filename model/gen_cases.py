@@ -1222,10 +1222,54 @@ def config_frames():
         block2[p] = near_color(rng, block2[p], 30)
     blocks = [block0, block1, block2, list(block0)]
     threshold_only = (CONFIG_WRITTEN[0],) + CONFIG_RESET[1:]
-    return [(CONFIG_RESET, blocks), (threshold_only, blocks), (CONFIG_WRITTEN, blocks)]
+    screen = withdrawn_blocks(rng)
+    return [(CONFIG_RESET, blocks), (threshold_only, blocks), (CONFIG_WRITTEN, blocks),
+            (CONFIG_HELD, screen), (CONFIG_RESET, screen)]
+
+
+# A write of ESC_THRESHOLD withdrawn at cfg_rst_n must leave the held value or the reset value. This
+# screen codes differently under each of them and under the offered and the withdrawn data, so a
+# withdrawn write that is still taken shows in the bitstream.
+CONFIG_HELD = (100, 480, 3)
+WITHDRAWN_THRESHOLDS = (2000, 0xABC)
+
+
+def offset_pixel(rng, color, distance):
+    while True:
+        cuts = sorted(rng.randint(0, distance) for _ in range(2))
+        parts = [cuts[0], cuts[1] - cuts[0], distance - cuts[1]]
+        components = [c + rng.choice((-1, 1)) * part for c, part in zip(model.components(color), parts)]
+        if all(0 <= c <= 1023 for c in components):
+            return pixel(*components)
+
+
+def withdrawn_blocks(rng):
+    colors = [random_color(rng) for _ in range(8)]
+    blocks = [palette_block(rng, colors) for _ in range(4)]
+    for block in blocks[1:3]:
+        for p in rng.sample([p for p in range(64) if p % 9], 4):
+            block[p] = offset_pixel(rng, block[p], 75 if p % 2 else 400)
+    return blocks
+
+
+def withdrawn_check(frames):
+    (held, screen), (reset, same) = frames
+    require(held == CONFIG_HELD and reset == CONFIG_RESET and screen == same,
+            "withdrawn-write frames are not one screen under the held and the reset configuration")
+    codings = {}
+    for threshold in (held[0], reset[0]) + WITHDRAWN_THRESHOLDS:
+        config = (threshold,) + CONFIG_RESET[1:]
+        codings[threshold] = tuple(encode_bits(model.Encoder(), [(config, screen)])[0])
+    require(codings[held[0]] != codings[reset[0]], "withdrawn-write screen codes the same under 100 and 48")
+    for threshold in WITHDRAWN_THRESHOLDS:
+        require(codings[threshold] not in (codings[held[0]], codings[reset[0]]),
+                "withdrawn-write screen codes as under the held or the reset value with %d" % threshold)
 
 
 def config_check(results, frames):
+    withdrawn_check(frames[3:])
+    results = results[:3]
+    frames = frames[:3]
     require(len({config for config, _ in frames}) == 3 and len({tuple(map(tuple, b)) for _, b in frames}) == 1,
             "config frames are not one screen under three configurations")
     require(frames[0][0] == CONFIG_RESET and frames[2][0] == CONFIG_WRITTEN

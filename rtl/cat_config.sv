@@ -71,9 +71,13 @@ module cat_config
 
   // write channels
   // awready and wready rise together and only after both valids have been sampled, because the write
-  // takes its address and data from the port samples of the cycle in which both transfer
+  // takes its address and data from the port samples of the cycle in which both transfer. a master in
+  // reset may drop its valids in that cycle, so the write is done only if both samples of it are high
   logic write_ready;
   logic write_taken;
+  logic write_done;
+
+  assign write_done = write_taken & aw_seen & w_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -83,7 +87,7 @@ module cat_config
     end else begin
       write_ready <= aw_seen & w_seen & ~write_ready & ~write_taken & ~s_axil_bvalid;
       write_taken <= write_ready;
-      if (write_taken) begin
+      if (write_done) begin
         s_axil_bvalid <= 1'b1;
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
@@ -98,6 +102,9 @@ module cat_config
   // read channels
   logic read_ready;
   logic read_taken;
+  logic read_done;
+
+  assign read_done = read_taken & ar_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,7 +114,7 @@ module cat_config
     end else begin
       read_ready <= ar_seen & ~read_ready & ~read_taken & ~s_axil_rvalid;
       read_taken <= read_ready;
-      if (read_taken) begin
+      if (read_done) begin
         s_axil_rvalid <= 1'b1;
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
@@ -128,7 +135,7 @@ module cat_config
       esc_threshold <= DEFAULT_ESC_THRESHOLD;
       row_blocks    <= DEFAULT_ROW_BLOCKS;
       max_links     <= DEFAULT_MAX_LINKS;
-    end else if (write_taken) begin
+    end else if (write_done) begin
       if (aw_addr == ADDR_ESC_THRESHOLD) begin
         if (w_strb[0]) begin
           esc_threshold[7:0] <= w_data[7:0];
@@ -172,7 +179,7 @@ module cat_config
   end
 
   always_ff @(posedge clk) begin
-    if (read_taken) begin
+    if (read_done) begin
       s_axil_rdata <= read_word;
     end
   end

@@ -219,6 +219,11 @@ module cataract_tb;
   bit          hold_config_writes;
   bit          hold_write_data;
   bit          keep_offers;
+  // offers withdrawn at cfg_rst_n, with the write data changed as the valids drop
+  bit          withdraw_watch;
+  bit          withdraw_data_set;
+  logic [31:0] withdraw_data;
+  bit [1:0]    withdraw_ready_seen;
   longint      cfg_clear_cycle;
   longint      last_b_taken_cycle;
   longint      last_r_taken_cycle;
@@ -560,6 +565,14 @@ module cataract_tb;
     longint k = cfg_cycle;
     int     id;
 
+    if (withdraw_watch) begin
+      if (s_axil_bvalid || s_axil_rvalid) begin
+        fail($sformatf("response to an offer withdrawn at cfg_rst_n (bvalid %b, rvalid %b)", s_axil_bvalid, s_axil_rvalid));
+      end
+      if (s_axil_awready && s_axil_wready && !s_axil_awvalid && !s_axil_wvalid) withdraw_ready_seen[0] = 1'b1;
+      if (s_axil_arready && !s_axil_arvalid) withdraw_ready_seen[1] = 1'b1;
+    end
+
     // responses only for accepted requests
     if (s_axil_bvalid && !cfg_slip(k) && cfg_settled(k)) begin
       if (b_queue.size() == 0) begin
@@ -684,6 +697,7 @@ module cataract_tb;
         s_axil_awvalid <= 1'b0;
         s_axil_wvalid <= 1'b0;
         s_axil_arvalid <= 1'b0;
+        if (withdraw_data_set) s_axil_wdata <= withdraw_data;
       end
     end
     last_progress_cycle = core_cycle;
@@ -1470,6 +1484,7 @@ module cataract_tb;
     int reset_frame;
     int leads [$] = '{-1, 32, 33};
     int third;
+    int copy;
 
     load_case("mixed");
     start_up();
@@ -1541,6 +1556,10 @@ module cataract_tb;
     leads.push_back(third);
     check_cfg_reset_near_copy(leads);
 
+    third_block_lead(3, third);
+    copy_lead(3, 4, third, copy);
+    withdrawn_offers_at_copy(copy);
+
     // written again after the reset, before the frame
     pulse_reset(RESET_CFG);
     wait_reset_done();
@@ -1592,8 +1611,8 @@ module cataract_tb;
              delay, note, (transfer_addr_cycle[write_id] - cfg_exit_cycle) / 2 - 1);
   endtask
 
-  // cfg_rst_n asserted so that the registers take their reset values lead cycles after frame 2's first beat
-  task automatic cfg_reset_near_first_beat(int lead);
+  // cfg_rst_n asserted so that the registers take their reset values lead cycles after the frame's first beat
+  task automatic cfg_reset_near_first_beat(int lead, int frame = 2);
     longint next;
     longint reset_at;
     longint beat_at;
@@ -1615,7 +1634,7 @@ module cataract_tb;
         cfg_reset_length = RESET_CYCLES;
         reset_request = RESET_CFG;
       end
-      if (at == beat_at) queue_frame(2);
+      if (at == beat_at) queue_frame(frame);
       if (at < last) tick();
     end
   endtask
@@ -1659,6 +1678,103 @@ module cataract_tb;
       $display("cfg reset: registers cleared %0d cycles after the first beat, frame coded with the %0s values",
                leads[i], either_chosen == 0 ? "reset" : "written");
     end
+  endtask
+
+  // The copy of the configuration falls between the frame's first beat and its third block's, at a cycle
+  // that the pipeline sets. It is found at the ports as the first lead of a cfg reset, counted from the
+  // first beat, with which the frame is coded with the written values, so the copy falls in the cycle
+  // before that reset clears the registers.
+  task automatic copy_lead(int frame, int other, int third, output int lead);
+    int base = frame_in_start[frame] / 16;
+    int low = -1;
+    int high = third;
+
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+
+      write_frame_cfg(frame);
+      wait_input_open();
+      expect_either(frame, other);
+      cfg_reset_near_first_beat(middle, frame);
+      wait_reset_done();
+      wait_input_drained();
+      wait_output_done();
+      if (cfg_clear_cycle - block_cycle[base] != longint'(middle)) begin
+        fail($sformatf("cfg reset placed %0d cycles after the first beat instead of %0d", cfg_clear_cycle - block_cycle[base], middle));
+      end
+      if (either_chosen == frame) high = middle;
+      else low = middle;
+    end
+    $display("configuration copy in the cycle before a cfg reset %0d cycles after the first beat clears the registers", high);
+    lead = high;
+  endtask
+
+  // A write of ESC_THRESHOLD = 2000 and a read are offered in cfg_clk cycle T on idle channels, with
+  // ESC_THRESHOLD holding 100. cfg_rst_n falls at the start of T + 2, the ready cycle, and the master
+  // drops its valids and drives 0xABC as write data. The registers clear at the edge that ends T + 4, so
+  // that frame 3 copies the value held in T + 4. A withdrawn offer is no transfer: no response comes, and
+  // the frame is coded with 100 or with 48.
+  task automatic withdrawn_offers_at_copy(int lead);
+    int     base = frame_in_start[3] / 16;
+    int     write_id;
+    int     read_id;
+    longint next;
+    longint beat_at;
+    longint write_at;
+    longint first;
+
+    write_frame_cfg(3);
+    expect_register_values(32'd100, ROW_BLOCKS_RESET, MAX_LINKS_RESET, "before the withdrawn offers");
+    wait_input_open();
+    expect_either(3, 4);
+
+    // the reset falls 4 core cycles after the offer, and clears the registers 6 cycles after that
+    cfg_align();
+    next = core_cycle + 1;
+    beat_at = next + (lead - 9) % 2;
+    write_at = beat_at + lead - 9;
+    for (longint at = next; at <= write_at; at++) begin
+      if (at == beat_at) queue_frame(3);
+      if (at == write_at) begin
+        write_id = submit_write(ADDR_ESC_THRESHOLD, 32'd2000);
+        read_id = submit_read(ADDR_ESC_THRESHOLD);
+        plan_transfer = write_id;
+        plan_kind = RESET_CFG;
+        plan_offset = 4;
+        plan_fired = 1'b0;
+        core_reset_length = RESET_CYCLES;
+        cfg_reset_length = RESET_CYCLES;
+        withdraw_data = 32'h0000_0ABC;
+        withdraw_data_set = 1'b1;
+        withdraw_ready_seen = 2'b00;
+        withdraw_watch = 1'b1;
+        plan_armed = 1'b1;
+      end
+      tick();
+    end
+    while (!plan_fired) tick();
+    wait_reset_done();
+    withdraw_watch = 1'b0;
+    withdraw_data_set = 1'b0;
+    wait_input_drained();
+    wait_output_done();
+
+    first = block_cycle[base];
+    if (transfer_start_cycle[write_id] != write_at || transfer_start_cycle[read_id] != write_at) begin
+      fail("the withdrawn write and read were not offered together at T");
+    end
+    if (cfg_clear_cycle != write_at + 10 || cfg_clear_cycle - first != longint'(lead)) begin
+      fail($sformatf("withdrawn offers: registers cleared %0d cycles after the offer and %0d after the first beat, expected 10 and %0d",
+                     cfg_clear_cycle - write_at, cfg_clear_cycle - first, lead));
+    end
+    if (withdraw_ready_seen != 2'b11) fail("the ready cycle of the withdrawn offers did not fall in T + 2");
+    if (!transfer_aborted[write_id] || !transfer_aborted[read_id] ||
+        transfer_addr_cycle[write_id] >= 0 || transfer_addr_cycle[read_id] >= 0) begin
+      fail("an offer withdrawn at cfg_rst_n was taken");
+    end
+    $display("cfg reset: write and read withdrawn in their ready cycle, frame coded with the %0s value",
+             either_chosen == 3 ? "held" : "reset");
+    expect_reset_values("after the withdrawn offers");
   endtask
 
   // one transfer with a reset at a fixed offset from its first valid
