@@ -42,13 +42,15 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports {s_axis_tdata[*] s_ax
 set_max_delay -ignore_clock_latency 10000 -to [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tvalid m_axis_tlast s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
 
 # resets
-# core_rst_n is asynchronous, and in this mode it drives the core reset directly, so only its wire delay is bounded
+# core_rst_n is asynchronous and reaches only the first stage of its synchronizer, because scan_mode holds
+# the synchronized reset off, so only its wire delay is bounded
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
-# core_rst_n has no hold relation to either clock
+# core_rst_n has no hold relation to core_clk ahead of its synchronizer
 set_false_path -hold -from [get_ports core_rst_n]
-# cfg_rst_n is asynchronous, and in this mode it drives the configuration reset directly, so only its wire delay is bounded
+# cfg_rst_n is asynchronous and reaches only the first stage of its synchronizer, because scan_mode holds
+# the synchronized reset off, so only its wire delay is bounded
 set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
-# cfg_rst_n has no hold relation to either clock
+# cfg_rst_n has no hold relation to cfg_clk ahead of its synchronizer
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # derates
