@@ -84,11 +84,15 @@ Pixel input
 
 A block is 16 beats of four pixels in raster order. A frame starts with the block whose beat 0 carries s_axis_tuser and ends with the block whose beat 15 carries s_axis_tlast. Only one frame is in the block at a time.
 
-The input is closed after reset. It opens when the head table has been cleared, which takes about 260 core cycles. While open and outside a frame, it takes beats at one a cycle and drops every block whose beat 0 does not carry tuser. Blocks are counted in 16 beats from the first beat taken after the input opens, so the sender must start at beat 0 of a block. A block whose beat 0 carries tuser opens the frame, and its beats and those of the following blocks are kept. After the beat 15 that carries tlast the input closes again. When the frame's last block has left stage 4, the head table is cleared once more, and the input opens when both the clear has finished and the frame's last beat has left m_axis.
+The input is closed after reset and opens when the head table has been cleared. While open and outside a frame, it takes beats at one a cycle and drops every block whose beat 0 does not carry tuser. Blocks are counted in 16 beats from the first beat taken after the input opens, so the sender must start at beat 0 of a block. A block whose beat 0 carries tuser opens the frame, and its beats and those of the following blocks are kept. After the beat 15 that carries tlast the input closes again. When the frame's last block has left stage 4, the head table is cleared once more, and the input opens when both the clear has finished and the frame's last beat has left m_axis.
+
+The clear writes the head table in cycles 2 to 257 and s_axis_tready rises in cycle 260, where cycle 0 is the first cycle after a core reset or the advance in which a frame's last block leaves stage 4. After a frame, s_axis_tready rises instead four cycles after the cycle in which the frame's last beat is taken on m_axis, if that is later.
 
 s_axis_tuser is read only on beat 0 of a block while the input waits for a frame, and s_axis_tlast only on beat 15 of a block in a frame. tuser on a later block of an open frame and tlast on any other beat have no effect.
 
 s_axis_tready is driven by a register and never depends on s_axis_tvalid in the same cycle. Two beats make one block buffer word, and within a frame the input takes a pair of beats and then holds tready low until that word has been written, so it takes at most two beats in four cycles. A complete block waits at the input until the pipeline takes it. While one block waits, all 16 beats of the next block can be taken, and tready then stays low until the waiting block has entered stage 1.
+
+A word can be written from the second cycle after its second beat is taken, and tready rises in the cycle after the write, so tready is low for two cycles plus the cycles in which the write waits. The write waits for the palette unit's reads and the matcher's reads of its stage 2 block, which go ahead of it at the block buffer (see Shared resources). Counting an advance as cycle 0, these reads can take the block buffer in every cycle from 1 to 14, and at other times, while no complete block waits, in at most two consecutive cycles. tready is therefore low for at most 16 consecutive cycles between two beats of one block while no complete block waits, which happens when a word is ready in cycle 1 and written in cycle 15.
 
 Bitstream output
 ----------------
@@ -114,7 +118,7 @@ address      name          access reset value  fields
 0x018        BLOCKS        RO     0            bits 15:0 palette-coded blocks, bits 31:16 string-coded blocks
 ============ ============= ====== ============ ===============================================================
 
-The RW registers reset with cfg_rst_n. STATUS, FRAMES and BLOCKS are kept in the core and reset with core_rst_n. Both counters of BLOCKS count a block when its coding is chosen in stage 3, before its bits leave m_axis. FRAMES counts a frame from the second core_clk cycle after the cycle in which its last beat is taken. FRAMES and BLOCKS wrap at 16 bits. STATUS.busy is 1 from the time the first block of a frame has been written into the block buffer until the input opens for the next frame, and it falls in the cycle in which s_axis_tready rises. It is also 1 during the clear after a core reset, from the second cycle after the reset.
+The RW registers reset with cfg_rst_n. STATUS, FRAMES and BLOCKS are kept in the core and reset with core_rst_n. Both counters of BLOCKS count a block when its coding is chosen in stage 3, before its bits leave m_axis. FRAMES counts a frame from the second core_clk cycle after the cycle in which its last beat is taken. FRAMES and BLOCKS wrap at 16 bits. STATUS.busy rises four core cycles after the cycle in which beat 15 of a frame's first block is taken, and stays 1 until the input opens for the next frame. It falls in the cycle in which s_axis_tready rises. It is also 1 during the clear after a core reset, from the second cycle after the reset.
 
 Transfers
 ~~~~~~~~~
@@ -142,7 +146,7 @@ STATUS, FRAMES and BLOCKS are sampled from the core in the last core_clk cycle o
 Configuration of a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core copies ESC_THRESHOLD, ROW_BLOCKS and MAX_LINKS when a frame's first block enters stage 1, and codes the whole frame with that copy. A write whose response has been given before the frame's first beat is taken applies to that frame. The copy is taken after the first block's beat 15 has been taken and before the first beat of the frame's third block is taken, or, in a frame of one or two blocks, before the frame's first bitstream beat. A write that takes effect between these points applies to this frame or to the next one, and a test must not depend on which. Every later write applies to the next frame.
+The core copies ESC_THRESHOLD, ROW_BLOCKS and MAX_LINKS when a frame's first block enters stage 1, and codes the whole frame with that copy. A write whose response has been given before the frame's first beat is taken applies to that frame. The copy is taken after the first block's beat 15 has been taken and before the first beat of the frame's third block is taken, or, in a frame of one or two blocks, before m_axis_tvalid first rises for the frame. A write that takes effect between these points applies to this frame or to the next one, and a test must not depend on which. Every later write applies to the next frame.
 
 Pipeline and interval
 ---------------------
@@ -196,7 +200,7 @@ Each reset must be held low for at least four cycles of its own clock, which is 
 
 Counting the first rising edge that reads the pin low as edge 1, the registers of the domain take their reset values at edge 3. The ports that are then reset are the readies, the valids and the status values of that domain. A transfer that completes before edge 3 belongs to the state that the reset clears. In particular m_axis_tvalid falls at edge 3 even when m_axis_tready is low, which withdraws the beat.
 
-Counting the first rising edge that reads the pin high again as edge 1, the logic leaves reset at edge 2, and the cycle that starts at edge 2 is the first cycle after the reset. All registers still hold their reset values in that cycle. An AXI4-Lite transfer offered in it is accepted in its third cycle, as in the table under Transfers. A beat offered on s_axis waits, because the core starts the head-table clear in the second cycle after the reset and holds s_axis_tready low until the clear has finished.
+Counting the first rising edge that reads the pin high again as edge 1, the logic leaves reset at edge 2, and the cycle that starts at edge 2 is the first cycle after the reset. All registers still hold their reset values in that cycle. An AXI4-Lite transfer offered in it is accepted in its third cycle, as in the table under Transfers. A beat offered on s_axis waits, because s_axis_tready stays low until the head-table clear has finished, as given under Pixel input.
 
 Requests that meet
 ------------------
@@ -232,8 +236,8 @@ The table gives the outcome wherever two requests meet at a port, a register or 
      - The frame takes the reset values, unless they are written again first. A reset that clears the registers between the frame's first beat and the copy meets the copy as a write does, so the frame takes either the reset or the written values.
      - ``cfg_reset``, with the registers cleared one cycle before the first beat and 32 and 33 cycles after it with either bitstream accepted, and a frame coded with the values written again after a reset
    * - cfg_rst_n while a write and a read are open
-     - A transfer already accepted is never answered, and an offer that the master keeps up is accepted after the reset as a new transfer. An offer raised after cfg_rst_n falls is never accepted before the first cycle after the reset. The readies, bvalid and rvalid are low from edge 3.
-     - ``cfg_reset``, with offers withdrawn at the reset, and with a write and a read of ESC_THRESHOLD offered one to five cfg_clk cycles after cfg_rst_n falls and kept up (once with the write address offered before the reset), which are accepted together at ``T + 2`` and read the reset value
+     - A transfer already accepted is never answered, and an offer that the master keeps up is accepted after the reset as a new transfer. An offer withdrawn before its ready is no transfer. Its ready can still come at ``T + 2``, but no register changes and no response is given. An offer raised in the cfg_clk cycle in which cfg_rst_n falls can be accepted at ``T + 2`` and then gets no response. An offer raised after edge 1 is never accepted before the first cycle after the reset. The readies, bvalid and rvalid are low from edge 3.
+     - ``cfg_reset``, with offers withdrawn at the reset, among them a write of ESC_THRESHOLD (2000, with 100 held) and a read offered at ``T`` and withdrawn as cfg_rst_n falls at the start of ``T + 2``, with 0xABC then driven as write data and a four-block frame's configuration copy in ``T + 4`` (47 core cycles after its first beat), which get no response and leave the frame coded with 100 or 48, and with a write and a read of ESC_THRESHOLD offered one to five cfg_clk cycles after cfg_rst_n falls and kept up (once with the write address offered before the reset), which are accepted together at ``T + 2`` and read the reset value. No run keeps up an offer raised in the cycle in which cfg_rst_n falls.
    * - core_rst_n, cfg_rst_n or both in any cycle of a read or a write
      - With core_rst_n alone the transfer completes as without the reset. With cfg_rst_n a response not taken before edge 3 is withdrawn or never given, and the RW registers return to their reset values.
      - ``reset_both``, with the reset placed in every core cycle from the first valid to three cycles after the response
