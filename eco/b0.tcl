@@ -38,8 +38,20 @@ proc worst_slack {corner side} {
   return $worst
 }
 
+# The constraints hold scan_en and scan_mode constant, and the timer gives the pins of a constant net no
+# slew, while the sign-off measures the slew of every net. Their trees are freed for the slew repair and
+# for this figure, and held again for timing.
+proc free_constant_ports {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+proc hold_constant_ports {} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 # largest slew at any pin or port off the clock network
 proc max_signal_slew {} {
+  free_constant_ports
   set clock_nets {}
   foreach clock_net [sta::find_all_clk_nets] {
     dict set clock_nets [get_full_name $clock_net] 1
@@ -51,6 +63,7 @@ proc max_signal_slew {} {
       lappend slews [list $slew $pin]
     }
   }
+  hold_constant_ports
   foreach item [lsort -real -decreasing -index 0 $slews] {
     lassign $item slew pin
     set net [get_nets -quiet -of_objects $pin]
@@ -136,7 +149,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Slew is repaired 5% inside the B0 limit, because the new nets are timed without parasitics until
 # the route.
+free_constant_ports
 repair_design -slew_margin 5
+hold_constant_ports
 
 # The functional constraints bound the scan inputs by a maximum delay alone, so the shift mode's hold
 # check from them is added here, as the flow does for its own repairs.
