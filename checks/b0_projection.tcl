@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
 }
 
 # signal nets over the B0 slew limit at any pin
+# The mode holds scan_en and scan_mode constant, and the timer gives the pins of a constant net no slew,
+# while the sign-off measures every net, so their trees are freed while the slews are read.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set clock_nets {}
 foreach clock_net [sta::find_all_clk_nets] {
   dict set clock_nets [$clock_net getName] 1
@@ -56,6 +59,8 @@ foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
     dict set slow_nets $name [list [get_full_name [lindex $driver 0]] $slew]
   }
 }
+
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports {scan_en scan_mode}]
 
 # endpoints under the B0 hold margin
 set near_hold {}
