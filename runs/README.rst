@@ -81,6 +81,10 @@ Run                                 Stage reached   WNS        TNS         Hold 
 ``recovery-1.2``, B0, 655c05d       sign-off        +37.7 ps   0           +4.9 ps   0         0      15,818 um2
 ``release-1.2.1``, commit f81115e   sign-off        +37.7 ps   0           +7.6 ps   0         0      15,818 um2
 ``release-1.2.1``, B0, f81115e      sign-off        +37.7 ps   0           +4.9 ps   0         0      15,818 um2
+``release-1.3``, commit 2aec731     sign-off        +39.0 ps   0           +9.7 ps   0         0      15,902 um2
+``release-1.3``, B0, 2aec731        sign-off, fail  +39.0 ps   0           +4.7 ps   0         0      15,902 um2
+``release-1.3``, commit 7164419     sign-off        +39.0 ps   0           +9.7 ps   0         0      15,902 um2
+``release-1.3``, B0, 7164419        sign-off        +39.0 ps   0           +4.7 ps   0         0      15,902 um2
 ==================================  ==============  =========  ==========  ========  ========  =====  ==========
 
 The ``signoff-a0`` row is on commit 7bbb771, the two before the ``rtl-freeze`` rows on commit 12f5e0a.
@@ -124,3 +128,7 @@ swapped in the final stage (``recovery-1.2.rst``, section "Third layout").
 ``release-1.2.1`` records the clean-checkout ``make signoff`` of release 1.2.1 on commit f81115e,
 which rebuilt the third layout of ``recovery-1.2`` byte for byte with the testbench's new cases and
 passed both whole sign-offs.
+``release-1.3`` records the clean-checkout ``make signoff`` runs of release 1.3: the first, on commit
+2aec731, built the new layout, and its B0 run failed on the slew of one net that the ECO did not
+see; the second, on commit 7164419, rebuilt the same A0 layout byte for byte with the ECO mended.
+B0's hold is judged with its 10 ps of uncertainty.
