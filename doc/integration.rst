@@ -3,6 +3,11 @@ Integration notes
 
 Cataract-SCC is delivered as a flat hard block, one instance per display head, in two revisions. A0 is the base layout and B0 is A0 with the hold and slew ECO. Ports and registers are described in Cataract-SCC interface, and the coding rules in Cataract-SCC specification.
 
+Coding
+------
+
+The block codes one 8x8 block every 96 core cycles at four clustering lanes, which carries 3840x2160 at 60 Hz. The string matcher's head table holds 1,024 buckets, against the 2,048 that the Memories requirement asks for, and this target is open. Both head banks hold the whole table, so that the parse gets two lookups a cycle and every block stays within the interval. Strings whose hashes agree in bits 9:0 share a bucket, where 2,048 buckets would also part them by bit 10, so a later string can replace an entry that a larger table would keep, and a match on it is then lost. The bitstream format and the decoder do not depend on the table's size.
+
 Clocks
 ------
 
@@ -13,15 +18,15 @@ Inside the block both trees are built to one insertion delay. The mean clock arr
 ========= ======== ======== ========
 clock     SS       TT       FF
 ========= ======== ======== ========
-core_clk  384.6 ps 275.5 ps 213.0 ps
-cfg_clk   389.4 ps 276.1 ps 211.5 ps
+core_clk  461.9 ps 321.3 ps 242.2 ps
+cfg_clk   458.5 ps 321.3 ps 239.2 ps
 ========= ======== ======== ========
 
 The top can rely on the following:
 
-- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 11.2 ps apart (SS, func and shift, from ``u_config.row_blocks[8]`` to ``u_ctrl.frame_cfg[11]``), and 10.5 ps at FF.
-- The port registers of each interface are clocked within 15 ps of their clock's mean arrival at every corner in func (9.0 ps at worst, core_clk at FF), and within 15 ps in shift (12.8 ps).
-- The slew is at most 74.2 ps at every pin of both trees (SS, func), against 80 ps. The 13 macros are clocked through their own clock gates and a buffer each, 425.5 to 436.3 ps after the edge at SS, against 415.6 ps for the mean core_clk register (398.6 to 433.0 ps).
+- At the registers of every path between the clocks, the two arrivals differ by at most 30 ps. The project's skew check compares the launch and capture clock pins of every such register pair, late arrivals at SS and early ones at FF, in both modes. On A0 the worst pair is 9.1 ps apart (SS, func and shift, from ``u_config.esc_threshold[8]`` to ``u_ctrl.frame_cfg[21]``), and 2.3 ps at FF.
+- The port registers of each interface are clocked within 15 ps of their clock's mean arrival at every corner in func (10.5 ps at worst, core_clk at SS), and within 15 ps in shift (9.8 ps).
+- The slew is at most 73.8 ps at every pin of both trees (SS, func), against 80 ps. The 13 macros hang on the register tree, each behind its own clock gate and a buffer.
 
 Resets
 ------
@@ -68,7 +73,7 @@ VDD   11.16, 54.36, 97.56, 140.76, 162.36   30, 80, 130, 180, 230, 280          
 VSS   7.56, 50.76, 93.96, 137.16, 180.36    55, 105, 155, 205, 255                             75
 ===== ===================================== ================================================== ======
 
-The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured (0.84% on VDD and 0.84% on VSS, against 2%). ``flow/feed_points.py`` writes the points from the final layout's straps. The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (0.18 to 1.85 mW, since a macro is clocked only in cycles with an access) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
+The drop of the top's own grid and bumps up to these points adds to the block's, so the chip's budget must leave the block the share that it measured, which the drop table under Sign-off results gives for each rail. ``flow/feed_points.py`` writes the points from the final layout's straps. The analysis takes the power of the workload run at TT and adds to each macro's Liberty power (0.18 to 1.87 mW, since a macro is clocked only in cycles with an access) the power of the memory table: 4 mW per history bank, 3 mW for the block buffer, 2.5 mW per head or chain bank and 0.5 mW per predictor bank, 35 mW in all.
 
 Test
 ----
@@ -79,12 +84,12 @@ Scan has 16 chains of SDFH flops, stitched by location after placement and order
 2. To shift, scan_en is set high, which selects every flop's scan input and opens every clock gate. Both clocks run, because chain 0 shifts on cfg_clk, at up to 100 MHz and rising together within 20 ps, as the shift constraints assume. 1,456 edges load or unload the longest chain.
 3. scan_in may change up to 4 ns after the block's mean clock arrival, and scan_out is valid 4 ns before the next edge.
 
-The flop's QN output inverts, so a chain inverts or not according to its stitching. Chains 0, 4, 8, 12 and 15 do not invert, and the others do. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on the layout of release 1.2 (21,931 flops, 2,912 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
+The flop's QN output inverts, so a chain inverts or not according to its stitching. Chains 0, 4, 8, 12 and 15 do not invert, and the others do. ``make scan-shift`` traces the chains of the final layout, prints their clocks, lengths and polarity, and shifts a pattern through all of them in the final netlist, which passed on the layout of release 1.3 (21,931 flops, 2,912 cycles). Only the shift is constrained and simulated. No capture timing and no test patterns are delivered. scan_en and scan_mode must be held low in functional operation.
 
 Revisions
 ---------
 
-B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 3 hold buffers, rerouted 6 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
+B0 is made by ``eco/b0.tcl`` on the routed A0 database. The script locks every placed cell, keeps registers, SRAMs, clock nets and their drivers untouched, and may only add or resize cells, which are legalized within 5 um. It added 2 buffers for slew and 1 hold buffer, rerouted 6 nets, and resized, moved or removed nothing. The B0 sign-off compared B0 with A0's final DEF and found these unchanged:
 
 =========== ====================================================================
 object      what stays as in A0
@@ -126,34 +131,34 @@ The timing models are written one corner to a session, from constraints without 
 Sign-off results
 ----------------
 
-The tables below come from the whole sign-off runs of A0 and B0 in the clean-checkout ``make signoff`` of release 1.2.1 (commit f81115e), whose summaries ``make handoff`` wrote. Both runs passed every check, so their verdict is SIGNOFF PASS. The layout is that of release 1.2 (commit 655c05d), rebuilt byte for byte, and every figure below is the same in both releases. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
+The tables below come from the whole sign-off runs of A0 and B0 in the clean-checkout ``make signoff`` of release 1.3 (commit 7164419), whose summaries ``make handoff`` wrote. Both runs passed every check, so their verdict is SIGNOFF PASS. The SRAMs have typical-only timing and power views, so every slack, power and drop figure rests on them and is an estimate (marked e). The worst slew and capacitance are at standard-cell pins. No endpoint fails in either run, so setup and hold TNS are 0 in both modes at SS, TT and FF.
 
 A0 timing:
 
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +37.7 ps at SS (e)       +5,620.2 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +7.6 ps at FF (e)        +7.6 ps at FF (e)        0, with 5 ps of uncertainty
-signal slew      103.9 ps at SS           103.9 ps at SS           150 ps
-capacitance      7.01 fF at FF            7.01 fF at FF            23.04 fF (Liberty)
+setup WNS        +39.0 ps at SS (e)       +5,602.1 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +9.7 ps at FF (e)        +9.7 ps at FF (e)        0, with 5 ps of uncertainty
+signal slew      110.1 ps at SS           110.1 ps at SS           150 ps
+capacitance      7.07 fF at FF            7.07 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The worst setup endpoint in func is a distance register of the palette unit (``u_palette.g_lane[3].u_lane.g_distance[6].u_sad.distance[10]``), fed from its lane's centroid copy, and the worst hold endpoint at FF is a scan input of a chain bank's read-data register (``u_matcher.u_chain1.rdata[14]``).
+The worst setup endpoint in func is a centroid sum of the palette unit (``u_palette.g_centroid[3].u_acc.sum[32]``), fed from its own pixel count, and the worst hold endpoint at FF is the scan input of a register of the compare unit's source block (``u_matcher.u_compare.source_n[72]``). The worst slew is on the scan_en branch to the block buffer's read-data clock gate, which B0 repairs.
 
 A0 and B0 drop and power (the same in both, to the digits shown):
 
 ======================== ================ ====== ==================================================
 figure                   value            limit  place
 ======================== ================ ====== ==================================================
-VDD drop                 5.41 mV, 0.77%   2%     ``u_matcher.u_head1.u_ram``, (173.84, 271.82) um
+VDD drop                 5.42 mV, 0.77%   2%     ``u_matcher.u_head1.u_ram``, (173.84, 271.82) um
                          (e)
-VSS drop                 5.59 mV, 0.80%   2%     ``FILLER_1071_2992``, (163.78, 291.60) um
+VSS drop                 5.69 mV, 0.81%   2%     ``FILLER_1071_2990``, (163.89, 291.60) um
                          (e)
-macro power in the drop  43.51 mW (e)            8.51 mW of Liberty power and 35.00 mW of the
+macro power in the drop  43.48 mW (e)            8.48 mW of Liberty power and 35.00 mW of the
                                                  memory table
-total power              58.01 mW (e)            workload run at TT, mode func
+total power              57.73 mW (e)            workload run at TT, mode func
 ======================== ================ ====== ==================================================
 
 B0 timing:
@@ -161,11 +166,11 @@ B0 timing:
 ================ ======================== ======================== ===============================
 figure           func                     shift                    limit
 ================ ======================== ======================== ===============================
-setup WNS        +37.7 ps at SS (e)       +5,620.2 ps at SS (e)    0, with 34 ps of uncertainty
-hold WNS         +4.9 ps at FF (e)        +4.9 ps at FF (e)        0, with 10 ps of uncertainty
-signal slew      101.2 ps at SS           101.2 ps at SS           110 ps
-capacitance      7.01 fF at FF            7.01 fF at FF            23.04 fF (Liberty)
+setup WNS        +39.0 ps at SS (e)       +5,604.1 ps at SS (e)    0, with 34 ps of uncertainty
+hold WNS         +4.7 ps at FF (e)        +4.7 ps at FF (e)        0, with 10 ps of uncertainty
+signal slew      101.9 ps at SS           101.9 ps at SS           110 ps
+capacitance      7.07 fF at FF            7.07 fF at FF            23.04 fF (Liberty)
 fanout           no limit set             no limit set
 ================ ======================== ======================== ===============================
 
-The ECO touched 0.003% of the instances (limit 3%), and hold buffers take 3.49% of the standard-cell area (limit 10%), which only the ECO script measures.
+The ECO touched 0.003% of the instances (limit 3%), and hold buffers take 3.41% of the standard-cell area (limit 10%), which only the ECO script measures.
