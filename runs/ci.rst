@@ -221,6 +221,27 @@ The signoff step passed design, bench, coverage and mutants (27 of 30 and 18 of 
 not applicable in the clone, and ended in SIGNOFF PARTIAL, which passes. The longer predictor and
 matcher cases did not make the mutants check slower (452 s on the third layout of release 1.2).
 
+For release 1.3, CI ran alone on a fresh clone of commit efd022c with an empty ``HOME``, after the
+clean-checkout ``make signoff`` and ``make handoff`` had ended, and passed all eight steps in 10
+minutes 18 seconds on eight threads:
+
+================  ============================  ===========  ======
+Step              Target                        8 threads    Result
+================  ============================  ===========  ======
+cases             ``check-cases``               4 s          PASS
+signoff           ``signoff-ci``                283 s        PASS
+flow              ``synth floorplan place``     52 s         PASS
+check-placed      ``check-placed``              2 s          PASS
+equiv             ``equiv``                     21 s         PASS
+early             ``early``                     251 s        PASS
+check-floorplan   ``check-floorplan``           3 s          PASS
+xcheck            ``xcheck``                    0 s          PASS
+================  ============================  ===========  ======
+
+The signoff step passed design, bench, coverage and mutants (27 of 30 and 18 of 20, 281 s), with lock
+not applicable in the clone. The whole run took 6 minutes less than that of release 1.2.1 on the same
+eight threads, for a cause that was not analysed; the machine's other load is not known.
+
 Not run
 -------
 

@@ -6,7 +6,7 @@ Cataract-SCC is the palette and string-match screen-content coder of the wireles
 
 ## Status
 
-Release 1.3 is commit 7164419. It mends the configuration slave, which carried out a write or a read whose valids the master had dropped in the ready cycle, gives the shift constraints' reset exceptions their true reasons, lets the B0 ECO repair the slew of the nets that the constraints hold constant, and lists the head table's size as an open target. The RTL change took a new layout, built by the unchanged flow. The clean-checkout `make signoff` of that commit built it, both whole sign-offs, A0 and B0, ended in SIGNOFF PASS, and make exited 0 (`runs/release-1.3.rst`). Two targets stay open, so the release is not signed off against them: the polarity inverters (3,603 against 2,000) and the head table (1,024 buckets against 2,048). Both rows stand in `signoff/pending`. Every other project check passed. Later commits change only records and documents.
+Release 1.3 is commit 7164419. It mends the configuration slave, which carried out a write or a read whose valids the master had dropped in the ready cycle, gives the shift constraints' reset exceptions their true reasons, lets the B0 ECO repair the slew of the nets that the constraints hold constant, and lists the head table's size as an open target. The RTL change took a new layout, built by the unchanged flow. The clean-checkout `make signoff` of that commit built it, both whole sign-offs, A0 and B0, ended in SIGNOFF PASS, and make exited 0 (`runs/release-1.3.rst`). Two targets stay open, so the release is not signed off against them: the polarity inverters (3,603 against 2,000) and the head table (1,024 buckets against 2,048). Both rows stand in `signoff/pending`. Every other project check passed. Later commits change only records and documents. CI passed alone on a fresh clone of commit efd022c in 10 minutes 18 seconds on eight threads (`runs/ci.rst`).
 
 Release 1.2.1 is commit f81115e, whose clean-checkout `make signoff` passed both whole sign-offs with the polarity row open (`runs/release-1.2.1.rst`). Release 1.2 (area and power recovery) is commit 655c05d and is not signed off: both whole sign-offs of its clean-checkout `make signoff` ended in SIGNOFF OPEN on the mutants alone, while the testbench was frozen for that release (`runs/recovery-1.2.rst`). Release 1.1 is commit b3e8065 and stays buildable from it (`runs/release-1.1.rst`); release 1.0 is commit b23050f. No ECO or metal-change script of an earlier release has been left behind by the new layout: the B0 ECO (`eco/b0.tcl`) is the only one, and it runs on the layout of each release.
 
