@@ -240,7 +240,7 @@ xcheck            ``xcheck``                    0 s          PASS
 
 The signoff step passed design, bench, coverage and mutants (27 of 30 and 18 of 20, 281 s), with lock
 not applicable in the clone. The whole run took 6 minutes less than that of release 1.2.1 on the same
-eight threads, for a cause that was not analysed; the machine's other load is not known.
+eight threads, for a cause that was not analysed.
 
 Not run
 -------
