@@ -23,6 +23,7 @@ Open (the first two in `signoff/pending`):
 - Head table: 1,024 buckets, against the 2,048 that the Memories requirement asks for. Both head banks hold the whole table, so that the parse gets two lookups a cycle and meets the 96-cycle interval on its worst case (`runs/matcher-schedule.rst`). 2,048 distinct buckets need a new matcher schedule, with its own review, and are left to a later release.
 - Five survivors of the mutants check stay, within the bars: 1, 9 and 27 on the main draw and 99 and 107 on the control draw. No input can show them, by the arguments of the release 1.2.1 record, which rest on readings of the RTL and on probes, not on proofs. Release 1.3 draws the same mutants.
 - The match list of the RTL has 16 entries, but each match takes a compare beat and a block has 8, so entries 8 to 15 are never filled (survivor 27). Taking them out needs a new layout and is left to a later release.
+- An AXI4-Lite offer raised in the very cycle in which cfg_rst_n falls and then kept up is accepted at T + 2 and gets no response (interface, Requests that meet). A probe showed it, but no testbench run drives it.
 - The SRAMs have typical-only timing and power views, so every slack, power and drop figure is an estimate.
 
 ## Targets and results
